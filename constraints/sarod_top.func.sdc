@@ -12,6 +12,9 @@ create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
+# Hold test_mode at 0, which is its only value in function: the reset synchronizers then drive every reset pin
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

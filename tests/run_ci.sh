@@ -28,8 +28,8 @@ step() {
 step model python3 -m unittest discover -s model -v
 step stats-unit tests/unit/run_stats_saturation.sh
 step four-state make four-state
-step channel-function signoff run signoff/sarod_channel.toml --only lock,design,bench,mutants
-step top-function signoff run signoff/sarod_top.toml --only lock,design,bench,mutants
+step channel-function signoff run signoff/sarod_channel.toml --only lock,design,bench,coverage,mutants
+step top-function signoff run signoff/sarod_top.toml --only lock,design,bench,coverage,mutants
 step channel-place make ci-place
 step channel-floorplan make check-floorplan
 step channel-early make early-channel
