@@ -16,7 +16,7 @@ SPARE_GAP = 10.0
 CHAIN_LIMIT = 500
 PLANNED_CHAIN_LIMIT = 450
 CHANNEL_LIMIT = 40.0
-MARGIN = 30.0
+MARGINS = {"north": 30.0, "west": 30.0, "east": 70.0}
 MARGIN_TOLERANCE = 1.0
 SCAN_FLOPS = "sg13g2_sdfrbpq_"
 FILL = "sg13g2_fill_"
@@ -216,7 +216,8 @@ def check_top():
     margins = {"north": die[3] - max(north_west[3], north_east[3]), "west": min(north_west[0], south_west[0]) - die[0],
                "east": die[2] - max(north_east[2], south_east[2])}
     for name, margin in margins.items():
-        item(f"{name} margin", abs(margin - MARGIN) <= MARGIN_TOLERANCE, f"{margin:.2f} um, {MARGIN:.0f} within {MARGIN_TOLERANCE:.0f}")
+        planned = MARGINS[name]
+        item(f"{name} margin", abs(margin - planned) <= MARGIN_TOLERANCE, f"{margin:.2f} um, {planned:.0f} within {MARGIN_TOLERANCE:.0f}")
     print(f"south strip {min(south_west[1], south_east[1]) - die[1]:.1f} um")
 
 

@@ -232,7 +232,8 @@ def check_top():
     vertical = north_west[1] - south_west[3]
     item("channels", near(horizontal, 40.0) and near(vertical, 40.0), f"{horizontal:.1f} um between columns, {vertical:.1f} um between rows")
     margins = (die[3] - north_west[3], north_west[0] - die[0], die[2] - north_east[2])
-    item("margins", all(near(margin, 30.0) for margin in margins), "north {:.1f}, west {:.1f}, east {:.1f} um".format(*margins))
+    item("margins", all(near(margin, planned) for margin, planned in zip(margins, (30.0, 30.0, 70.0))),
+         "north {:.1f}, west {:.1f}, east {:.1f} um".format(*margins))
     strip = south_west[1] - die[1]
     item("south strip", 150.0 <= strip <= 250.0, f"{strip:.1f} um")
     stats = [inst for inst in macros if inst.getMaster().getName() == STATS_MEMORY]

@@ -30,3 +30,11 @@ BLOCK_TYP_VIEWS = $(PARTITION_RESULTS)/sarod_channel_typ.lib
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_TCL = $(SAROD_ROOT)/flow/sarod_top/pdn.tcl
 export POST_PDN_TCL = $(SAROD_ROOT)/flow/sarod_top/supply_taps.tcl
+
+# Spread the ports along their windows, ten tracks apart. Packed beside the partitions' pins, the sensor ports
+# left no Metal3 track at the west edge and the merged ports none at the east edge.
+export PLACE_PINS_ARGS = -min_distance 10 -min_distance_in_tracks
+
+# Spread the top's own logic along the strip. At the common density of 0.65 it gathered within 700 um of the
+# statistics SRAMs, at up to 62% of the strip's area, and overflowed Metal2 to Metal4 there, with the rest of the strip empty.
+export PLACE_DENSITY = 0.30

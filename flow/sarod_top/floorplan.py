@@ -69,10 +69,10 @@ place = "place_macro -macro_name {%s} -location {%.3f %.3f} -orientation %s"
 for index, (x, y) in corners.items():
     command(place % (channels[index].getName(), x, y, "R0"))
 
-# Place the statistics SRAMs side by side in the middle of the south strip, pins facing north
+# Place the statistics SRAMs side by side in the south strip below the central channel, pins facing north
 memory_width = memories[0].getMaster().getWidth() / to_dbu
 memories.sort(key=lambda inst: inst.getName())
-middle = die_x1 / 2
+middle = west_x + width + column_channel / 2
 command(place % (memories[0].getName(), middle - STATS_GAP / 2 - memory_width, core_y0, "MX"))
 command(place % (memories[1].getName(), middle + STATS_GAP / 2, core_y0, "MX"))
 

@@ -8,6 +8,8 @@ import odb
 
 PARTITION = "sarod_channel"
 MARGIN = 30.0
+# The east margin holds the output registers, the merged ports and every partition output on its way to them
+EAST_MARGIN = 70.0
 CHANNEL = 40.0
 STRIP = 245.0
 PARTITION_HALO = 8.0
@@ -55,13 +57,13 @@ lane_pitch = round((height + CHANNEL) / lanes, 2)
 row_channel = lanes * lane_pitch - height
 
 # Place the 2x2 array above the south strip, with margins on the other three sides
-die_width = 2 * MARGIN + 2 * width + CHANNEL
+die_width = MARGIN + 2 * width + CHANNEL + EAST_MARGIN
 die_height = STRIP + 2 * height + row_channel + MARGIN
 free_area = die_width * die_height - 4 * width * height
 
 print(f"partition                  {width:.2f} x {height:.2f} um")
 print(f"die                        {die_width:.2f} x {die_height:.2f} um")
-print(f"  margins {MARGIN} um, channels {CHANNEL} and {row_channel:.2f} um, south strip {STRIP} um")
+print(f"  margins {MARGIN} um, east {EAST_MARGIN} um, channels {CHANNEL} and {row_channel:.2f} um, south strip {STRIP} um")
 print(f"top cells without buffers  {cell_area:10.0f} um2")
 print(f"statistics SRAMs           {macro_area:10.0f} um2")
 print(f"area outside partitions    {free_area:10.0f} um2, {100 * (cell_area + macro_area) / free_area:.1f}% used")
