@@ -59,8 +59,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# Supply taps: five on the outermost TopMetal2 lane of each rail at the south and north edges,
-# at the centres that flow/sarod_top/supply_taps.tcl prints for the current floorplan
+# Supply taps: five per rail in all, three on the outermost TopMetal2 lane of each rail at the south edge
+# and two at the north edge, at the centres that flow/sarod_top/supply_taps.tcl prints for the current floorplan
 [power]
-sources.VDD = [["TopMetal2", 406.48, 69.06], ["TopMetal2", 1219.44, 69.06], ["TopMetal2", 2032.40, 69.06], ["TopMetal2", 2845.36, 69.06], ["TopMetal2", 3658.32, 69.06], ["TopMetal2", 406.48, 2878.47], ["TopMetal2", 1219.44, 2878.47], ["TopMetal2", 2032.40, 2878.47], ["TopMetal2", 2845.36, 2878.47], ["TopMetal2", 3658.32, 2878.47]]
-sources.VSS = [["TopMetal2", 406.48, 31.09], ["TopMetal2", 1219.44, 31.09], ["TopMetal2", 2032.40, 31.09], ["TopMetal2", 2845.36, 31.09], ["TopMetal2", 3658.32, 31.09], ["TopMetal2", 406.48, 2916.43], ["TopMetal2", 1219.44, 2916.43], ["TopMetal2", 2032.40, 2916.43], ["TopMetal2", 2845.36, 2916.43], ["TopMetal2", 3658.32, 2916.43]]
+sources.VDD = [["TopMetal2", 684.13, 68.78], ["TopMetal2", 2052.40, 68.78], ["TopMetal2", 3420.67, 68.78], ["TopMetal2", 1026.20, 2878.18], ["TopMetal2", 3078.60, 2878.18]]
+sources.VSS = [["TopMetal2", 684.13, 30.81], ["TopMetal2", 2052.40, 30.81], ["TopMetal2", 3420.67, 30.81], ["TopMetal2", 1026.20, 2916.15], ["TopMetal2", 3078.60, 2916.15]]

@@ -1,6 +1,7 @@
 # Supply taps
 
-set taps_per_edge 5
+# Five taps per rail in all, three on the south edge and two on the north
+set taps_per_edge {south 3 north 2}
 set tap_length 20.0
 
 set block [ord::get_db_block]
@@ -23,7 +24,7 @@ proc edge_lanes {net layer die} {
   return [list [lindex $lanes 0] [lindex $lanes end]]
 }
 
-# Make five pins on each of those lanes, spread along the die, as the only supply pins
+# Make the taps on those lanes, spread evenly along each edge, as the only supply pins
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach bterm [$net getBTerms] { odb::dbBTerm_destroy $bterm }
@@ -32,8 +33,9 @@ foreach name {VDD VSS} {
   $bterm setIoType INOUT
   foreach lane [edge_lanes $net $layer $die] edge {south north} {
     lassign $lane y0 y1
-    for {set index 0} {$index < $taps_per_edge} {incr index} {
-      set x [expr {[$die xMin] + ($index + 0.5) * [$die dx] / $taps_per_edge}]
+    set taps [dict get $taps_per_edge $edge]
+    for {set index 0} {$index < $taps} {incr index} {
+      set x [expr {[$die xMin] + ($index + 0.5) * [$die dx] / $taps}]
       set half [expr {round($tap_length * $to_dbu / 2)}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {round($x) - $half}] $y0 [expr {round($x) + $half}] $y1
