@@ -7,7 +7,7 @@ LEVELS := sarod_channel sarod_top
 
 .PHONY: all test model-test unit-test bench mutants early check-floorplan signoff clean
 
-all: views
+all: handoff
 
 # Flow stages, views and hand-off
 include flow/flow.mk
@@ -32,11 +32,13 @@ bench:
 mutants:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only mutants || exit 1; done
 
-# Full sign-off of every level, partition first, then the own checks
-signoff: views
-	signoff run signoff/sarod_channel.toml
-	signoff run signoff/sarod_top.toml
-	$(MAKE) checks
+# Full sign-off of every level, partition first, then the own checks, carrying on past a failure
+signoff: $(channel_results)/6_filled.gds channel-power-sources $(top_results)/6_filled.gds
+	status=0; \
+	signoff run signoff/sarod_channel.toml || status=1; \
+	signoff run signoff/sarod_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -69,7 +69,16 @@ channel-route: $(channel_results)/5_route.odb
 $(channel_results)/6_final.gds: $(channel_results)/5_route.odb flow/sarod_channel/fill_rules.tcl flow/sarod_channel/fill_lanes.tcl
 	$(call ORFS,sarod_channel) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call ORFS,sarod_channel) do-gds
-channel-final: $(channel_results)/6_final.gds
+
+# Density fill in the GDS alone: Activ and GatPoly where no cell stands, and more metal than the flow's fill gives
+include flow/sarod_channel/lanes.mk
+DENSITY_FILL = klayout -b -r flow/density_fill.py -rd threads=$(NUM_FILL_THREADS)
+NUM_FILL_THREADS = 4
+$(channel_results)/6_filled.gds: $(channel_results)/6_final.gds flow/density_fill.py flow/sarod_channel/lanes.mk
+	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=partition -rd lane_pitch=$(TOP_LANE_PITCH) \
+	  -rd lane_offset=$(TOP_LANE_OFFSET) -rd lane_width=$(TOP_LANE_WIDTH) -rd lane_clearance=$(TOP_LANE_CLEARANCE) \
+	  -rd row_channel=$(TOP_ROW_CHANNEL)
+channel-final: $(channel_results)/6_filled.gds
 
 # Supply feed points of the sign-off configuration, where the top's TopMetal2 lanes cross the partition's straps
 channel-power-sources: $(channel_results)/6_final.gds flow/sarod_channel/power_sources.py
@@ -82,10 +91,10 @@ final: channel-final
 # Partition views for the top from the routed database, one corner per session so that each corner keeps its own
 # clock-to-output. The flow times slow and fast, and sign-off also reads the typical view.
 channel_views = $(addprefix $(channel_results)/sarod_channel,.lef _slow.lib _typ.lib _fast.lib)
-$(channel_views) &: $(channel_results)/6_final.gds flow/sarod_channel/views.tcl flow/sarod_channel/abstract.py
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+$(channel_views) &: $(channel_results)/6_final.gds flow/views.tcl flow/sarod_channel/abstract.py
+	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
+	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 	python3 flow/sarod_channel/abstract.py $(channel_views)
 views: $(channel_views)
 

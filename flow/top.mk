@@ -4,7 +4,7 @@
 
 TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk
 top_backend_files = flow/sarod_top/backend.mk flow/sarod_top/config.mk flow/common.mk
-partition_gds = $(channel_results)/6_final.gds
+partition_gds = $(channel_results)/6_filled.gds
 
 # Scan chains, the clock trunk and the trees, then repair against the built tree
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_backend_files) \
@@ -18,8 +18,15 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sar
 top-grt: $(top_results)/5_1_grt.odb
 
 # Detailed route and fill cells
-$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
-	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# Scripted ECO on the routed database, from its own extraction: setup and hold repair, routed again
+$(top_results)/5_3_fillcell.spef: $(top_results)/5_3_fillcell.odb flow/extract.tcl
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
+$(top_results)/5_route.odb: $(top_results)/5_3_fillcell.spef flow/sarod_top/eco.tcl constraints/sarod_top.shift.sdc
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(top_results)/5_4_eco.odb $@
 top-route: $(top_results)/5_route.odb
 
 # Metal fill and the final report with extraction
@@ -34,7 +41,7 @@ top-gds: $(top_results)/6_final.gds
 
 cts: top-cts
 route: top-route
-final: top-gds
+final: top-fill
 
 # Layout pictures of the top after global and detailed routing
 runs/images/sarod_top_global_route.png: $(top_results)/5_1_grt.odb
@@ -42,3 +49,31 @@ runs/images/sarod_top_global_route.png: $(top_results)/5_1_grt.odb
 runs/images/sarod_top_routed.png: $(top_results)/6_final.odb
 	IMAGE_DATABASE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
 top-images: runs/images/sarod_top_global_route.png
+
+# Top views for the chip's integrator, one corner per session as for the partition
+top_views = $(addprefix $(top_results)/sarod_top,.lef _slow.lib _typ.lib _fast.lib)
+$(top_views) &: $(top_results)/6_final.odb flow/views.tcl
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+top-views: $(top_views)
+
+# Hand-off: the filled GDS with the partitions merged, the netlists, parasitics, constraints, abstracts and timing views
+HANDOFF = build/handoff
+.PHONY: handoff top-views
+handoff: $(top_results)/6_filled.gds $(top_views) $(channel_views)
+	mkdir -p $(HANDOFF)
+	cp $(top_results)/6_filled.gds $(HANDOFF)/sarod_top.gds
+	cp $(top_results)/6_final.v $(HANDOFF)/sarod_top.v
+	cp $(top_results)/6_final.spef $(HANDOFF)/sarod_top.spef
+	cp $(channel_results)/6_final.v $(HANDOFF)/sarod_channel.v
+	cp $(channel_results)/6_final.spef $(HANDOFF)/sarod_channel.spef
+	cp constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc $(HANDOFF)/
+	cp $(top_views) $(channel_views) $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF):"; ls -l $(HANDOFF)
+
+# Density fill of the top in the GDS alone, outside the partitions, which carry their own
+$(top_results)/6_filled.gds: $(top_results)/6_final.gds flow/density_fill.py
+	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=top -rd partitions=sarod_channel
+top-fill: $(top_results)/6_filled.gds
+.PHONY: top-fill

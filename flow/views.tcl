@@ -1,4 +1,4 @@
-# Partition views
+# Timing views and abstract of a level
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set view_corner $::env(CORNERS)

@@ -4,7 +4,7 @@ design = "designs/sarod_channel.json"
 [files]
 synth = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/1_2_yosys.v"
 odb = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb"
-gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.gds"
+gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds"
 
 [[mode]]
 name = "func"

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/sarod_top/results/ihp-sg13g2/sarod_top/base/1_2_yosys.v"
 odb = "build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb"
-gds = "build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.gds"
+gds = "build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_filled.gds"
 
 [[mode]]
 name = "func"
@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "sarod_channel"
 lef = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel.lef"
-gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.gds"
+gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds"
 lib = { slow = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_slow.lib", typical = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_typ.lib", fast = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_fast.lib" }
 
 [[crossing]]
@@ -62,5 +62,5 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # Supply taps: five per rail in all, three on the outermost TopMetal2 lane of each rail at the south edge
 # and two at the north edge, at the centres that flow/sarod_top/supply_taps.tcl prints for the current floorplan
 [power]
-sources.VDD = [["TopMetal2", 684.13, 68.78], ["TopMetal2", 2052.40, 68.78], ["TopMetal2", 3420.67, 68.78], ["TopMetal2", 1026.20, 2878.18], ["TopMetal2", 3078.60, 2878.18]]
-sources.VSS = [["TopMetal2", 684.13, 30.81], ["TopMetal2", 2052.40, 30.81], ["TopMetal2", 3420.67, 30.81], ["TopMetal2", 1026.20, 2916.15], ["TopMetal2", 3078.60, 2916.15]]
+sources.VDD = [["TopMetal2", 684.13, 69.06], ["TopMetal2", 2052.40, 69.06], ["TopMetal2", 3420.67, 69.06], ["TopMetal2", 1026.20, 2878.47], ["TopMetal2", 3078.60, 2878.47]]
+sources.VSS = [["TopMetal2", 684.13, 31.09], ["TopMetal2", 2052.40, 31.09], ["TopMetal2", 3420.67, 31.09], ["TopMetal2", 1026.20, 2916.43], ["TopMetal2", 3078.60, 2916.43]]

@@ -25,17 +25,11 @@ export DECAP_PERCENT = 5.5
 # Hold margin of the ECO, which covers the 12% lower RC that sign-off takes at the fast corner
 export ECO_HOLD_MARGIN = 0.1
 
-# Fill below TopMetal1 and on TopMetal2 outside the top's supply lanes.
-# The top repeats its lanes a whole number of times over a partition and its 40 um row channel,
-# so their place in the partition follows from its height.
+# Fill below TopMetal1 and on TopMetal2 outside the top's supply lanes
 export USE_FILL = 1
 export PRE_DENSITY_FILL_TCL = $(SAROD_ROOT)/flow/sarod_channel/fill_rules.tcl
 export POST_DENSITY_FILL_TCL = $(SAROD_ROOT)/flow/sarod_channel/fill_lanes.tcl
-export TOP_ROW_CHANNEL = 40.0
-export TOP_LANE_PITCH = 75.6
-export TOP_LANE_OFFSET = 13.6
-export TOP_LANE_WIDTH = 10.0
-export TOP_LANE_CLEARANCE = 6.0
+include $(SAROD_ROOT)/flow/sarod_channel/lanes.mk
 
 # Stream the SRAMs' layout with the cells
 export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -21,10 +21,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/post_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
+# No repair between global and detailed routing: the incremental route after it stopped on a corrupted edge usage
+# ([ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed, usage=65535, T19). Timing is repaired on the
+# routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # GDS: the partitions from their routed run, and the SRAMs from the kit
-export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_final.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_filled.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)
+
+# Six threads from the clock tree on, as for the partition
+export NUM_CORES = 6
 
 # Routing resources kept for pin access in the top's sparse rows
 export TOP_METAL2_ADJUSTMENT = 0.4
 export TOP_METAL3_ADJUSTMENT = 0.3
 export TOP_TOPMETAL1_ADJUSTMENT = 0.0
+
+# Hold margin of the ECO, which covers the 12% lower RC that sign-off takes at the fast corner
+export ECO_HOLD_MARGIN = 0.1
