@@ -4,7 +4,6 @@ import json
 import math
 import os
 import re
-import sys
 import time
 
 import pya
@@ -15,7 +14,7 @@ started = time.time()
 def argument(name, default=None):
     value = globals().get(name, default)
     if value is None:
-        sys.exit(f"density_fill: give -rd {name}=...")
+        raise RuntimeError(f"density_fill: give -rd {name}=...")
     return value
 
 
@@ -23,7 +22,7 @@ input_path = argument("input")
 output_path = argument("output")
 level = argument("level")
 if level not in ("partition", "top"):
-    sys.exit(f"density_fill: level is partition or top, not {level}")
+    raise RuntimeError(f"density_fill: level is partition or top, not {level}")
 tile_size = float(argument("tile", "200"))
 threads = int(argument("threads", "4"))
 kit = argument("kit", os.path.join(os.environ.get("PDK_ROOT", "/"), "ihp-sg13g2"))
@@ -50,7 +49,7 @@ gds_layers = {
 layout = pya.Layout()
 layout.read(input_path)
 if len(layout.top_cells()) != 1:
-    sys.exit(f"density_fill: {input_path} has {len(layout.top_cells())} top cells")
+    raise RuntimeError(f"density_fill: {input_path} has {len(layout.top_cells())} top cells")
 top = layout.top_cell()
 dbu = layout.dbu
 grid = round(rules["grid"] / dbu)
@@ -145,7 +144,7 @@ if level == "top":
         if instance.cell.name in partition_names:
             partitions.insert(instance.bbox())
     if partitions.is_empty():
-        sys.exit(f"density_fill: no instance of {', '.join(sorted(partition_names))} in {top.name}")
+        raise RuntimeError(f"density_fill: no instance of {', '.join(sorted(partition_names))} in {top.name}")
     partitions.merge()
     print(f"density_fill: {partitions.count()} partition outlines kept clear")
 
@@ -377,7 +376,9 @@ for spec in specs:
     earlier = pya.Region()
     if name in refill and name in filled and gds_layers[f"{name}.filler"] in indexes:
         index = indexes[gds_layers[f"{name}.filler"]]
-        earlier.insert(top.begin_shapes_rec(index))
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_cells([cell_index for cell_index, holds_shapes in placed.items() if holds_shapes])
+        earlier.insert(shapes)
         for holder in [top] + [layout.cell(cell_index) for cell_index, holds_shapes in placed.items() if not holds_shapes]:
             holder.shapes(index).clear()
         print(f"density_fill: {name} refilled, {earlier.count()} earlier fill shapes removed")
