@@ -64,13 +64,15 @@ proc path_length {points} {
   return $total
 }
 
-# Add a buffer at a point, driven by a net, and return its output net
+# Add a buffer at a point, driven by a net, and return its output net.
+# The net's name differs from the buffer's, since a SPEF reader takes a node of a net that is named like an
+# instance for a pin of that instance (STA-1652, T20).
 proc add_buffer {block master name x y input to_dbu} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm X] connect $output
   lappend ::clock_trunk_cells $inst
   lappend ::clock_trunk_nets $output

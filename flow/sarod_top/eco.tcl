@@ -46,6 +46,15 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
 }
+
+# Drop the wires of the nets that the detailed router left in a violation too. It left four shorts of two
+# neighbouring TopMetal1 runs over the south-west partition (T20).
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set nets $name $net }
+}
+close $file
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

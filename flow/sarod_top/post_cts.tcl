@@ -80,7 +80,7 @@ proc add_delay {cell index tap loads} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay$index]
   $inst setLocation {*}[$driver getLocation]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_delay$index]
+  set output [odb::dbNet_create $block clock_delay${index}_out]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || ![regexp $loads [[$iterm getInst] getName]]} continue
     $iterm disconnect
@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sram_leaf$sram_index]
   $leaf setLocation {*}[[[$old getFirstOutput] getInst] getLocation]
   $leaf setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clock_sram_leaf$sram_index]
+  set output [odb::dbNet_create $block clock_sram_leaf${sram_index}_out]
   $output setSigType CLOCK
   $clock_pin disconnect
   [$leaf findITerm A] connect $branch

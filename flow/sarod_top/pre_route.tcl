@@ -76,7 +76,7 @@ proc corridor {block master name driver_net x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach iterm [$driver_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     $iterm disconnect
