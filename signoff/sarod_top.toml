@@ -27,6 +27,14 @@ lef = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel.l
 gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds"
 lib = { slow = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_slow.lib", typical = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_typ.lib", fast = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_fast.lib" }
 
+# The raw core reset into the partitions, whose own synchronizers release it, as the partition's run checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_channel0.rst_n", "u_channel1.rst_n", "u_channel2.rst_n", "u_channel3.rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw rst_n and releases it through its own sarod_reset_sync, whose reset crossing the partition's own run passes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
@@ -52,6 +60,17 @@ reason = "held access, stable while the request level is 1 and read by the core 
 scheme = "qualified"
 from = ["u_regport.read_hold"]
 reason = "read data, stable while the completion level is 1 and taken by the port only after its synchronizer"
+
+# Zero pad bits of the merged streams and the ignored byte offset of the register address
+[[allow]]
+what = "constant_output"
+names = ["merged0_tdata[20]", "merged0_tdata[21]", "merged0_tdata[22]", "merged0_tdata[23]", "merged1_tdata[20]", "merged1_tdata[21]", "merged1_tdata[22]", "merged1_tdata[23]", "merged2_tdata[20]", "merged2_tdata[21]", "merged2_tdata[22]", "merged2_tdata[23]", "merged3_tdata[20]", "merged3_tdata[21]", "merged3_tdata[22]", "merged3_tdata[23]"]
+reason = "bits 23:20 of each merged stream are zero, as the interface page gives, so that tdata is a whole number of bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and the interface page gives bits 1:0 of reg_addr as ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }
