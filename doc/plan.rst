@@ -359,22 +359,30 @@ Utilization is standard-cell area, without fill and decap, plus macro area,
 over the core area. It is 52% in each partition, measured on the routed
 database.
 
-============================================= =========================
-Item                                          Value
-============================================= =========================
-SRAM 1024x64                                  784.48 x 336.46 um
-three SRAMs                                   0.792 mm2
-logic, 18,000 cells of about 22 um2           0.40 mm2
-core at 52%                                   2.28 mm2
-partition at 1.5:1                            about 1,860 x 1,240 um
-channels between partitions                   40 um
-south strip (top logic, statistics SRAMs)     about 200 um
-north, west and east margins                  30 um
-die                                           about 3,820 x 2,750 um
-============================================= =========================
+============================================= ========================= ===========================
+Item                                          Planned                   Implemented (P7, T20)
+============================================= ========================= ===========================
+SRAM 1024x64                                  784.48 x 336.46 um        784.48 x 336.46 um
+three SRAMs                                   0.792 mm2                 0.792 mm2
+logic                                         18,000 cells, 0.40 mm2    29,427 cells, 0.57 mm2
+partition at 1.5:1                            about 1,860 x 1,240 um    1,982.40 x 1,326.78 um
+channels between partitions                   40 um                     40 um and 39.96 um
+south strip (top logic, statistics SRAMs)     about 200 um              245 um
+north and west margins                        30 um                     30 um
+east margin                                   30 um                     70 um
+die                                           about 3,820 x 2,750 um    4,104.80 x 2,968.52 um
+============================================= ========================= ===========================
 
 The tree and repairs add 15 to 20% to the cell area, so the partition outline
 is set from the first placed area times 1.18 and checked again after routing.
+The implemented partition has 69% more cells than planned with five search
+columns, which sets its outline. The row channel is 39.96 um, so that the
+top's supply lanes fall at the same place over both partition rows. The strip
+grew to 245 um to leave room above the statistics SRAMs for the nets that run
+east and west under the central channel. The east margin is 70 um because it
+holds the output registers near the east edge, the 108 merged ports and every
+partition's merged outputs on their way to them, which overflowed the router's
+capacity in a 30 um margin.
 
 Inside a partition (R0) ``u_sram0`` and ``u_sram1`` sit side by side on the
 north edge with their pins facing south. ``u_sram2`` sits on the south edge at
@@ -403,14 +411,35 @@ that are their supply pins. These carry the north-south current and meet the
 layer's minimum density without fill. The top has TopMetal2 straps over the
 whole die, on lanes fixed relative to the partition origin, joined by vias to
 the partitions' TopMetal1, and its own grid in the strip, channels and
-margins. Supply enters through five TopMetal2 taps per rail on the north and
-south edges.
+margins. Supply enters through five TopMetal2 taps per rail in all, three on
+the south edge and two on the north edge, each spread evenly along its edge on
+the outermost lane of its rail.
 
 The static drop limit, 2% at 1.25 times the peak workload's power, is 1.6% at
 the workload's power. It is split into 0.5% within a partition and 1.1% in the
 top grid, because the long north-south run is the top's. The partition's
 check is fed at the points where the top's TopMetal2 lanes cross its
-TopMetal1 straps. The SRAMs alone draw about 16 mW per channel (92 pJ a read,
+TopMetal1 straps. The top's check is fed at its five taps per rail. It reads
+each partition's TopMetal1 supply pins from the partition abstract as wires of
+its own grid, joined to the TopMetal2 lanes by the vias of the top's macro
+grid, so the north-south current over the partitions runs on those straps in
+the top's check and not in the partition's. The sign-off command draws each
+partition's power (the partition's own run, 47.3 mW in P7) at one node of the
+partition instance, at its centre, and not at the crossing points. The SRAMs alone draw about 16 mW per channel (92 pJ a read,
 111 pJ a write). Decap is at least 5% of each partition's standard-cell area,
 and spare-cell groups with tied inputs and one scan flop lie on a grid so that
 every cell is within 150 um of one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8c89a89``. From then on every landing also runs
+the coverage check at both levels, which needs 90% of the RTL's lines and
+branches. Later changes to the netlist are made as ECOs on the routed
+database.
+
+The die outline follows from the partition outline at 52% planned
+utilization, the 40 um channels, the 245 um south strip and the margins above.
+It is 4,104.80 x 2,968.52 um, or 12,185,181 um2. The top's outline is written
+by its floorplan step from the partition abstract, so a change of the
+partition outline moves it.

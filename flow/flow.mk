@@ -131,10 +131,10 @@ early-channel:
 early-top: build/sarod_top/synth.v
 	signoff run signoff/sarod_top.toml --early build/sarod_top/synth.v
 
-# Layout pictures for runs/images, the partition routed and the top placed
+# Layout pictures for runs/images, both levels routed, the top with its TopMetal2 lanes hidden too
 .PHONY: images
-images: $(channel_results)/6_final.gds build/sarod_top/placed.odb
+images: $(channel_results)/6_final.gds $(call results,sarod_top)/6_final.gds
 	IMAGE_DATABASE=$(channel_results)/6_final.odb IMAGE_FILE=runs/images/sarod_channel_routed.png IMAGE_RESOLUTION=4 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
-	IMAGE_DATABASE=build/sarod_top/placed.odb IMAGE_FILE=runs/images/sarod_top_placed.png IMAGE_RESOLUTION=8 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
+	IMAGE_DATABASE=$(call results,sarod_top)/6_final.odb IMAGE_FILE=runs/images/sarod_top_routed.png IMAGE_RESOLUTION=8 \
+	  IMAGE_HIDDEN_LAYERS="TopMetal1 TopMetal2" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl

@@ -1,5 +1,9 @@
 # Layout picture
 
-# Hide the TopMetal1 straps, which cover the cells
+# Hide the supply straps on the layers that cover the cells, TopMetal1 unless told otherwise
 read_db $::env(IMAGE_DATABASE)
-save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Layers/TopMetal1 false} $::env(IMAGE_FILE)
+set hidden [expr {[info exists ::env(IMAGE_HIDDEN_LAYERS)] ? $::env(IMAGE_HIDDEN_LAYERS) : "TopMetal1"}]
+foreach layer $hidden {
+  gui::set_display_controls Layers/$layer visible false
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

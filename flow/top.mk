@@ -43,10 +43,8 @@ cts: top-cts
 route: top-route
 final: top-fill
 
-# Layout pictures of the top after global and detailed routing
+# Layout picture of the top after global routing
 runs/images/sarod_top_global_route.png: $(top_results)/5_1_grt.odb
-	IMAGE_DATABASE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
-runs/images/sarod_top_routed.png: $(top_results)/6_final.odb
 	IMAGE_DATABASE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
 top-images: runs/images/sarod_top_global_route.png
 

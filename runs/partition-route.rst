@@ -148,5 +148,67 @@ the insertion delay:
    FAIL  insertion delay: latest of 4801 registers at 2.173 ns (limit 2.0)
 
 Decap is 2,966 cells of 32,184 um2, 5.58% of the 576,335 um2 of standard
-cells. The picture ``images/sarod_channel_routed.png`` is of this database.
+cells.
 
+
+Rebuild from synthesis (P7)
+---------------------------
+
+P7 rebuilt the partition from a clean build folder on the RTL of ``8c89a89``
+with the constraints that hold ``test_mode`` at 0, through every stage of
+``make channel-final`` (94 minutes on six threads), and then the views, the
+density fill and the supply feed points. The stages ended as follows.
+
+.. code-block:: text
+
+   clock tree:  worst slack max 0.01, worst slack min 0.03, tns max 0.00
+   decap: 2931 cells, 31930 um2, 5.61% of 569096 um2 of standard cells
+   spare cells: 72 groups, every cell within 139.9 um of a spare flop
+   detailed route:  [INFO DRT-0199]   Number of violations = 0.
+   ECO: [INFO RSZ-0032] Inserted 10 hold buffers.   eco: 1007 nets to route again
+   ECO route:       [INFO DRT-0199]   Number of violations = 0.
+   VDD: 26 TopMetal1 straps, 442 feed points
+   VSS: 26 TopMetal1 straps, 468 feed points
+
+The density fill in the GDS (``flow/density_fill.py``) was run twice. The
+first version left TopMetal2 at 13.1%, since the flow's own fill took the
+strips between the top's lanes, and the sign-off run below read that GDS.
+The second replaces the flow's TopMetal2 fill:
+
+.. code-block:: text
+
+   layer        before    after   shapes  global rule
+   Activ        29.15%   31.16%     4210  35% to 55%
+   GatPoly      20.05%   20.05%        0  at least 15%
+   Metal1       27.08%   40.56%    58413  35% to 60%
+   Metal2       29.03%   38.02%    26784  35% to 60%
+   Metal3       31.71%   38.43%    23271  35% to 60%
+   Metal4       37.50%   39.26%     9803  35% to 60%
+   Metal5       38.36%   39.22%     4680  35% to 60%
+   TopMetal1    25.94%   25.94%        0  25% to 70%
+   TopMetal2    12.63%   25.83%    10488  25% to 70%
+
+Activ cannot reach 35% outside the cells. Cell outlines cover 95.3% of the
+partition, fill cells among them (301,300 ``sg13g2_fill_2`` on 1.09 mm2 at
+about 17% Activ), and no device layer may be drawn over a cell. The kit's
+``sg13g2_decap_8`` has 37.7% Activ, so decap in place of fill cells, inserted
+before detailed routing as the flow already does for its 5.6%, is the fix.
+Replacing fill with decap on 0.70 mm2 (122% of the cell area) adds about 5.3
+points. A trial of that from the global route database (variant ``decap``,
+56,130 decap cells) was stopped in detailed routing to free the machine, at
+463 violations in its third pass, so its routing time and result are not
+known.
+
+The own checks on the routed database and its final netlist:
+
+.. code-block:: text
+
+   PASS  utilization: 52.86% (571948 um2 cells without fill and decap, 791838 um2 macros, 2580088 um2 core), target 52% within 1.5 points
+   PASS  decap: 5.58% (31930 um2 of decap against 571948 um2 of cells), at least 5%
+   PASS  spare reach: 29427 cells, farthest output572 at 147.3 um from a spare scan flop, 0 beyond 150 um
+   PASS  chain 0: scan_in[0] to scan_out[0], 400 flops of sarod_channel (limit 500)
+   PASS  chain 9: 396 flops from scan_in[9] to scan_out[9], 860 bits intact (limit 500)
+   18 passed, 0 failed      (floorplan targets)
+   17 passed, 0 failed      (scan shift, all 12 chains intact)
+
+The picture ``images/sarod_channel_routed.png`` is of this database.

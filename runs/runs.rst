@@ -2,11 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Times are at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty, on ideal
-clocks before the clock tree. Hold is the flow's figure over both corners
-before hold repair, which waits for the clock tree. Cells are placed standard
-cells, area is standard-cell area. Global routing and DRC have not been run
-yet, so their columns are empty.
+(1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty. Before the
+clock tree they are on ideal clocks; hold is then the flow's figure over both
+corners before hold repair. Overflow is the global router's figure, DRC the
+detailed router's violations or the KLayout deck's markers where the row says
+so. Cells are placed standard cells, area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,77 @@ yet, so their columns are empty.
      - not counted
      - not counted
 
+   * - P7
+     - ``sarod_channel``
+     - GDS and whole sign-off run
+     - met at every corner
+     - 0.00
+     - met at every corner
+     - 0
+     - 0 routing; KLayout: AFil.g, TM2.c
+     - 29,427
+     - 571,948
+   * - T16
+     - ``sarod_top``
+     - first global route, views of P7's placed database
+     - not meaningful
+     - not meaningful
+     - not meaningful
+     - 4,387
+     - not run
+     - not counted
+     - not counted
+   * - T17
+     - ``sarod_top``
+     - first global route, views of P7's placed database
+     - not meaningful
+     - not meaningful
+     - not meaningful
+     - 3,218
+     - not run
+     - not counted
+     - not counted
+   * - T18
+     - ``sarod_top``
+     - first global route
+     - not run
+     - not run
+     - not run
+     - 3,800
+     - not run
+     - not counted
+     - not counted
+   * - T19
+     - ``sarod_top``
+     - global route, stopped in the incremental route after repair
+     - -0.91 after the clock tree
+     - -49.08 after the clock tree
+     - 0.03 after the clock tree
+     - 2,595
+     - not run
+     - not counted
+     - not counted
+   * - T20
+     - ``sarod_top``
+     - GDS and whole sign-off run, without the ECO
+     - -7.46 (T20a)
+     - -150 (T20a)
+     - -0.025 (T20a)
+     - 2,595
+     - 4 routing (TopMetal1 shorts); KLayout not finished
+     - 9,515
+     - 155,351
+   * - T21
+     - ``sarod_top``
+     - ECO on T20's routed database, not used: clock trunk nets open
+     - -3.34
+     - -85.01
+     - met
+     - not run
+     - 4 routing, 9 opens
+     - not counted
+     - not counted
+
 Records:
 
 - ``search-width.rst``: P1 and P2, which set ``SEARCH_COLS`` and gave every
@@ -199,8 +270,9 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T15, the top's global route.
-- ``partition-route.rst``: P4 to P6, the partition's clock tree, routing, its
-  first whole sign-off run and the hold ECO.
+- ``top-route.rst``: T3 to T21, the top's global and detailed route, its
+  first sign-off checks and the ECO.
+- ``partition-route.rst``: P4 to P7, the partition's clock tree, routing, its
+  whole sign-off runs, the hold ECO and the density fill.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.

@@ -496,3 +496,189 @@ such nets then ran along the margin (5,378 um), but the overflow rose to 1,473
 with the same bottleneck, and timing at global route to -0.28 ns of setup (TNS
 -0.52 ns) with the same -0.28 ns of hold. The diodes were taken out again, and
 the stage was run again to T14's figures.
+
+T16 to T19: a wider east margin, spread ports and a sparser strip
+-----------------------------------------------------------------
+
+The partition was rebuilt from synthesis in P7, so these runs could not start
+from T14's database. T16 and T17 ran on views written from P7's placed
+database with ideal clocks, to judge floorplan changes while the partition
+was being routed. Their timing is not meaningful, and a first attempt stopped
+in global placement because the placed partition's ``scan_en`` pin, not yet
+buffered, read 21.2 pF in its timing view:
+
+.. code-block:: text
+
+   [CRITICAL RSZ-2008] buffering pin input762/X: wire step options empty
+
+The views of T16 and T17 set that pin to 0.01 pF. Overflow figures here are
+the first global route, before any repair, on the stage's own settings.
+
+- T16 widened the east margin from 30 to 70 um. The first route overflowed by
+  4,387 with its bottleneck at the west edge, ``(3, 0, 109)``. The layout
+  picture showed the sensor and merged ports packed into short stretches of the
+  die edge beside the partitions' pins.
+- T17 spread the ports ten tracks apart (``PLACE_PINS_ARGS``). Overflow fell to
+  3,218.
+- T18 was the first run on the routed views of P7, with both changes, and
+  overflowed by 3,800. Counting global-route guides per 7.2 um gcell against
+  the tracks of each layer put nearly all of the excess in the south strip
+  between x 1,400 and 2,800 um, where the placer had gathered the top's logic
+  at up to 62% of the strip's area (200 um bins), with the rest of the strip
+  empty. The top's placement density then went from 0.65 to 0.30.
+- T19 spread the strip's logic over x 1,000 to 3,400 um at 30% at most and
+  overflowed by 2,595, now with its bottleneck at the central channel's mouth
+  into the strip, ``(3, 281, 33)``. Its setup after the tree was -0.91 ns, on
+  ``scan_en`` into the scan flops of the register port and the far partition.
+  The stage's repair then stopped in its incremental route:
+
+.. code-block:: text
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net net6281. The following pins are not covered: place6027/A .
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (396, 18) usage=65535 limit=3100
+
+Fixes that followed: the functional constraints hold ``scan_en`` at 0, as
+they hold ``test_mode`` (the change of ``scan_en`` between shift and capture
+is then timed at neither mode of the top), the global route stage skips its
+repair, and a scripted ECO on the routed database repairs setup and hold
+instead.
+
+=========================== ========= ========= ========= =========
+First global route          T16       T17       T18       T19
+=========================== ========= ========= ========= =========
+partition views             placed    placed    routed    routed
+east margin (um)            70        70        70        70
+ports                       packed    spread    spread    spread
+placement density           0.65      0.65      0.65      0.30
+overflow                    4,387     3,218     3,800     2,595
+=========================== ========= ========= ========= =========
+
+T20: detailed route, GDS and the first sign-off of the top
+----------------------------------------------------------
+
+T20 continued T19's clock tree database with the global route stage that skips
+the repair, and routed it in detail (76 minutes on six threads). The router
+went from 15,543 violations after its first pass to 1,319 after the second and
+1 to 4 in its last passes, with three rounds of antenna repair (39, 5 and 3
+diodes). It left four shorts of two neighbouring TopMetal1 nets over the
+south-west partition:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:net5970 net:net5972
+   	bbox = (755.1800, 353.1800) - (756.8200, 354.8200) on Layer TopMetal1
+
+The stages after it were run directly, without the ECO that ``make`` puts
+between routing and fill. The final report's extraction then met nets named
+exactly like the buffers that drive them:
+
+.. code-block:: text
+
+   [WARNING STA-1652] .../6_final.spef line 469124, pin corridor_u_channel1_28:18 not found.
+
+The 138 such nets of the trunk, the corridor repeaters and the delay cells
+were renamed in the final database before the GDS was written (the scripts
+now name them apart), and the top's GDS was filled in 939 s. Activ stays
+below its minimum at the top too, because the partitions bring theirs:
+
+.. code-block:: text
+
+   Activ        29.50%   31.04%    11977  35% to 55%
+   Metal2       33.40%   38.07%    49564  35% to 60%
+   TopMetal1    25.92%   28.56%     8476  25% to 70%
+   TopMetal2    48.09%   48.09%        0  25% to 70%
+
+No whole sign-off run of the top was made, since one takes longer than was left, so the top
+was judged in three runs with ``--only``, each with its own ``--out``: T20a
+with every check but mutants and the decks, T20b with the decks, and T20d
+with power and IR once the partitions' own power was given to the check. The
+tool's own lines of T20a:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 20 s
+   FAIL  crossings    6 of 7 items passed, 23 s
+   FAIL  electrical   7 of 19 items passed, 215 s
+           fail slew/func/slow_1p08V_125C: 224 pins over; worst partition_antenna91/A 17.75 ns (at most 2.507), partition_antenna92/A 14.45 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 96 pins over; worst input805/X 1854 fF (at most 300), input806/X 1602 fF (at most 300)
+   FAIL  slack        34 of 39 items passed, 215 s
+           fail setup/func/slow_1p08V_125C: -7.4587 ns (at least 0), scan_in[4] to u_channel0/scan_in[4]; 95 of 2780 endpoints miss, by 150 ns in all
+   FAIL  routing      4 of 6 items passed, 275 s
+           fail shorts: 1 shorts: net5970 to net5972 on TopMetal1 at 756.140 462.000 um
+   FAIL  clocks       14 of 16 items passed, 301 s
+           fail slew/func/typ_1p20V_25C: 415.36 ps (at most 150), u_stats.record_zone[4]$_DFFE_PP_/CLK; 2 of 1185 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+Bench, coverage, gatesim, equiv, rtl, antenna, placement, parasitics, grid,
+macros, power, sdc, constrained, exceptions and corners passed. Structure and
+crossings failed on the zero pad bits of the merged streams, the ignored
+``reg_addr`` bits 1:0 and the raw ``rst_n`` into the partitions; with their
+entries in the configuration both pass on the same database. The timing and
+electrical misses are the long nets that nothing buffered after global
+routing, among them the scan inputs of the north-west partition, which cross
+the south-west partition on TopMetal1 with no site for a repeater. Without the
+partitions' power the static drop was 0.42%; with 47.3 mW for each partition
+(T20d) it was 18.1% on VDD and 9.7% on VSS:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 216 s
+           fail drop/VSS: 9.6725 % (at most 1.1), 116 mV at clkbuf_4_1__f_clock_margin (4085.04, 974.85)
+           fail drop/VDD: 18.064 % (at most 1.1), 217 mV at clkbuf_4_2__f_clock_margin (4075.44, 979.527)
+
+The voltage file shows each partition drawn at a single Metal1 node at its
+centre, 0.984 V for the south partitions and 1.191 V for the north ones, so
+the check does not spread a partition's current over its straps. The path
+from those nodes to the grid has not been read yet.
+
+The own checks on T20's final netlist and parasitics, with the partition of
+P7:
+
+.. code-block:: text
+
+   scan shift:        61 passed, 0 failed (56 chains, every one intact)
+   four-state:        48 passed, 0 failed
+   floorplan targets: 66 passed, 1 failed
+     FAIL  spare reach: no spare group with a scan flop matches '^spare_'
+     PASS  east margin: 69.92 um, 70 within 1
+   clock tree:        8 passed, 0 failed
+     PASS  insertion/slow_1p08V_125C: 4.063 ns at u_channel1/u_interp.line[517]$_DFF_PN0_/CLK, at most 5.1
+     PASS  skew/slow_1p08V_125C: 0.428 ns from u_channel3/u_input.short_pixel[10]$_DFF_PN0_/CLK at 3.635 to u_channel1/u_interp.line[517]$_DFF_PN0_/CLK at 4.063, at most 0.8
+   flat timing:
+     FAIL  setup/func/slow_1p08V_125C: WNS -10.491 ns, TNS -172.796 ns
+     FAIL  hold/func/fast_1p32V_m40C: WNS -0.056 ns, TNS -0.214 ns
+     FAIL  setup/shift/slow_1p08V_125C: WNS -0.367 ns, TNS -6.779 ns
+
+The top has no spare cells yet. The flat setup miss of -10.49 ns is at
+``u_channel0``'s scan data pins behind the same unbuffered ``scan_in`` nets,
+and -4.52 ns at the statistics SRAMs' data pins.
+
+T21: the ECO on T20's routed database
+-------------------------------------
+
+T21 ran ``flow/sarod_top/eco.tcl`` on a copy of T20's routed database
+(variant ``eco``): 55 buffers in 96 nets and 43 resized cells from
+``repair_design``, setup from -2.49 to -1.59 ns on its estimate, 159 hold
+buffers in both modes, and 575 nets routed again in 36 minutes with 4
+violations left. The repair could not buffer the scan input nets:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver input805/X
+
+Its timing and layout checks (T21, ``--only`` with its own configuration
+copy) show that the ECO took the clock trunk apart. Detailed placement moved
+trunk buffers, and their nets, routed again, came out open:
+
+.. code-block:: text
+
+   FAIL  routing      3 of 8 items passed, 123 s
+           fail opens: 9 of 9355 signal nets open: clock_south_3_5_out (clock_south_3_6/A on Metal1 at 3355.010 209.995 um does not reach clock_south_3_5/X), ...
+   FAIL  slack        37 of 39 items passed, 79 s
+           fail setup/func/slow_1p08V_125C: -3.3438 ns (at least 0), u_stats.op_word[6]$_DFFE_PP_/Q to u_stats.u_sram_ghost.u_macro/A_DIN[1]; 59 of 2780 endpoints miss, by 85.01 ns in all
+
+So T21 is not used. The ECO has to keep the trunk's cells fixed and its nets
+out of the rerouted set, and the scan inputs of the north partitions need a
+repeater in the row channel before global routing, as the sensor inputs have.

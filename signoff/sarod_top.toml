@@ -81,5 +81,7 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # Supply taps: five per rail in all, three on the outermost TopMetal2 lane of each rail at the south edge
 # and two at the north edge, at the centres that flow/sarod_top/supply_taps.tcl prints for the current floorplan
 [power]
+# Each partition draws the power of its own run on the workload (P7, 47.3 mW), which its Liberty view does not carry
+macro_mw.sarod_channel = 47.3
 sources.VDD = [["TopMetal2", 684.13, 69.06], ["TopMetal2", 2052.40, 69.06], ["TopMetal2", 3420.67, 69.06], ["TopMetal2", 1026.20, 2878.47], ["TopMetal2", 3078.60, 2878.47]]
 sources.VSS = [["TopMetal2", 684.13, 31.09], ["TopMetal2", 2052.40, 31.09], ["TopMetal2", 3420.67, 31.09], ["TopMetal2", 1026.20, 2916.43], ["TopMetal2", 3078.60, 2916.43]]

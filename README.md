@@ -10,44 +10,54 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-![Routed channel partition](runs/images/sarod_channel_routed.png)
+The design is **not signed off**. The RTL is frozen, and the RTL,
+testbenches and reference model pass at both levels. Both levels are routed
+to a filled GDS, the top's with the four partitions merged. The partition's
+whole sign-off run (P7) failed only on global density in the KLayout deck.
+The top's first whole run (T20) was made on the routed database before its
+ECO; its results are listed below and in signoff/pending.
 
-The design is **not signed off**. The RTL, testbenches and reference model are
-complete and pass at both levels. The channel partition is routed to a filled
-GDS; its one whole sign-off run failed on the items listed below, most of
-which are fixed since. The top level is placed with its clock trunk and scan chains, but its
-global route still overflows, so it has no routed database, GDS or sign-off
-run yet.
+![Routed top level](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). All of them are on the RTL of commit
-`8c89a89`, the last RTL change; the bench and mutant figures are also
-repeated by CI on every landing. "Bench" is `signoff run --only bench` on the
-top level; "own check" is a script under `checks/`. P5 predates the
-partition constraint change of `e711602`, and the top runs T2 to T8
-predate the scan-port timing of `4cbd689`, which T9 to T15 include.
+`8c89a89`, the frozen RTL. "Bench" is `signoff run --only bench` on the top
+level, which CI repeats on every landing; "own check" is a script under
+`checks/`. P7 is the partition rebuilt from synthesis, and T20 the top on its
+views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.15 ns after routing; top -0.03 ns at global route | P6 sign-off checks, T14 |
-| Hold, every corner | no violation | partition +0.02 ns; top -0.28 ns at the statistics SRAMs at global route, before hold repair | P6 sign-off checks, T14 |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition met in both modes at every corner; top -7.46 ns (scan input of the north-west partition) before its ECO; flat -10.49 ns | P7 sign-off run, T20a, own check on T20 |
+| Hold, every corner | no violation | partition met; top -0.025 ns at the fast corner; flat -0.056 ns | P7 sign-off run, T20a, own check on T20 |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 30,358 cells with repair, spares and decap | P6 |
-| Top size, own logic | 10,000 cells planned, 20,000 at most | 10,674 cells at global route | T8 |
-| Partition utilization | 52% | 53.0% on the routed database | own check on P6 |
+| Partition size | 18,000 cells planned, 36,000 at most | 29,427 placed cells with repair and spares, without fill and decap | own check on P7 |
+| Top size, own logic | 10,000 cells planned, 20,000 at most | 5,821 cells synthesized, 9,515 placed with repeaters and the clock tree | T20a |
+| Partition utilization | 52% | 52.86% on the routed database | own check on P7 |
+| Die outline | partitions at 52%, 40 um channels | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T20a |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T20 |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | not measured; partition pins at 2.42 to 2.46 ns (spread 0.04 ns) and 2.17 ns within the partition | T8 estimate, P6 |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.09% at 47.3 mW (before the hold ECO); top not run | P5 sign-off run |
-| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, all shift intact; top 8 chains of at most 157 | own checks on P6, T2 |
-| Decap | at least 5% of cell area | 5.58% | own check on P6 |
-| Spare cells | every cell within 150 um | 77 groups, farthest cell 143.3 um | own check on P6 |
-| Antenna, DRC, LVS | clean | partition: antenna and LVS pass, router clean, 16 KLayout density markers; top not run | P5 sign-off run, P6 |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.063 ns and 0.428 ns at the slow corner, 1.868 and 0.201 ns at the fast one | own check on T20 |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.08% at 47.3 mW; top 18.1% on VDD with each partition drawn at one node (0.42% without the partitions' power) | P7 sign-off run, T20d |
+| Scan chains | at most 500 flops | partition 12 chains of 396 to 401, top 56 ports; every chain shifts intact at both levels | own checks on P7 and T20 |
+| Decap | at least 5% of cell area | 5.58% | own check on P7 |
+| Spare cells | every cell within 150 um | partition 73 groups, farthest cell 147.3 um; top has none | own checks on P7 and T20 |
+| Antenna, DRC, LVS | clean | partition: antenna, LVS, router clean, KLayout AFil.g (Activ 30.0%) and TM2.c (13.1%, 25.8% after the second fill); top: antenna clean, one router short, decks not finished | P7 sign-off run, T20a, T20b |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, passed | bench with mutants, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30 and 16 of 20, passed | both benches with mutants |
-| RTL coverage, both levels | 90% of lines and branches | 99.8% of lines, 98.6% of branches or more | bench with coverage |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | passed in P7 | P7 sign-off run, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.6% | P7 sign-off run, T20a |
+
+## RTL freeze
+
+The RTL is frozen at commit `8c89a89`, and coverage runs in CI from then on
+(99.9% of lines and 98.9% of branches in the partition, 99.8% and 98.6% at
+the top). The die outline that the partitions at 52%, the 40 um channels, the
+245 um south strip and the 30 um north and west and 70 um east margins give is
+4,104.80 x 2,968.52 um, or 12,185,181 um2, with partitions of
+1,982.40 x 1,326.78 um (T20, P7). The plan's floorplan section derives it.
 
 ## Running it
 
@@ -62,7 +72,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the reference model's tests, the statistics unit test, the
-four-state run, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow
+four-state run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow
 through placement with its constraint, macro and supply gate, the floorplan
 and scan check, and `signoff run --early` on both levels. It ends with a line
 `N passed, M failed`.
@@ -71,11 +81,13 @@ Other targets:
 
 | Target | Result |
 |---|---|
+| `make` | the hand-off views in `build/handoff`: the filled top GDS with the partitions merged, both netlists and SPEF files, the top's constraints, and the abstracts and Liberty views of both levels |
 | `make synth`, `make floorplan`, `make place` | each level's flow up to that stage, partition first |
-| `make views` | the partition's abstract and Liberty views for the top |
+| `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
+| `make signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run and the own checks under `checks/` |
+| `make checks` | the own checks alone, on the latest sign-off runs |
 | `make images` | the layout pictures in runs/images |
-| `make signoff` | every level's sign-off run and the own checks under `checks/` |
-| `make top-cts`, `make top-grt`, `make top-route` | the top's later stages |
 
 Build results go to `build/`, which a clean checkout creates.
 
@@ -97,20 +109,30 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-- The top's global route overflows (1,238 in T14), on Metal3 and Metal4 in
-  the 30 um east margin at the south-east partition's output pins, and hold
-  at its statistics SRAMs is -0.28 ns before repair. Its detailed route, fill,
-  merged GDS and sign-off run are still to come, and with them the flat
-  clock and timing checks and the sum of both levels' IR drop.
-- The partition's one whole sign-off run (P5) failed on hold at four SRAM
-  data pins (fixed by the hold ECO of P6), on the reset crossing (fixed in
-  the constraints), on the unread pixel bits 15:12 (now allowed) and on 16
-  KLayout density markers, where the flow's fill is too sparse and has no
-  Activ fill. One set of extra DRC rules had not ended after 78 minutes.
-  P6 has had only the timing, layout and logic checks rerun.
-- Clock insertion inside the partition is 2.17 ns against a 2.0 ns share.
-- The partition has 69% more cells than planned, and its core is
-  2.58 mm2 against the plan's 2.28 mm2.
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
+
+- The top has not had a whole sign-off run. It was judged in parts (T20a,
+  T20b, T20d), and the decks of T20b had not ended when these results were
+  written. The partition's whole run (P7) had finished every check but one
+  set of the KLayout deck's extra rules, which was still running.
+- The top was routed without repair after global routing, because the global
+  route stage's repair stopped on a corrupted edge usage (GRT-0229, T19), and
+  the ECO that is to repair it afterwards took the clock trunk apart (T21).
+  Until the ECO keeps the trunk fixed, the top misses setup by 7.46 ns on
+  long unbuffered nets, chiefly the north-west partition's scan inputs, which
+  cross the south-west partition on TopMetal1 with nowhere to put a repeater,
+  and misses slew and capacitance on the same nets.
+- The first global route of the top still overflows by 2,595 (T19), and the
+  detailed router left four TopMetal1 shorts between two nets (T20).
+- Activ density is 31% at both levels against 35%: outside the cells there is
+  too little room, so decap has to replace fill cells before detailed routing.
+- With each partition's 47.3 mW the top's static drop reads 18.1% on VDD,
+  where the check draws each partition at one node at its centre (T20d).
+- The top has no spare cells, and the change of `scan_en` between shift and
+  capture is timed only inside the partitions.
+- The partition has 63% more cells than planned, so the die is
+  4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
+- Clock insertion inside the partition is about 2.3 ns against its 2.0 ns
+  share (4.063 ns flat at the slow corner, less the trunk's 1.76 ns, T20).
 - Nine mutants survive across the two levels, none of which changes a port
   ([runs/mutants.rst](runs/mutants.rst)).
-- RTL freeze has not been declared.
