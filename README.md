@@ -13,9 +13,11 @@ zone statistics in two 256x32 SRAMs.
 The design is **not signed off**. The RTL is frozen, and the RTL,
 testbenches and reference model pass at both levels. Both levels are routed
 to a filled GDS, the top's with the four partitions merged. The partition's
-whole sign-off run (P7) failed only on global density in the KLayout deck.
-The top's first whole run (T20) was made on the routed database before its
-ECO; its results are listed below and in signoff/pending.
+whole sign-off run (P7) failed on global density in the KLayout deck and
+passed every other check that had ended; one set of the deck's extra rules was
+still running. The top was judged in three partial runs (T20) on its routed
+database before its ECO. Their results are listed below and in
+signoff/pending.
 
 ![Routed top level](runs/images/sarod_top_routed.png)
 
