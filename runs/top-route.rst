@@ -682,3 +682,9 @@ trunk buffers, and their nets, routed again, came out open:
 So T21 is not used. The ECO has to keep the trunk's cells fixed and its nets
 out of the rerouted set, and the scan inputs of the north partitions need a
 repeater in the row channel before global routing, as the sensor inputs have.
+
+T22, the ECO of T21 with the trunk held in place, was started on the same
+database. It locks every cell that kept its place and size around
+legalization, so that only new and resized cells move, and it routed 457 nets
+again instead of 575. Its detailed route stood at 31 violations in its fourth
+pass when these results were written, so it has no result yet.

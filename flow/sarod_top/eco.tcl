@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} { odb::dbInst_destroy $inst }
 }
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair setup, then hold with a margin that covers sign-off's low RC at the fast corner.
@@ -33,7 +35,19 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # The functional constraints hold scan_en at 0, which leaves the chains' paths into the scan inputs untimed there.
 read_sdc $::env(SAROD_ROOT)/constraints/sarod_top.shift.sdc
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Lock every cell that kept its place and size around legalization, so that only new and resized cells move.
+# Left free, legalization moved buffers of the clock trunk, whose rerouted nets came out open (T21).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 
 # Drop the wires of every net that reaches a new or moved cell, so that the router takes it again
