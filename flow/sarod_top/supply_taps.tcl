@@ -45,3 +45,87 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# Carry each south tap up to the south partitions on TopMetal1. TopMetal2 runs east to west, and the top's own
+# Metal4 straps in the strip cost 217 mV on the way to the south partitions (T20d). So the partition straps of the
+# tap's net nearest to it are extended down through the strip to the tap's lane, on their own track and width,
+# wherever no other net's TopMetal1 lies in the way.
+set risers_per_tap 4
+set riser_overlap [expr {round(5.0 * $to_dbu)}]
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set lane_via ""
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2" && [string match *_10000_10000_* [$via getName]]} {
+    set lane_via $via
+  }
+}
+if {$lane_via eq ""} { error "supply taps: no 10 um TopMetal1 to TopMetal2 via in the grid" }
+
+# Collect every supply shape on TopMetal1 and TopMetal2
+proc supply_shapes {block layer} {
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+        lappend shapes [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set top_shapes [supply_shapes $block $top_layer]
+set lane_shapes [supply_shapes $block $layer]
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  lassign [lindex [edge_lanes $net $layer $die] 0] lane_y0 lane_y1
+
+  # Find the partition straps of this net, in die coordinates
+  set straps {}
+  foreach index {2 3} {
+    set inst [$block findInst u_channel$index]
+    lassign [$inst getLocation] origin_x origin_y
+    set iterm [$inst findITerm $name]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $top_layer} continue
+        lappend straps [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] [expr {$origin_x + [$box xMax]}]]
+      }
+    }
+  }
+
+  # Take the nearest straps to each tap whose riser meets no other net's TopMetal1
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    if {[$box yMin] != $lane_y0} continue
+    set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set taken 0
+    foreach strap [lsort -real -index 0 [lmap strap $straps {list [expr {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $tap_x)}] {*}$strap}]] {
+      lassign $strap distance x0 strap_y0 x1
+      set y0 $lane_y0
+      set y1 [expr {$strap_y0 + $riser_overlap}]
+      set clear 1
+      foreach shape $top_shapes {
+        lassign $shape other sx0 sy0 sx1 sy1
+        if {$other ne $name && $sx0 < $x1 + 2000 && $sx1 > $x0 - 2000 && $sy0 < $y1 + 2000 && $sy1 > $y0 - 2000} { set clear 0; break }
+      }
+      if {!$clear} continue
+      odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $y1 STRIPE
+      set vias 0
+      foreach shape $lane_shapes {
+        lassign $shape other sx0 sy0 sx1 sy1
+        if {$other ne $name || $sx0 > $x0 || $sx1 < $x1 || $sy0 < $y0 || $sy1 > $y1} continue
+        odb::dbSBox_create $swire $lane_via [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
+        incr vias
+      }
+      lappend top_shapes [list $name $x0 $y0 $x1 $y1]
+      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias" \
+        $name [expr {$x0 / double($to_dbu)}] [expr {$x1 / double($to_dbu)}] [expr {$tap_x / double($to_dbu)}] \
+        [expr {($y1 - $y0) / double($to_dbu)}] $vias]
+      if {[incr taken] == $risers_per_tap} break
+    }
+    if {$taken < $risers_per_tap} { error "supply taps: only $taken risers for the $name tap at [expr {$tap_x / double($to_dbu)}] um" }
+  }
+}
