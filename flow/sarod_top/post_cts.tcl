@@ -81,6 +81,10 @@ proc add_delay {cell index tap loads} {
   $inst setLocation {*}[$driver getLocation]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block clock_delay${index}_out]
+
+  # Free the trunk net, which is kept from repair, while its loads move
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || ![regexp $loads [[$iterm getInst] getName]]} continue
     $iterm disconnect
@@ -88,6 +92,7 @@ proc add_delay {cell index tap loads} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
+  $net setDoNotTouch $kept
   $output setSigType CLOCK
   estimate_parasitics -placement
   return $inst
@@ -96,12 +101,15 @@ proc remove_delay {inst} {
   set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
+  set kept [$input isDoNotTouch]
+  $input setDoNotTouch 0
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] eq $inst} continue
     $iterm disconnect
     $iterm connect $input
   }
   odb::dbInst_destroy $inst
+  $input setDoNotTouch $kept
   odb::dbNet_destroy $output
   estimate_parasitics -placement
 }
