@@ -2,4 +2,4 @@
 
 # Mark the nets steered onto TopMetal1 as signals again, now that their guides are written
 foreach net $::steered_nets { $net setSigType SIGNAL }
-puts "south-east partition: [llength $::steered_nets] steered nets marked SIGNAL again"
+puts "south partitions: [llength $::steered_nets] steered nets marked SIGNAL again"

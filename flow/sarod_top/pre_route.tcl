@@ -171,32 +171,38 @@ foreach inst [$block getInsts] {
 }
 puts "partition pins: $::diode_count antenna diodes"
 
-# Steer the nets that pass the south-east partition between the row channel and the strip onto TopMetal1 over it.
-# The router ran 18 such nets, with no pin in the east margin, down the margin's full length on Metal2 and Metal4,
-# although TopMetal1 over the partition was shorter and at most 17 of about 55 tracks in 200 um were used (T11).
-# Capacity taken from the margin only moved them into the central channel (T12). The router gives a net marked
-# CLOCK that drives no register clock pin the clock layers, Metal5 and TopMetal1, so the hook after global routing
-# marks them SIGNAL again. After antenna repair, 17 of them ran along the margin again (T14).
+# Steer the nets that pass a south partition between the row channel and the strip onto TopMetal1 over it.
+# The router ran 18 such nets past the south-east partition, with no pin in the east margin, down the margin's full
+# length on Metal2 and Metal4, although TopMetal1 over the partition was shorter and at most 17 of about 55 tracks in
+# 200 um were used (T11). Capacity taken from the margin only moved them into the central channel (T12). Past the
+# south-west partition, the north-west partition's scan and configuration inputs went east along the strip, up the
+# east margin and back along the row channel, up to 8 mm for 1.6 mm (T20). The router gives a net marked CLOCK that
+# drives no register clock pin the clock layers, Metal5 and TopMetal1, so the hook after global routing marks them
+# SIGNAL again.
 set ::steered_nets {}
-set box [[$block findInst u_channel3] getBBox]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isSpecial]} continue
-  set above 0
-  set below 0
-  set beside 0
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {$x < [$box xMin] || $x > [$box xMax]} { set beside 1; break }
-    if {$y >= [$box yMax]} { set above 1 }
-    if {$y <= [$box yMin]} { set below 1 }
+foreach index {2 3} {
+  set box [[$block findInst u_channel$index] getBBox]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isSpecial]} continue
+    set above 0
+    set below 0
+    set beside 0
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$x < [$box xMin] || $x > [$box xMax]} { set beside 1; break }
+      if {$y >= [$box yMax]} { set above 1 }
+      if {$y <= [$box yMin]} { set below 1 }
+    }
+    if {$beside || !$above || !$below} continue
+    $net setSigType CLOCK
+    lappend ::steered_nets $net
+    incr count
   }
-  if {$beside || !$above || !$below} continue
-  $net setSigType CLOCK
-  lappend ::steered_nets $net
+  puts "u_channel$index: $count nets between the row channel and the strip steered onto TopMetal1"
 }
-puts "south-east partition: [llength $::steered_nets] nets between the row channel and the strip steered onto TopMetal1"
 
 # Connect the new cells' supplies and legalize them beside their pins, then keep repair off the repeaters
 global_connect
