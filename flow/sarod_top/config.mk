@@ -38,3 +38,7 @@ export PLACE_PINS_ARGS = -min_distance 10 -min_distance_in_tracks
 # Spread the top's own logic along the strip. At the common density of 0.65 it gathered within 700 um of the
 # statistics SRAMs, at up to 62% of the strip's area, and overflowed Metal2 to Metal4 there, with the rest of the strip empty.
 export PLACE_DENSITY = 0.30
+
+# Buffer the test ports' nets in placement repair, which passes by the nets that the constraints hold constant
+export PRE_RESIZE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_resize.tcl
+export POST_RESIZE_TCL = $(SAROD_ROOT)/flow/sarod_top/post_resize.tcl

@@ -1,0 +1,6 @@
+# Top after placement repair
+
+# Hold the test ports at 0 again, as function does
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source $::env(SAROD_ROOT)/flow/global_connect.tcl
