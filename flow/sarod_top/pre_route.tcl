@@ -131,7 +131,12 @@ proc add_diode {block diode net x y} {
   incr ::diode_count
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+
+  # Free a trunk net, which is kept from repair, while its diode joins it
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set ::diode_count 0
 foreach inst [$block getInsts] {
