@@ -55,5 +55,6 @@ export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
-# Fill cells without decap, which breaks Metal1 spacing when placed after routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill cells without decap, which breaks Metal1 spacing when placed after routing.
+# The wide ones come first for their Activ (29% of the outline against 22% for sg13g2_fill_2).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

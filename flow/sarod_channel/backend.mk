@@ -19,8 +19,12 @@ export CLOCK_INSERTION_LIMIT = 2.0
 
 # Routing with six threads
 export NUM_CORES = 6
+
+# Decap in most of the free row space before detailed routing. The logic, the SRAMs and the fill cells alone give
+# 29% Activ against the kit's global minimum of 35%, and decap has about twice the Activ of a fill cell (P7).
+# After routing it would break Metal1 spacing, since the cell is Metal1 almost whole.
 export PRE_DETAIL_ROUTE_TCL = $(SAROD_ROOT)/flow/insert_decap.tcl
-export DECAP_PERCENT = 5.5
+export DECAP_PERCENT = 95
 
 # Hold margin of the ECO, which covers the 12% lower RC that sign-off takes at the fast corner
 export ECO_HOLD_MARGIN = 0.1
