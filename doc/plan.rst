@@ -413,7 +413,13 @@ whole die, on lanes fixed relative to the partition origin, joined by vias to
 the partitions' TopMetal1, and its own grid in the strip, channels and
 margins. Supply enters through five TopMetal2 taps per rail in all, three on
 the south edge and two on the north edge, each spread evenly along its edge on
-the outermost lane of its rail.
+the outermost lane of its rail. The north taps' lanes lie over the north
+partitions and feed their straps directly. The south taps' lanes lie in the
+strip, 190 um to 230 um below the south partitions, so the four partition
+straps of each rail nearest to each south tap are extended down through the
+strip to the tap's lane as TopMetal1 risers of the same width, with a via at
+every lane of the rail that they cross. Without them the south partitions drew
+their current through the strip's 2 um Metal4 straps.
 
 The static drop limit, 2% at 1.25 times the peak workload's power, is 1.6% at
 the workload's power. It is split into 0.5% within a partition and 1.1% in the
@@ -422,13 +428,25 @@ check is fed at the points where the top's TopMetal2 lanes cross its
 TopMetal1 straps. The top's check is fed at its five taps per rail. It reads
 each partition's TopMetal1 supply pins from the partition abstract as wires of
 its own grid, joined to the TopMetal2 lanes by the vias of the top's macro
-grid, so the north-south current over the partitions runs on those straps in
-the top's check and not in the partition's. The sign-off command draws each
-partition's power (the partition's own run, 47.3 mW in P7) at one node of the
-partition instance, at its centre, and not at the crossing points. The SRAMs alone draw about 16 mW per channel (92 pJ a read,
-111 pJ a write). Decap is at least 5% of each partition's standard-cell area,
-and spare-cell groups with tied inputs and one scan flop lie on a grid so that
-every cell is within 150 um of one.
+grid and to the risers where these overlap the straps' south ends. It draws
+each partition's power (the partition's own run, 47.3 mW in P7) at one node of
+the partition instance, which the solver joins with 1 mOhm to the middle of
+every strap of the rail. So the top's check counts the north-south run along
+each strap from the lanes and risers to its middle, and it does not count the
+spread of the current from the straps into the partition, which the
+partition's check covers.
+
+The SRAMs alone draw about 16 mW per channel (92 pJ a read, 111 pJ a write).
+
+Decap must be at least 5% of each partition's standard-cell area. The kit's
+global Activ minimum of 35% sets far more: the logic, the SRAMs and fill cells
+alone give about 30%, and cell outlines cover 95% of the partition, which
+leaves little room for Activ fill. Decap has about twice the Activ of a fill
+cell, so it is inserted before detailed routing in most of the free row space,
+about 97% of the standard-cell area, and the wide fill cells are used first in
+the rest. After routing, decap would break Metal1 spacing, since the cell is
+Metal1 almost whole. Spare-cell groups with tied inputs and one scan flop lie
+on a grid so that every cell is within 150 um of one.
 
 RTL freeze
 ----------

@@ -231,3 +231,128 @@ TM2.c. The configurations now leave the extra rule sets out, as a release
 over 10,000 cells does, and runs/signoff.csv waits for a run that passes.
 
 The picture ``images/sarod_channel_routed.png`` is of this database.
+
+Decap for Activ density (P8)
+----------------------------
+
+P7's density report gave AFil.g, the kit's global Activ minimum:
+
+.. code-block:: text
+
+   Activ      Density % = 30.04%  [Min = 35.00%,  Max = 55.00%]
+
+The Activ of P7's GDS, summed by cell from the kit's layouts, comes from the
+logic (11.1% of the outline), the SRAMs (10.2%) and 301,300
+``sg13g2_fill_2`` cells on 1.09 mm2 (41% of the outline). Outside the cell
+outlines only 4.7% of the partition is free, so the GDS fill cannot make up
+five points. Per cell outline, and counting the shared rail strips once,
+``sg13g2_fill_2`` has 21.5% Activ, ``sg13g2_fill_8`` 28.8%, ``sg13g2_decap_8``
+42.1% and ``sg13g2_decap_4`` 40.8%. Decap cannot go in after routing, since
+the cell is Metal1 almost whole, so it has to replace fill cells before
+detailed routing.
+
+P8 repeated P7 from its global route database with two changes: decap on
+96.9% of the standard-cell area, inserted before detailed routing as before,
+and the wide fill cells first. The stages ended as follows:
+
+.. code-block:: text
+
+   decap: 44620 cells, 551458 um2, 96.90% of 569096 um2 of standard cells
+   detailed route: 6074, 1246, 981, 6, 0 violations (51 minutes on six threads)
+   ECO: [INFO RSZ-0032] Inserted 10 hold buffers.   eco: 1221 nets to route again
+   ECO route: 1485, 471, 498, 1, 0, 28, 3, 0 violations
+
+The GDS fill then found Activ at 34.69% and brought it to 36.69%:
+
+.. code-block:: text
+
+   layer        before    after   shapes  global rule
+   Activ        34.69%   36.69%     4210  35% to 55%
+   GatPoly      25.84%   25.84%        0  at least 15%
+   Metal1       33.78%   39.72%    27656  35% to 60%
+   Metal2       29.06%   38.02%    26947  35% to 60%
+   Metal3       31.69%   38.42%    23216  35% to 60%
+   Metal4       37.48%   39.25%     9708  35% to 60%
+   Metal5       38.40%   39.25%     4687  35% to 60%
+   TopMetal1    25.94%   25.94%        0  25% to 70%
+   TopMetal2    12.63%   25.83%    10488  25% to 70%
+
+The own floorplan check on P8's routed database:
+
+.. code-block:: text
+
+   PASS  utilization: 52.86% (571975 um2 cells without fill and decap, 791838 um2 macros, 2580088 um2 core), target 52% within 1.5 points
+   PASS  decap: 96.41% (551458 um2 of decap against 571975 um2 of cells), at least 5%
+   PASS  spare reach: 29430 cells, farthest output572 at 147.3 um from a spare scan flop, 0 beyond 150 um
+   18 passed, 0 failed
+
+========================= ============ ============
+Figure                    P7           P8
+========================= ============ ============
+decap, share of cells     5.58%        96.41%
+Activ before GDS fill     29.15%       34.69%
+Activ after GDS fill      31.16%       36.69%
+detailed route            35 minutes   51 minutes
+ECO hold buffers          10           10
+nets routed again by ECO  1,007        1,221
+========================= ============ ============
+
+Whole sign-off runs of P8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of P8 (``signoff run signoff/sarod_channel.toml -j 6
+--record``, with its own ``--out``, 45 minutes) passed every check, and failed
+drc and record only because their rows still stood in signoff/pending:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2369 s
+           fail pending/*: nothing fails under the pending row sarod_channel:drc: remove the row
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row sarod_channel:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+
+Its density report, on the GDS of P8's fill:
+
+.. code-block:: text
+
+   Activ      Density % = 36.69%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 39.72%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 25.94%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 25.83%  [Min = 25.00%,  Max = 70.00%]
+
+With the two rows removed, the same run again (P8b, without ``--record``,
+41 minutes) ended:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1136 s
+   PASS  ir           2 of 2 items passed, 1873 s
+   PASS  mutants      2 of 2 items passed, 2043 s
+   PASS  drc          3 of 3 items passed, 2449 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=47.321 period_ns=9.8 setup_slack_ns=0.12505 hold_slack_ns=0.045555 ...
+   SIGNOFF PASS sarod_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The static drop was 0.108% on VDD and 0.079% on VSS at 47.3 mW, setup and
+hold +0.125 ns and +0.046 ns over both modes and every corner, mutants 28 of
+30 and 16 of 20 in control, coverage 99.9% of lines and 98.9% of branches.
+The kit's extra rule sets were left out, as a release over 10,000 cells
+leaves them out. runs/signoff.csv holds the figures of P8.
+
+========================= ============ ============
+Figure                    P7           P8b
+========================= ============ ============
+verdict                   FAIL         PASS
+Activ density             30.04%       36.69%
+TopMetal2 density         13.12%       25.83%
+setup WNS (ns)            +0.125       +0.125
+hold WNS (ns)             +0.043       +0.046
+static drop, VDD          0.081%       0.108%
+power (mW)                47.283       47.321
+========================= ============ ============
+
+The drop rose with the decap's leakage and the routes around it. The own
+checks on P8: the floorplan check above, and the scan shift through all 12
+chains, every one intact (17 passed, 0 failed).
