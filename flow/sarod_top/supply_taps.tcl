@@ -61,20 +61,26 @@ foreach via [$block getVias] {
 }
 if {$lane_via eq ""} { error "supply taps: no 10 um TopMetal1 to TopMetal2 via in the grid" }
 
-# Collect every supply shape on TopMetal1 and TopMetal2
-proc supply_shapes {block layer} {
+# Collect every supply shape on TopMetal1 or TopMetal2, each with its box, and on TopMetal1 the vias that land on it
+proc supply_shapes {block layer {vias 0}} {
   set shapes {}
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
-        lappend shapes [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        if {[$wire isVia]} {
+          if {!$vias} continue
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          if {$layer ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+        } elseif {[$wire getTechLayer] ne $layer} {
+          continue
+        }
+        lappend shapes [list $name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire]
       }
     }
   }
   return $shapes
 }
-set top_shapes [supply_shapes $block $top_layer]
+set top_shapes [supply_shapes $block $top_layer 1]
 set lane_shapes [supply_shapes $block $layer]
 
 foreach name {VDD VSS} {
@@ -106,12 +112,27 @@ foreach name {VDD VSS} {
       lassign $strap distance x0 strap_y0 x1
       set y0 $lane_y0
       set y1 [expr {$strap_y0 + $riser_overlap}]
+      # Take out the other rail's via stacks under the riser, which join its Metal4 straps to its lanes. Each
+      # strap keeps its stacks at the other lanes. A wire of the other rail rules the strap out.
       set clear 1
+      set stacks {}
       foreach shape $top_shapes {
-        lassign $shape other sx0 sy0 sx1 sy1
-        if {$other ne $name && $sx0 < $x1 + 2000 && $sx1 > $x0 - 2000 && $sy0 < $y1 + 2000 && $sy1 > $y0 - 2000} { set clear 0; break }
+        lassign $shape other sx0 sy0 sx1 sy1 box
+        if {$other eq $name || $sx0 >= $x1 + 2000 || $sx1 <= $x0 - 2000 || $sy0 >= $y1 + 2000 || $sy1 <= $y0 - 2000} continue
+        if {![$box isVia]} { set clear 0; break }
+        dict set stacks [list $other [expr {($sx0 + $sx1) / 2}] [expr {($sy0 + $sy1) / 2}]] 1
       }
       if {!$clear} continue
+      foreach stack [dict keys $stacks] {
+        lassign $stack other center_x center_y
+        foreach swire_other [[$block findNet $other] getSWires] {
+          foreach wire [$swire_other getWires] {
+            if {[$wire isVia] && ([$wire xMin] + [$wire xMax]) / 2 == $center_x && ([$wire yMin] + [$wire yMax]) / 2 == $center_y} {
+              odb::dbSBox_destroy $wire
+            }
+          }
+        }
+      }
       odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $y1 STRIPE
       set vias 0
       foreach shape $lane_shapes {
@@ -120,10 +141,10 @@ foreach name {VDD VSS} {
         odb::dbSBox_create $swire $lane_via [expr {($x0 + $x1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
         incr vias
       }
-      lappend top_shapes [list $name $x0 $y0 $x1 $y1]
-      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias" \
+      set top_shapes [supply_shapes $block $top_layer 1]
+      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias, %d via stacks of the other rail taken out" \
         $name [expr {$x0 / double($to_dbu)}] [expr {$x1 / double($to_dbu)}] [expr {$tap_x / double($to_dbu)}] \
-        [expr {($y1 - $y0) / double($to_dbu)}] $vias]
+        [expr {($y1 - $y0) / double($to_dbu)}] $vias [dict size $stacks]]
       if {[incr taken] == $risers_per_tap} break
     }
     if {$taken < $risers_per_tap} { error "supply taps: only $taken risers for the $name tap at [expr {$tap_x / double($to_dbu)}] um" }
