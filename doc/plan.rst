@@ -400,7 +400,12 @@ the south edge. The east partitions' inputs run east in the central channel
 and the west partitions' outputs take the reverse path, about 60 signals in
 each half of either channel, on Metal2 to Metal5. The north partitions'
 configuration and statistics nets run on TopMetal1 over the south partitions,
-so the partition abstract blocks TopMetal1 only at its straps.
+so the partition abstract blocks TopMetal1 only at its straps. The global
+route marks every net between the row channel and the strip over a south
+partition so that it stays on Metal5 and TopMetal1. TopMetal1's tracks lie
+3.28 um apart, its width plus its spacing, rather than at the kit's 2.28 um
+pitch, on which neighbouring wires cannot both be drawn. Between two pairs of
+straps this leaves about 15 tracks in every 75.6 um of a partition's width.
 
 Power
 -----

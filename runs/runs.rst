@@ -244,12 +244,12 @@ so. Cells are placed standard cells, area is standard-cell area.
      - not counted
    * - T20
      - ``sarod_top``
-     - GDS and whole sign-off run, without the ECO
-     - -7.46 (T20a)
-     - -150 (T20a)
-     - -0.025 (T20a)
+     - GDS, without the ECO; whole sign-off run killed for memory in its decks
+     - -7.46
+     - -150
+     - -0.025
      - 2,595
-     - 4 routing (TopMetal1 shorts); KLayout not finished
+     - 4 routing (TopMetal1 shorts); KLayout not judged
      - 9,515
      - 155,351
    * - T21
@@ -262,6 +262,76 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 4 routing, 9 opens
      - not counted
      - not counted
+   * - T22
+     - ``sarod_top``
+     - ECO on T20's routed database with unchanged cells locked, stopped in its detailed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - 31 routing in its fourth pass
+     - not counted
+     - not counted
+   * - P8
+     - ``sarod_channel``
+     - GDS and whole sign-off run, decap before detailed routing
+     - +0.125
+     - 0.00
+     - +0.046
+     - 0
+     - 0 routing, 0 KLayout
+     - 29,430
+     - 571,975
+   * - T20r
+     - ``sarod_top``
+     - T20 with supply risers added, power and IR drop alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - T23
+     - ``sarod_top``
+     - global route on T19's tree, nets past both south partitions steered
+     - -0.60 (scan_en, stale constraints)
+     - -19.56
+     - -0.03
+     - 1,769
+     - not run
+     - not counted
+     - not counted
+   * - T24
+     - ``sarod_top``
+     - from the floorplan with supply risers, through global route; detailed route not converged
+     - +0.48
+     - 0.00
+     - -0.18
+     - 2,152
+     - 83 routing in its 48th pass, stopped
+     - not counted
+     - not counted
+   * - T25
+     - ``sarod_top``
+     - T24's tree with TopMetal1 tracks at 3.28 um, detailed route; ECO stopped in routing
+     - -0.11 at global route
+     - -0.11 at global route
+     - -0.12 at global route
+     - 7,115
+     - 0 routing
+     - not counted
+     - not counted
+   * - T25n
+     - ``sarod_top``
+     - T25 before its ECO, GDS and layout and timing checks
+     - -1.98
+     - -114.8
+     - -0.053
+     - 7,115
+     - 0 routing; 1 VDD-VSS short at a supply riser; KLayout not run
+     - 9,656
+     - 155,343
 
 Records:
 
@@ -270,9 +340,9 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T21, the top's global and detailed route, its
-  first sign-off checks and the ECO.
-- ``partition-route.rst``: P4 to P7, the partition's clock tree, routing, its
-  whole sign-off runs, the hold ECO and the density fill.
+- ``top-route.rst``: T3 to T25, the top's global and detailed route, its
+  sign-off runs, the supply risers and the ECO.
+- ``partition-route.rst``: P4 to P8, the partition's clock tree, routing, its
+  whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.

@@ -687,4 +687,260 @@ T22, the ECO of T21 with the trunk held in place, was started on the same
 database. It locks every cell that kept its place and size around
 legalization, so that only new and resized cells move, and it routed 457 nets
 again instead of 575. Its detailed route stood at 31 violations in its fourth
-pass when these results were written, so it has no result yet.
+pass when the session ended, so it has no result. Its legalization log shows
+no trunk cell moved.
+
+T20r: the top's supply from the south taps
+------------------------------------------
+
+The voltage file of T20d put the south partitions' supply node at 0.984 V and
+the north ones' at 1.191 V, and the current file showed where the current ran:
+
+.. code-block:: text
+
+   Metal4,20.0000,283.5000,Metal4,20.0000,291.0600,3.298e-02
+   TopMetal2,3084.0000,2878.4650,TopMetal2,3090.4400,2878.4650,3.083e-02
+
+The solver joins a partition's supply node with 1 mOhm to the middle of each
+of its TopMetal1 straps, so the partitions' straps took part in full. The
+north taps' lanes lie over the north partitions and fed their straps directly
+(31 mA each). The south taps' lanes lie in the strip, about 200 um below the
+south partitions, and TopMetal2 runs east to west, so the south partitions'
+39 mA each reached them only through the strip's 2 um Metal4 straps, 33 mA on
+one of them in the west margin.
+
+Fix: the tap step now extends the four partition straps of each rail nearest
+to each south tap down through the strip to the tap's lane, as TopMetal1
+risers 10 um wide, with a via at each lane of the rail that they cross (12
+risers per rail, 194 um for VDD and 231 um for VSS). T20r added them to a copy
+of T20's routed database and ran ``power`` and ``ir`` alone, with their own
+``--out``:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 275 s
+   drop/VSS: 0.79467 % (at most 1.1), 9.54 mV at corridor_u_channel3_54 (418.924, 1594.78)
+   drop/VDD: 0.77833 % (at most 1.1), 9.34 mV at corridor_u_channel3_54 (419.02, 1591.87)
+
+========= ========= =========
+Rail      T20d      T20r
+========= ========= =========
+VDD       18.06%    0.78%
+VSS       9.67%     0.79%
+========= ========= =========
+
+The risers in T20r overlap signal wires of T20's route on TopMetal1, so T20r
+judges the grid alone. The runs below place the risers with the grid, before
+any routing.
+
+T23 and T24: the nets past the south-west partition, and a new floorplan
+------------------------------------------------------------------------
+
+The longest nets of T20 ran around the die. The north-west partition's scan
+inputs, driven from the south edge straight below their pins, went east along
+the strip, up the east margin and back along the row channel:
+
+.. code-block:: text
+
+   net804 ( partition_antenna91 A ) ( u_channel0 scan_in[4] ) ( input805 X )
+   routed 8,051 um for a bounding box of 1,580 um; 1.65 pF in the SPEF
+
+146 nets of T20 ran over 1 mm longer than their bounding box. The global
+route stage steered only the nets past the south-east partition onto
+TopMetal1. T23 steers the nets past both south partitions (104 and 127 of
+them) and repeated T20's global route on T19's tree: the overflow fell from
+2,595 to 1,769.
+
+T24 then started from the floorplan with the supply risers above, so that the
+router meets them, and went through placement and the clock tree again. Three
+faults of earlier changes showed on the way, each fixed:
+
+- The clock tree stage stopped on its first delay cell: ``[ERROR ODB-0372]
+  Attempt to disconnect iterm clock_tap/A of dont_touch net
+  clock_trunk_5_out``. The global route stage stopped on the diode at a
+  partition's clock pin in the same way (``ODB-0373``). Since the trunk's nets
+  got names of their own (T20), the trunk's ``dont_touch`` holds the nets as
+  well as the cells, and both steps now lift it around the edit.
+- Copied from T19, the floorplan's constraints predated the hold of scan_en
+  at 0, so T24 was restarted from the floorplan stage on the current ones.
+- With scan_en held at 0 in function and at 1 in shift, placement repair
+  passed the net by. The global route of T24 had scan_en on its port alone:
+
+  .. code-block:: text
+
+     Net scan_en  Wire capacitance: 5.090  Number of loads: 1193
+     u_spine.out_tdata[28]$_DFF_P_/SCE       2.51   85.36  -82.86 (VIOLATED)
+
+  Placement repair now lifts the holds on scan_en and test_mode while it
+  runs, and placed 301 buffers in 66 nets where it had placed 82 in 64.
+
+The global route of T24, with global-route parasitics at the slow corner and
+before any repair:
+
+.. code-block:: text
+
+   worst slack max 0.48
+   worst slack min -0.18
+   tns max 0.00
+   Total wire overflow:   2152
+
+Setup is met with 0.48 ns, against -1.61 ns in the same stage before the
+scan_en fix (the statistics SRAMs' data pins) and -7.46 ns in T20's sign-off.
+The guides show where the overflow is. Counted per 7.2 um cell against the
+layer's tracks, the cells over capacity are in the east margin on TopMetal1
+(320), in the vertical channel on Metal4 (317) and TopMetal1 (213), in the west
+margin on Metal4 (222) and in the strip on Metal3 (143). The vertical channel
+is the 40 um that the specification allows, and it carries the east
+partitions' sensor inputs and the west partitions' merged outputs, about 130
+nets with the clock and test nets. T24 went on to detailed routing with this
+overflow, as T20 did with 2,595, which its router brought down to four
+shorts.
+
+T24's detailed route ran for two hours on six threads and did not converge.
+After its first pass it fell from 12,310 violations to about 100 by the 40th
+and then swung between 80 and 155, every one of them on TopMetal1 over the
+partitions, and one tile took ten minutes a pass:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:net1094 net:net1095
+   	bbox = (2875.7200, 1237.1800) - (2877.3600, 1238.8200) on Layer TopMetal1
+   violation type: Short
+   	srcs: net:VDD net:net4560
+   	bbox = (2106.5600, 1493.1800) - (2116.5600, 1494.8200) on Layer TopMetal1
+
+It was stopped in its 48th pass at 83.
+
+T25: TopMetal1 tracks at the layer's real pitch
+-----------------------------------------------
+
+The three nets of the first short above, ``u_channel1``'s ``scan_out[4]``,
+``[5]`` and ``[11]``, each had their only TopMetal1 guide in the same 7.2 um
+column at x = 2,873 um. The kit's LEF gives TopMetal1 a pitch of 2.28 um, and
+the tracks were laid at that pitch, but its width and spacing are 1.64 um
+each, so wires on neighbouring tracks break spacing. The global router counted
+3.2 tracks in a 7.2 um column where the detailed router can use 2.2, so it
+sent more nets over the partitions than fit, and the detailed router jogged
+them across the straps.
+
+Fix: the floorplan lays TopMetal1 tracks 3.28 um apart. T25 took T24's clock
+tree database, laid its TopMetal1 tracks again at 3.28 um, and repeated the
+global route and everything after it. The global router then saw the real
+capacity, and the detailed router converged:
+
+.. code-block:: text
+
+   T25  Total wire overflow:   7115     Bottleneck:  (3, 567, 42)
+   T25  detailed route: 14490, 1280, 1075, 8, 5, 5, 0 violations (22 minutes on six threads)
+
+The overflow rose from 2,152 to 7,115 because TopMetal1's capacity is now
+counted as it is. The guides put the cells over capacity in the strip on
+TopMetal1 (204) and Metal3 (155) and in the east margin on Metal4 (149),
+and left the vertical channel and the partitions nearly clear; the
+bottleneck is Metal4 in the east margin at y 302 um. At global route, on
+global-route parasitics, setup was -0.11 ns and hold -0.12 ns.
+
+The ECO on T25's routed database (``flow/sarod_top/eco.tcl``, from its own
+extraction):
+
+.. code-block:: text
+
+   worst slack max -1.12
+   worst slack min -0.08
+   [INFO RSZ-0038] Inserted 78 buffers in 109 nets.
+   [INFO RSZ-0039] Resized 55 instances.
+   setup repair: WNS -0.834 to +0.163 ns on the estimate
+   [INFO RSZ-0032] Inserted 172 hold buffers.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 542 nets to route again
+   ECO route: 8822, 435, 482, 0 violations, then 4053, 133, 92 after the first antenna repair
+
+The ECO's second detailed route, after its first antenna repair, stood at 92
+violations in one tile for over 40 minutes when these results were written,
+so T25 has no ECO result. T25n took T25's routed database before the ECO
+through fill, the final report, the GDS with P8's partitions merged and the
+GDS fill (Activ 34.84% to 36.29% over the die), and was judged with the
+layout and timing checks of the sign-off command (``--only`` with its own
+``--out``, 6 minutes on eight cores). The decks, mutants and RTL checks were
+not run:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 53 s
+           fail slew/func/slow_1p08V_125C: 418 pins over; worst partition_antenna12/A 11.06 ns (at most 2.507), partition_antenna7/A 8.217 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 115 pins over; worst place5230/X 1876 fF (at most 600), place5240/X 1846 fF (at most 600)
+   FAIL  slack        33 of 39 items passed, 53 s
+           fail setup/func/slow_1p08V_125C: -1.9821 ns (at least 0), u_channel0/stat_valid to u_stats.record_luma[14]$_DFFE_PP_/D; 159 of 2780 endpoints miss, by 114.8 ns in all
+           fail hold/func/slow_1p08V_125C: -0.052962 ns (at least 0), u_stats.record_luma[51]$_DFFE_PP_/Q to u_stats.u_sram_luma.u_macro/A_DIN[1]; 6 of 2766 endpoints miss, by 0.1682 ns in all
+   FAIL  routing      5 of 6 items passed, 153 s
+           fail shorts: 1 shorts: VDD to VSS on TopMetal1 at 545.200 107.020 um
+   FAIL  clocks       14 of 16 items passed, 165 s
+           fail slew/func/typ_1p20V_25C: 453.39 ps (at most 150), u_stats.record_zone[5]$_DFFE_PP_/CLK; 10 of 1185 pins over
+   PASS  ir           2 of 2 items passed, 326 s
+           drop/VSS 0.79208 % (at most 1.1), 9.5 mV at corridor_u_channel3_88 (423.724, 1594.78)
+           drop/VDD 0.77942 % (at most 1.1), 9.35 mV at partition_antenna184 (3.12, 1591.38)
+
+Antenna, placement, grid, macros, power, parasitics, corners, constraints,
+exceptions, structure, crossings, equivalence and the gate-level bench
+passed. The routing check's one short is a VDD riser over the TopMetal1 pad
+of a VSS via stack, which joins a Metal4 strap of the strip to its lane. The
+riser step now takes such stacks of the other rail out from under each
+riser; on T24's floorplan grid it took out 10 of them and left no VDD shape
+over a VSS shape on TopMetal1. The timing and electrical misses are the ones
+that the ECO repairs, which T25n lacks; on T25's database the ECO's setup
+repair reached +0.163 ns on its own estimate before it was stopped in
+routing.
+
+========================= =========== =========== ===========
+Figure                    T20         T25n        limit
+========================= =========== =========== ===========
+setup WNS, slow (ns)      -7.46       -1.98       0
+setup misses              95          159
+hold WNS (ns)             -0.025      -0.053      0
+slew misses, slow         224         418
+routing shorts            1 signal    1 VDD-VSS   0
+detailed route            76 min, 4   22 min, 0
+static drop, VDD          18.06%      0.78%       1.1%
+static drop, VSS          9.67%       0.79%       1.1%
+Activ density, top GDS    31.04%      36.29%      35%
+========================= =========== =========== ===========
+
+The picture ``images/sarod_top_routed.png`` is of T25n.
+
+T20's whole sign-off run
+------------------------
+
+The whole run of T20 (``signoff run signoff/sarod_top.toml -j 6 --record``,
+started at 16:11) reported 25 checks and then stopped without a verdict. The
+kernel's log shows why:
+
+.. code-block:: text
+
+   Out of memory: Killed process 15181 (python3) total-vm:21758376kB, anon-rss:17300464kB
+   Out of memory: Killed process 22221 (klayout.bin) total-vm:12702648kB, anon-rss:12067448kB
+   Out of memory: Killed process 22216 (klayout.bin) total-vm:17144560kB, anon-rss:15922464kB
+   Out of memory: Killed process 22219 (klayout.bin) total-vm:44339452kB, anon-rss:26253852kB
+
+At 16:52 the run's own process went first, with six parts of the KLayout
+deck running side by side on the merged top (12 to 26 GB each on the
+machine's 47 GB), a partition detailed route and the top's placement beside
+them. One part of the deck ran on alone, with no run to read it, until it
+was stopped at 20:28. So the top's drc, lvs, mutants, levels and record were
+not judged, and runs/signoff.csv has no row of the top. The checks that
+reported before, with their pending rows:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, crossings, placement, antenna, parasitics,
+         corners, grid, rtl, constrained, bench, exceptions, sdc, power, macros, coverage, gatesim
+   OPEN  electrical   7 of 19 items passed
+   OPEN  slack        34 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -7.4587 ns (at least 0), scan_in[4] to u_channel0/scan_in[4]; 95 of 2780 endpoints miss, by 150 ns in all
+   OPEN  clocks       14 of 16 items passed
+   OPEN  routing      4 of 6 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 18.064 % (at most 1.1), 217 mV at clkbuf_4_2__f_clock_margin (4075.44, 979.527)
+
+The top's next whole run has to keep the deck's parts within memory, with
+fewer cores (``-j 2``) and nothing else running.
