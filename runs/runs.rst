@@ -314,12 +314,12 @@ so. Cells are placed standard cells, area is standard-cell area.
      - not counted
    * - T25
      - ``sarod_top``
-     - T24's tree with TopMetal1 tracks at 3.28 um, detailed route; ECO stopped in routing
-     - -0.11 at global route
-     - -0.11 at global route
-     - -0.12 at global route
+     - T24's tree with TopMetal1 tracks at 3.28 um, detailed route and ECO, not used: trunk nets open after the ECO
+     - -7.36 after the ECO
+     - -74.64 after the ECO
+     - +0.025 after the ECO
      - 7,115
-     - 0 routing
+     - 0 routing; 5 opens and 7 rule markers on trunk nets after the ECO
      - not counted
      - not counted
    * - T25n

@@ -857,8 +857,25 @@ extraction):
    ECO route: 8822, 435, 482, 0 violations, then 4053, 133, 92 after the first antenna repair
 
 The ECO's second detailed route, after its first antenna repair, stood at 92
-violations in one tile for over 40 minutes when these results were written,
-so T25 has no ECO result. T25n took T25's routed database before the ECO
+violations in one tile for over 40 minutes, and the ECO ended at 20:49 with 0
+violations and no antenna left (8822, 435, 482, 0, 4053, 133, 92, 1, 1, 0,
+384, 25, 22, 0). The same layout and timing checks as below, on T25 after its
+ECO, show that it took the clock trunk apart again, as in T21, although no
+trunk cell moved:
+
+.. code-block:: text
+
+   FAIL  routing      3 of 7 items passed, 241 s
+           fail opens: 5 of 9474 signal nets open: clock_trunk_5_out (clock_delay0/A on Metal1 at 2034.360 908.945 um does not reach clock_trunk_5/X), clock_south_3_5_out (...)
+           fail rules/Min_Width/TopMetal1: 2: clock_trunk_5_out at 2041.620 277.620 um, clock_trunk_5_out at 2041.620 907.200 um
+   FAIL  slack        36 of 39 items passed, 117 s
+           fail setup/func/slow_1p08V_125C: -7.3615 ns (at least 0), sensor3_short_tdata[3] to u_channel3/short_tdata[3]; 77 of 2780 endpoints miss, by 74.64 ns in all
+
+Hold met at every corner (+0.025 ns). The five open nets are the trunk's
+double-width nets, routed again in the ECO after its antenna repair, and the
+setup miss is on a sensor input routed again beside them. The ECO has to
+keep the trunk's nets out of its antenna repair and its second route, so T25
+is not used. T25n took T25's routed database before the ECO
 through fill, the final report, the GDS with P8's partitions merged and the
 GDS fill (Activ 34.84% to 36.29% over the die), and was judged with the
 layout and timing checks of the sign-off command (``--only`` with its own
