@@ -923,6 +923,11 @@ static drop, VSS          9.67%       0.79%       1.1%
 Activ density, top GDS    31.04%      36.29%      35%
 ========================= =========== =========== ===========
 
+T24 was placed and its tree built on the partition views of P7, and T25 was
+routed and repaired on those of P8, which differ from P7's by a few
+picoseconds of pin timing and a smaller area. A build from a clean checkout
+uses P8's views throughout.
+
 The picture ``images/sarod_top_routed.png`` is of T25n.
 
 T20's whole sign-off run
