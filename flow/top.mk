@@ -12,21 +12,16 @@ $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_backend_files) \
 	$(TOP_BACKEND) do-cts
 top-cts: $(top_results)/4_cts.odb
 
-# Global route with the partitions' pins protected
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
+# Global route with the partitions' pins protected, repair on its parasitics, and the changed nets routed again
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl \
+  constraints/sarod_top.shift.sdc
 	$(TOP_BACKEND) do-5_1_grt
 top-grt: $(top_results)/5_1_grt.odb
 
-# Detailed route and fill cells
-$(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
-	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
-
-# Scripted ECO on the routed database, from its own extraction: setup and hold repair, routed again
-$(top_results)/5_3_fillcell.spef: $(top_results)/5_3_fillcell.odb flow/extract.tcl
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
-$(top_results)/5_route.odb: $(top_results)/5_3_fillcell.spef flow/sarod_top/eco.tcl constraints/sarod_top.shift.sdc
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(top_results)/5_4_eco.odb $@
+# Detailed route and fill cells. Repair happens after global routing, since an ECO's second detailed route on the
+# routed top moved the clock trunk's wires and left some of its nets open.
+$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top-route: $(top_results)/5_route.odb
 
 # Metal fill and the final report with extraction

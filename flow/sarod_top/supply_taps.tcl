@@ -35,13 +35,14 @@ foreach name {VDD VSS} {
     lassign $lane y0 y1
     set taps [dict get $taps_per_edge $edge]
     for {set index 0} {$index < $taps} {incr index} {
-      set x [expr {[$die xMin] + ($index + 0.5) * [$die dx] / $taps}]
+      # Keep the pin on the kit's 5 nm drawing grid
+      set x [expr {round(([$die xMin] + ($index + 0.5) * [$die dx] / $taps) / 5.0) * 5}]
       set half [expr {round($tap_length * $to_dbu / 2)}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {round($x) - $half}] $y0 [expr {round($x) + $half}] $y1
       $pin setPlacementStatus FIRM
       puts [format "supply tap %s %s %d: TopMetal2 at (%.2f, %.2f) um" $name $edge $index \
-        [expr {$x / $to_dbu}] [expr {($y0 + $y1) / 2.0 / $to_dbu}]]
+        [expr {$x / double($to_dbu)}] [expr {($y0 + $y1) / 2.0 / $to_dbu}]]
     }
   }
 }
@@ -112,13 +113,15 @@ foreach name {VDD VSS} {
       lassign $strap distance x0 strap_y0 x1
       set y0 $lane_y0
       set y1 [expr {$strap_y0 + $riser_overlap}]
-      # Take out the other rail's via stacks under the riser, which join its Metal4 straps to its lanes. Each
-      # strap keeps its stacks at the other lanes. A wire of the other rail rules the strap out.
+      # Take out the via stacks under the riser and beside it, which join the Metal4 straps to their lanes. Each
+      # strap keeps its stacks at the other lanes. Beside the riser, the own rail's stacks stood 0.33 um from it,
+      # under TopMetal1's 1.64 um spacing (T25n). A wire of the other rail rules the strap out.
       set clear 1
       set stacks {}
       foreach shape $top_shapes {
         lassign $shape other sx0 sy0 sx1 sy1 box
-        if {$other eq $name || $sx0 >= $x1 + 2000 || $sx1 <= $x0 - 2000 || $sy0 >= $y1 + 2000 || $sy1 <= $y0 - 2000} continue
+        if {$sx0 >= $x1 + 2000 || $sx1 <= $x0 - 2000 || $sy0 >= $y1 + 2000 || $sy1 <= $y0 - 2000} continue
+        if {$other eq $name && (![$box isVia] || ($sx0 >= $x0 && $sx1 <= $x1))} continue
         if {![$box isVia]} { set clear 0; break }
         dict set stacks [list $other [expr {($sx0 + $sx1) / 2}] [expr {($sy0 + $sy1) / 2}]] 1
       }
@@ -142,7 +145,7 @@ foreach name {VDD VSS} {
         incr vias
       }
       set top_shapes [supply_shapes $block $top_layer 1]
-      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias, %d via stacks of the other rail taken out" \
+      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias, %d via stacks taken out" \
         $name [expr {$x0 / double($to_dbu)}] [expr {$x1 / double($to_dbu)}] [expr {$tap_x / double($to_dbu)}] \
         [expr {($y1 - $y0) / double($to_dbu)}] $vias [dict size $stacks]]
       if {[incr taken] == $risers_per_tap} break
