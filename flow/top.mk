@@ -12,14 +12,13 @@ $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_backend_files) \
 	$(TOP_BACKEND) do-cts
 top-cts: $(top_results)/4_cts.odb
 
-# Global route with the partitions' pins protected, repair on its parasitics, and the changed nets routed again
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl \
-  constraints/sarod_top.shift.sdc
+# Global route with the partitions' pins protected
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
 	$(TOP_BACKEND) do-5_1_grt
 top-grt: $(top_results)/5_1_grt.odb
 
-# Detailed route and fill cells. Repair happens after global routing, since an ECO's second detailed route on the
-# routed top moved the clock trunk's wires and left some of its nets open.
+# Detailed route and fill cells. The ECO on the routed top moved the clock trunk's wires in its second detailed
+# route and left five trunk nets open (T21, T25), so the routed database goes to the finish as it is.
 $(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top-route: $(top_results)/5_route.odb

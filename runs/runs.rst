@@ -332,6 +332,36 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; 1 VDD-VSS short at a supply riser; KLayout not run
      - 9,656
      - 155,343
+   * - T25n whole
+     - ``sarod_top``
+     - whole sign-off run of T25n: SIGNOFF FAIL, 22 checks passed
+     - -1.98
+     - -114.8
+     - -0.055
+     - 7,115
+     - 33 KLayout markers (TM1.b 16, topmetal2_pin_Offgrid 16, TM2.bR 1); LVS 1 short
+     - 9,656
+     - 155,343
+   * - T26
+     - ``sarod_top``
+     - from the floorplan with partition pin buffers, spare cells, far-load clock buffers and repair after global route; detailed route stopped by antenna repair
+     - -0.22 at global route
+     - -1.64 at global route
+     - -0.44 at global route
+     - 9,692
+     - 0 routing in the 33rd pass, then DPL-0036 in antenna repair; no database
+     - not counted
+     - not counted
+   * - T27b
+     - ``sarod_top``
+     - T26's placement, tree again, repair after global route, detailed route without antenna repair, GDS and layout and timing checks; not used
+     - -3.69
+     - -191.1
+     - -0.534
+     - 6,888
+     - 0 routing; 125 antenna nets; KLayout not run
+     - not counted
+     - not counted
 
 Records:
 
@@ -340,8 +370,9 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T25, the top's global and detailed route, its
-  sign-off runs, the supply risers and the ECO.
+- ``top-route.rst``: T3 to T27, the top's global and detailed route, its
+  sign-off runs (T25n's whole run among them), the supply risers, the ECO and
+  the repair after global routing that replaced it.
 - ``partition-route.rst``: P4 to P8, the partition's clock tree, routing, its
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.

@@ -21,19 +21,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/post_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
-# The flow's repair between global and detailed routing is off, since its incremental route stopped on a corrupted
-# edge usage ([ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed, usage=65535, T19). The hook after
-# global routing repairs instead and routes the whole netlist globally again.
+# No repair between global and detailed routing: the incremental route after it stopped on a corrupted edge usage
+# ([ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed, usage=65535, T19), and repair on the routed
+# database broke the clock trunk (T25)
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_SETUP_MARGIN = 0.05
-
-# No antenna repair at the top for now. The flow's repair after global routing and its loop after detailed routing
-# both stopped their stage when a diode beside a clock buffer in a hole of the blocked central channel found no site
-# within the legalizer's reach (DPL-0036, T26, T27), which lost the routed database. Legalizing the diodes again
-# with a wider reach left the same 125 nets in violation (T27).
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
 
 # GDS: the partitions from their routed run, and the SRAMs from the kit
 export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_filled.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)
@@ -46,5 +37,3 @@ export TOP_METAL2_ADJUSTMENT = 0.4
 export TOP_METAL3_ADJUSTMENT = 0.3
 export TOP_TOPMETAL1_ADJUSTMENT = 0.0
 
-# Hold margin of the repair after global routing, which covers the 12% lower RC that sign-off takes at the fast corner
-export ECO_HOLD_MARGIN = 0.1

@@ -96,10 +96,9 @@ set ::clock_trunk_nets {}
 
 # Bring the top's registers that the placer left in the row channel down into the strip, so that the top's own
 # tree stays in the strip and the east margin. Their inputs come from the north partitions with a whole cycle.
-# Spare flops stay with their groups.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
   if {$y > $south_top * $to_dbu && $y < $north_bottom * $to_dbu} {
     $inst setLocation $x [expr {round(($strip_track - 12.0) * $to_dbu)}]

@@ -39,17 +39,6 @@ export PLACE_PINS_ARGS = -min_distance 10 -min_distance_in_tracks
 # statistics SRAMs, at up to 62% of the strip's area, and overflowed Metal2 to Metal4 there, with the rest of the strip empty.
 export PLACE_DENSITY = 0.30
 
-# Buffer the partitions' outputs at their pins once the top's logic is placed
-export POST_GLOBAL_PLACE_TCL = $(SAROD_ROOT)/flow/sarod_top/pin_buffers.tcl
-
-# Spare cell groups after detailed placement, each placed at the legal cell farthest from the groups so far, since the
-# top's cells lie in the strip, channels and margins, where a grid would miss most of them. Reach as in the partition.
-export POST_DETAIL_PLACE_TCL = $(SAROD_ROOT)/flow/sarod_top/detail_place.tcl
-export SPARE_PITCH = 0
-export SPARE_CLOCK = clk
-export SPARE_REACH = 140
-export SPARE_TIED_SHIFT = 1
-
 # Buffer the test ports' nets in placement repair, which passes by the nets that the constraints hold constant
 export PRE_RESIZE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_resize.tcl
 export POST_RESIZE_TCL = $(SAROD_ROOT)/flow/sarod_top/post_resize.tcl

@@ -12,68 +12,6 @@ set_propagated_clock [all_clocks]
 
 # Estimate clock wires as Metal5, on which global routing lays the trees, since the platform's figure is that of Metal2
 set_wire_rc -clock -layer Metal5
-
-# Give the far loads of a tree net a buffer of their own beside them. The placer puts some statistics registers in
-# the west margin, and a buf_8 in the strip drove 2 mm of clock wire to them, 453 ps of clock slew at the typical
-# corner against 150 ps (T25n). Loads within 300 um of each other share one buffer.
-set block [ord::get_db_block]
-set to_dbu [$block getDbUnitsPerMicron]
-set split_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set split_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 500 * $to_dbu} { lappend far $iterm }
-  }
-  while {[llength $far]} {
-    lassign [[[lindex $far 0] getInst] getLocation] first_x first_y
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= 300 * $to_dbu} { lappend group $iterm } else { lappend rest $iterm }
-    }
-    set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-
-    # Put the buffer at the load nearest the loads' centre, since the centre itself can fall into a keep-out,
-    # where the blocked central channel left one and its antenna diode without a site (T26)
-    set centre_x [expr {$sum_x / [llength $group]}]
-    set centre_y [expr {$sum_y / [llength $group]}]
-    set place {}
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {![llength $place] || $distance < [lindex $place 0]} { set place [list $distance $x $y] }
-    }
-    set inst [odb::dbInst_create $block $split_buffer clock_split$split_count]
-    $inst setLocation {*}[lrange $place 1 2]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_split${split_count}_out]
-    $output setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    puts "[$net getName]: [llength $group] far loads behind clock_split$split_count"
-    incr split_count
-  }
-}
-source $::env(SAROD_ROOT)/flow/global_connect.tcl
 estimate_parasitics -placement
 
 # Arrival of a rising clock at a pin, {corner seconds}
@@ -356,7 +294,7 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_(delay|sram_leaf|split)} [$inst getName]]} { $inst setPlacementStatus FIRM }
+  if {[regexp {^clock_(delay|sram_leaf)} [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 report_arrivals "repaired"
 report_worst_slack -max

@@ -71,13 +71,6 @@ set north_y [expr {[[$block getCoreArea] yMax] / double($to_dbu) - 6.0}]
 set row_y [expr {([[[$block findInst u_channel2] getBBox] yMax] + [[[$block findInst u_channel0] getBBox] yMin]) / 2.0 / $to_dbu}]
 proc nearer {y low high} { expr {abs($y - $low) < abs($y - $high) ? $low : $high} }
 set channel_x [expr {($west + $east) / 2.0 / $to_dbu}]
-proc beyond_pin_buffer {net} {
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  if {[llength $loads] == 1 && [string match pin_buffer_* [[[lindex $loads 0] getInst] getName]]} {
-    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
-  }
-  return $net
-}
 proc corridor {block master name driver_net x y} {
   set to_dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
@@ -116,7 +109,6 @@ foreach index {0 1 2 3} {
 
     # Outputs on a west partition's east side, read at the east edge
     if {!$east_side && [$iterm isOutputSignal] && [$box xMax] - [$pin xMax] < 1000} {
-      set net [beyond_pin_buffer $net]
       set far 0
       foreach sink [$net getITerms] {
         if {$sink eq $iterm} continue
@@ -172,11 +164,11 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Place an output's diodes at the gates it drives. A pin buffer needs none, since its net ends a few um from the pin.
+    # Place an output's diodes at the gates it drives
     foreach sink [$net getITerms] {
       if {$sink eq $iterm || ![$sink isInputSignal]} continue
       set gate [$sink getInst]
-      if {[[$gate getMaster] isBlock] || [string match pin_buffer_* [$gate getName]]} continue
+      if {[[$gate getMaster] isBlock]} continue
       lassign [$gate getLocation] x y
       add_diode $block $diode $net $x $y
     }
@@ -192,39 +184,33 @@ puts "partition pins: $::diode_count antenna diodes"
 # east margin and back along the row channel, up to 8 mm for 1.6 mm (T20). The router gives a net marked CLOCK that
 # drives no register clock pin the clock layers, Metal5 and TopMetal1, so the hook after global routing marks them
 # SIGNAL again.
-proc steer_south_nets {block} {
-  set steered {}
-  foreach index {2 3} {
-    set box [[$block findInst u_channel$index] getBBox]
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isSpecial]} continue
-      set above 0
-      set below 0
-      set beside 0
-      foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        if {$x < [$box xMin] || $x > [$box xMax]} { set beside 1; break }
-        if {$y >= [$box yMax]} { set above 1 }
-        if {$y <= [$box yMin]} { set below 1 }
-      }
-      if {$beside || !$above || !$below} continue
-      $net setSigType CLOCK
-      lappend steered $net
-      incr count
+set ::steered_nets {}
+foreach index {2 3} {
+  set box [[$block findInst u_channel$index] getBBox]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isSpecial]} continue
+    set above 0
+    set below 0
+    set beside 0
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$x < [$box xMin] || $x > [$box xMax]} { set beside 1; break }
+      if {$y >= [$box yMax]} { set above 1 }
+      if {$y <= [$box yMin]} { set below 1 }
     }
-    puts "u_channel$index: $count nets between the row channel and the strip steered onto TopMetal1"
+    if {$beside || !$above || !$below} continue
+    $net setSigType CLOCK
+    lappend ::steered_nets $net
+    incr count
   }
-  return $steered
+  puts "u_channel$index: $count nets between the row channel and the strip steered onto TopMetal1"
 }
-set ::steered_nets [steer_south_nets $block]
 
-# Connect the new cells' supplies and legalize them beside their pins, then keep repair off the repeaters.
-# The diodes of the south-east partition's west inputs fill the holes of the blocked central channel, and a few
-# go up to 700 um along it to the channel's ends, where their nets enter it.
+# Connect the new cells' supplies and legalize them beside their pins, then keep repair off the repeaters
 global_connect
-detailed_placement -max_displacement {300 700}
+detailed_placement
 check_placement -verbose
 set_dont_touch [lmap inst [concat $::corridor_cells $::margin_cells] {$inst getName}]

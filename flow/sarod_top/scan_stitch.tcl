@@ -14,9 +14,6 @@ set to_dbu [$block getDbUnitsPerMicron]
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match ${scan_flop_prefix}* [[$inst getMaster] getName]]} continue
-
-  # Leave the spare flops off the chains, with their tied inputs
-  if {[string match spare_* [$inst getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL" || ![dict exists $chains [$clock_net getName]]} {
     error "scan flop [$inst getName] is clocked by neither clk nor reg_clk"

@@ -12,15 +12,16 @@ zone statistics in two 256x32 SRAMs.
 
 The design is **not signed off**. The RTL is frozen, and the RTL,
 testbenches and reference model pass at both levels. Both levels are routed
-to a filled GDS, the top's with the four partitions merged. The partition
-`sarod_channel` is signed off: its whole run gives `SIGNOFF PASS` (P8b). The
-top `sarod_top` is not. Its whole run (T20, on its routed database before any
-ECO) reported every check but the decks, mutants, levels and record before
-the machine ran out of memory in its KLayout deck, and it misses timing,
-slew, clock slew, one routing short and IR drop. The top's flow now carries
-the fixes that this run called for. Its rebuild (T25) routed to 0 detailed
-route violations, but its ECO left five clock trunk nets open, so the picture
-and the top's figures below are of that rebuild before its ECO (T25n).
+to a filled GDS, the top's with the four partitions merged, and both have had
+a whole sign-off run. The partition `sarod_channel` is signed off: its whole
+run gives `SIGNOFF PASS` (P8b). The top `sarod_top` is not. Its whole run, on
+the routed top T25n, gives `SIGNOFF FAIL` with 22 checks passed, among them
+IR drop, antenna, mutants, coverage and the levels check. It misses setup and
+hold timing, slew and capacitance on long nets, clock slew at ten registers,
+33 DRC markers of the supply taps and the grid, and one VDD to VSS short. Two
+later builds of the top (T26, T27), with repair after global routing,
+partition pin buffers and spare cells, did not improve on it and are not
+used.
 
 ![Routed top level](runs/images/sarod_top_routed.png)
 
@@ -32,12 +33,13 @@ Figures come from the runs named in the last column, recorded in
 level, which CI repeats on every landing; "own check" is a script under
 `checks/`. P8 and P8b are the partition with decap for Activ density, T20 the
 top's routed database before any ECO, and T25n the top rebuilt with the fixes
-that T20 called for, before its ECO.
+that T20 called for, before its ECO. "T25n whole run" is the top's whole
+sign-off run on T25n.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.125 ns in both modes at every corner; top -1.98 ns before its ECO (-7.46 ns in T20); flat -2.28 ns in function and -1.76 ns in shift, before the top's ECO | P8b sign-off run, T25n, T20 sign-off run, own check on T25n with P8 |
-| Hold, every corner | no violation | partition +0.046 ns; top -0.053 ns before its ECO; flat -0.105 ns | P8b sign-off run, T25n, own check on T25n with P8 |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.125 ns in both modes at every corner; top -1.98 ns in function and -1.65 ns in shift (-7.46 ns in T20); flat -2.28 ns in function and -1.76 ns in shift | P8b sign-off run, T25n whole run, T20 sign-off run, own check on T25n with P8 |
+| Hold, every corner | no violation | partition +0.046 ns; top -0.055 ns; flat -0.105 ns | P8b sign-off run, T25n whole run, own check on T25n with P8 |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
 | Partition size | 18,000 cells planned, 36,000 at most | 29,430 placed cells with repair and spares, without fill and decap | own check on P8 |
@@ -47,12 +49,12 @@ that T20 called for, before its ECO.
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T25n |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
 | Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.057 ns and 0.405 ns at the slow corner, 1.866 ns and 0.185 ns at the fast one | own check on T25n with P8 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.108%, top 0.79% (18.1% in T20, before the supply risers), 0.90% in all, added by hand since the own check reads only a run named `sarod_top` | P8b sign-off run, T25n, T20 sign-off run |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.108%, top 0.79% (18.1% in T20, before the supply risers), 0.900% in all | P8b sign-off run, T25n whole run, T20 sign-off run, own check on both |
 | Scan chains | at most 500 flops | partition 12 chains of 396 to 401, top 56 ports; every chain shifts intact at both levels | own checks on P8 and T25n |
 | Decap | at least 5% of cell area | 96.41%, for Activ density | own check on P8 |
-| Spare cells | every cell within 150 um | partition 72 groups, farthest cell 147.3 um; top has none | own checks on P8 and T25n |
-| Antenna, DRC, LVS | clean | partition clean (Activ 36.69%); top antenna and router clean, one VDD to VSS short, Activ 36.29% in the GDS fill, decks not judged | P8b sign-off run, T25n |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, passed | bench with mutants, [runs/mutants.rst](runs/mutants.rst) |
+| Spare cells | every cell within 150 um | partition 72 groups, farthest cell 147.3 um; top has none in T25n (92 groups in T27, not used, 20 port buffers out of reach) | own checks on P8 and T25n, T27's placement log |
+| Antenna, DRC, LVS | clean | partition clean (Activ 36.69%); top antenna and router clean, DRC 33 markers (TM1.b 16, topmetal2_pin_Offgrid 16, TM2.bR 1), LVS one VDD to VSS short, density passed | P8b sign-off run, T25n whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | T25n whole run, [runs/mutants.rst](runs/mutants.rst) |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | P8b sign-off run, [runs/mutants.rst](runs/mutants.rst) |
 | RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.6% | P8b sign-off run, T20a |
 
@@ -117,25 +119,35 @@ Build results go to `build/`, which a clean checkout creates.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
-- The top has had no complete whole sign-off run. T20's run was killed by
-  the kernel's out-of-memory handler while six parts of the KLayout deck ran
-  side by side (12 to 26 GB each on 47 GB), so the top's DRC, LVS, mutants,
-  levels and record were not judged. Its next whole run needs fewer cores
-  (`-j 2`) and the machine to itself.
-- The top's ECO has to keep the clock trunk's nets out of its antenna repair
-  and its second route: on T25 it met hold but left five trunk nets open and
-  a sensor input 7.36 ns late. Before it (T25n) setup misses by 1.98 ns at
-  the north-west partition's statistics output and hold by 0.053 ns, with
-  slew and capacitance misses on long nets.
-- T25n has one VDD to VSS short where a supply riser crosses a VSS via stack.
-  The riser step now takes such stacks out, which has not been through a
-  route yet.
+- The top misses timing on long nets that no repair has seen on routed
+  wires (T25n: setup -1.98 ns at the north-west partition's statistics
+  output, hold -0.055 ns, 418 slew and 115 capacitance misses). The flow's
+  repair between global and detailed routing stopped on a corrupted edge
+  usage (T19), and repair by ECO on the routed database moved the clock
+  trunk's wires and left five of its nets open (T25), so the top has no repair
+  after placement and the tree. Repair after global routing with an
+  incremental route (T26, T27) worked on a route that missed pins of a
+  thousand nets, and came out worse after detailed routing (setup -3.69 ns,
+  hold -0.53 ns); it was taken back out of the flow. The next attempt should
+  route the repaired netlist globally from the start in a session of its own.
+- The top's DRC markers: the supply risers' lane vias stood 0.33 um from via
+  stacks of their own rail, and the taps were off the 5 nm grid. The riser
+  step and the taps are fixed since, but not yet through a route. One TM2.bR
+  marker in the row channel has not been traced. The VDD to VSS short of
+  T25n (a riser over a VSS via stack) is fixed in the same step.
 - The top's global route overflows by 7,115 with the true TopMetal1
   capacity (T25), in the strip and the east margin, though its detailed route
   reached 0 violations.
-- The top has no spare cells. Its channels and margins hold about 1,500
-  cells, and a spare flop there needs a clock that the trunk and the top's
-  trees do not reach.
+- The top has no spare cells in T25n. T27 had 92 groups, each placed at the
+  cell farthest from those before it, with their scan enables tied low, but
+  20 port buffers in the west margin were out of reach, and groups in the
+  holes of the blocked central channel crowded the trunk's buffers there.
+  T27's top registers were also clocked about 1.3 ns later than T25n's
+  (5.68 ns at `u_stats.record_ghost[12]`), which has not been traced to the
+  spare flops or to the far-load clock buffers yet.
+- The top's antenna repair needs a site beside every gate it protects. With
+  spare cells and far-load clock buffers in the central channel's holes, its
+  diodes found none (DPL-0036), which stopped the stage (T26, T27).
 - The change of `scan_en` between shift and capture is timed only inside the
   partitions.
 - The partition has 63% more cells than planned, so the die is
