@@ -123,16 +123,21 @@ foreach name {VDD VSS} {
         if {$sx0 >= $x1 + 2000 || $sx1 <= $x0 - 2000 || $sy0 >= $y1 + 2000 || $sy1 <= $y0 - 2000} continue
         if {$other eq $name && (![$box isVia] || ($sx0 >= $x0 && $sx1 <= $x1))} continue
         if {![$box isVia]} { set clear 0; break }
-        dict set stacks [list $other [expr {($sx0 + $sx1) / 2}] [expr {($sy0 + $sy1) / 2}]] 1
+        dict set stacks [list $other [expr {($sx0 + $sx1) / 2}] $sy0 $sy1] 1
       }
       if {!$clear} continue
+      # A stack's vias share their x centre and overlap in y, though a stack at a lane's edge is not centred on it.
+      # Its short patches of Metal5 and TopMetal1 go with it, or they would be left unconnected (PSM-0038, T28).
+      set removed 0
       foreach stack [dict keys $stacks] {
-        lassign $stack other center_x center_y
+        lassign $stack other center_x stack_y0 stack_y1
         foreach swire_other [[$block findNet $other] getSWires] {
           foreach wire [$swire_other getWires] {
-            if {[$wire isVia] && ([$wire xMin] + [$wire xMax]) / 2 == $center_x && ([$wire yMin] + [$wire yMax]) / 2 == $center_y} {
-              odb::dbSBox_destroy $wire
-            }
+            if {([$wire xMin] + [$wire xMax]) / 2 != $center_x} continue
+            if {![$wire isVia] && ([[$wire getTechLayer] getName] ni {Metal5 TopMetal1} || [$wire getDY] > 12000)} continue
+            if {[$wire yMax] <= $stack_y0 || [$wire yMin] >= $stack_y1} continue
+            odb::dbSBox_destroy $wire
+            incr removed
           }
         }
       }
@@ -145,9 +150,9 @@ foreach name {VDD VSS} {
         incr vias
       }
       set top_shapes [supply_shapes $block $top_layer 1]
-      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias, %d via stacks taken out" \
+      puts [format "supply riser %s: TopMetal1 %.2f to %.2f um wide at x %.2f, %.2f um up to the partition strap, %d lane vias, %d shapes of via stacks taken out" \
         $name [expr {$x0 / double($to_dbu)}] [expr {$x1 / double($to_dbu)}] [expr {$tap_x / double($to_dbu)}] \
-        [expr {($y1 - $y0) / double($to_dbu)}] $vias [dict size $stacks]]
+        [expr {($y1 - $y0) / double($to_dbu)}] $vias $removed]
       if {[incr taken] == $risers_per_tap} break
     }
     if {$taken < $risers_per_tap} { error "supply taps: only $taken risers for the $name tap at [expr {$tap_x / double($to_dbu)}] um" }
