@@ -362,6 +362,16 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; 125 antenna nets; KLayout not run
      - not counted
      - not counted
+   * - T28
+     - ``sarod_top``
+     - the committed flow from the floorplan on P8's views, no ECO, GDS and layout and timing checks; not used
+     - -3.33
+     - -285.4
+     - -0.046
+     - 7,235
+     - 0 routing, antenna and routing checks passed; KLayout not run
+     - not counted
+     - not counted
 
 Records:
 
@@ -370,7 +380,7 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T27, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T28, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
 - ``partition-route.rst``: P4 to P8, the partition's clock tree, routing, its

@@ -132,9 +132,11 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure.
   route the repaired netlist globally from the start in a session of its own.
 - The top's DRC markers: the supply risers' lane vias stood 0.33 um from via
   stacks of their own rail, and the taps were off the 5 nm grid. The riser
-  step and the taps are fixed since, but not yet through a route. One TM2.bR
-  marker in the row channel has not been traced. The VDD to VSS short of
-  T25n (a riser over a VSS via stack) is fixed in the same step.
+  step and the taps are fixed since, and the VDD to VSS short of T25n (a riser
+  over a VSS via stack) with them: T28, built by the committed flow, passes
+  the routing, grid and IR checks, but the decks have not run on it. One
+  TM2.bR marker in the row channel has not been traced. T28 misses setup by
+  3.33 ns, more than T25n, so T25n stays the top's database.
 - The top's global route overflows by 7,115 with the true TopMetal1
   capacity (T25), in the strip and the east margin, though its detailed route
   reached 0 violations.
