@@ -1,0 +1,311 @@
+Sarod-HDR integration
+=====================
+
+Sarod-HDR is delivered as one hard block, ``sarod_top``, built in IHP SG13G2
+for a 9.8 ns core clock. It holds four instances of the channel partition
+``sarod_channel`` in a 2x2 array, all R0, and two 256x32 statistics SRAMs in a
+strip along its south edge. Each partition holds three 1024x64 SRAMs. The
+ports and the register map are given in the Sarod-HDR interface page. This
+guide gives what you need to place the block, feed its supply and time it.
+
+The figures come from the runs that the runs table names. The block's database
+is run T25n and the partition's is P8. The block is not signed off. Its whole
+sign-off run on T25n (T25n whole run) misses setup by 1.98 ns and hold by
+0.055 ns, and its GDS carries 33 DRC markers and one VDD to VSS short at a
+supply riser. Treat the views as those of a block that still changes.
+
+Views
+-----
+
+``make`` writes the views into ``build/handoff`` from the final databases of
+both levels and then reads every one of them back into OpenROAD. The build
+fails when a view is missing or cannot be read. ``manifest.txt`` in the same
+folder names the run and database of each file and marks the views that rest
+on an estimate.
+
+=========================== ==========================================================================
+File                        Contents
+=========================== ==========================================================================
+``sarod_top.gds``           layout with fill, the partitions and SRAMs merged in
+``sarod_top.lef``           abstract of the block
+``sarod_top_<corner>.lib``  timing model of the block at ``slow``, ``typ`` and ``fast``
+``sarod_top.v``             netlist, and ``sarod_top.pg.v`` with supply pins
+``sarod_top.spef``          parasitics of the block's own nets
+``sarod_top.func.sdc``      constraints in function, and ``sarod_top.shift.sdc`` in scan shift
+``sarod_channel.*``         abstract, timing models, netlists and parasitics of the partition
+=========================== ==========================================================================
+
+The partition's views are needed only when you time the block from its
+netlist. The netlist of the block instantiates ``sarod_channel`` four times
+and does not contain it.
+
+Outline and pins
+----------------
+
+The outline is 4,104.80 x 2,968.52 um (T25n), with its origin at the lower
+left corner. Every signal pin is on the west, east or south edge. The north
+edge carries no signal pin.
+
+================ ==================================================
+Item             Value (T25n)
+================ ==================================================
+outline          4,104.80 x 2,968.52 um, 12,185,181 um2
+``u_channel0``   (30.24, 1,611.96) to (2,012.64, 2,938.74) um, NW
+``u_channel1``   (2,052.48, 1,611.96) to (4,034.88, 2,938.74) um, NE
+``u_channel2``   (30.24, 245.28) to (2,012.64, 1,572.06) um, SW
+``u_channel3``   (2,052.48, 245.28) to (4,034.88, 1,572.06) um, SE
+statistics SRAMs x 1,606.02 to 2,459.46 um, y 7.56 to 126.34 um
+================ ==================================================
+
+The pins were read from the database of T25n. Positions are pin centres.
+Pins on the west and east edges are Metal3, 0.72 x 0.20 um. Pins on the south
+edge are Metal2, 0.20 x 0.72 um. Each interface's pins are spread over the
+range given, at least ten tracks apart, with the pins of other interfaces
+between them.
+
+=============================================== ====== ======= ======= =========================
+Interface                                       Pins   Edge    Layer   Range (um)
+=============================================== ====== ======= ======= =========================
+``sensor0_*``, ``sensor1_*``                    76     west    Metal3  y 1,950.48 to 2,601.48
+``sensor2_*``, ``sensor3_*``                    76     west    Metal3  y 581.28 to 1,236.48
+``merged0_*``, ``merged1_*``                    54     east    Metal3  y 1,614.48 to 2,063.88
+``merged2_*``, ``merged3_*``                    54     east    Metal3  y 245.28 to 677.88
+``clk``                                         1      south   Metal2  x 21.12
+``rst_n``                                       1      south   Metal2  x 49.92
+``scan_en``                                     1      south   Metal2  x 54.72
+``test_mode``                                   1      south   Metal2  x 97.92
+``scan_in[55:0]``                               56     south   Metal2  x 59.52 to 2,915.52
+``scan_out[55:0]``                              56     south   Metal2  x 121.92 to 2,877.12
+``reg_clk``                                     1      south   Metal2  x 1,240.32
+``reg_rst_n``                                   1      south   Metal2  x 2,641.92
+``reg_req``, ``reg_we``, ``reg_addr``,          50     south   Metal2  x 40.32 to 3,169.92
+``reg_wdata``
+``reg_ack``, ``reg_rdata``, ``reg_irq``         34     south   Metal2  x 1,926.72 to 2,675.52
+=============================================== ====== ======= ======= =========================
+
+The sensor pins of channels 0 and 1 both lie beside the north-west partition,
+and those of channels 2 and 3 beside the south-west one, because the east
+partitions' inputs cross the central channel from the west edge. The merged
+pins lie beside the east partitions in the same way.
+
+Layers
+------
+
+The block routes its signals on Metal1 to TopMetal1. TopMetal1 carries
+signals over the partitions, between their supply straps, and the partitions
+use it for those straps. TopMetal2 carries the supply alone, as east-west
+lanes 10 um wide over the whole die on a 75.93 um pitch. The abstract blocks
+every layer from Metal1 to TopMetal2 over the whole outline, so you cannot
+route over the block. Connect the supply only at the taps below.
+
+Supply
+------
+
+Supply enters through five TopMetal2 taps per rail, three on the outermost
+south lane of the rail and two on the outermost north lane. Each tap is
+20 um wide along its lane. Under each south tap, four TopMetal1 risers 10 um
+wide carry the current up through the strip to the partition straps above it
+(194 um long for VDD and 231 um for VSS).
+
+The currents were read from the current file of the top's IR check in the
+T25n whole run, at 1.2 V and 202 mW in all, with each partition drawing the
+47.3 mW of its own workload run (P7). A tap's current is the sum of the
+currents leaving the nodes under it.
+
+====== ======= ===================== ============
+Rail   Edge    Tap centre (um)       Current (mA)
+====== ======= ===================== ============
+VDD    south   (684.13, 69.06)       30.2
+VDD    south   (2,052.40, 69.06)     28.3
+VDD    south   (3,420.67, 69.06)     29.9
+VDD    north   (1,026.20, 2,878.47)  40.0
+VDD    north   (3,078.60, 2,878.47)  40.2
+VSS    south   (684.13, 31.09)       27.8
+VSS    south   (2,052.40, 31.09)     31.9
+VSS    south   (3,420.67, 31.09)     28.3
+VSS    north   (1,026.20, 2,916.43)  41.0
+VSS    north   (3,078.60, 2,916.43)  39.6
+====== ======= ===================== ============
+
+Each rail carries 168.6 mA in all. The static drop in the block's grid is
+0.78% on VDD and 0.79% on VSS (T25n whole run), and 0.900% with the drop
+inside a partition added (own check on the T25n whole run and P8b). The
+block's limit is 1.6% at the workload's power, so the drop of your grid up to
+the taps comes on top of that. Note that the south taps of T25n are centred off the kit's 5 nm
+grid (for example at 684.133 um), which gives 16 of its DRC markers. The flow
+now puts them on the grid at 684.135 and 3,420.665 um, but no later database
+has been through the DRC decks.
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous to each other. A register access needs both of
+them running, because the request and its completion cross between the
+domains.
+
+============ ========== ========== ========================================
+Clock        Function   Shift      Pin
+============ ========== ========== ========================================
+``clk``      9.8 ns     40 ns      south edge, 21 um from the west corner
+``reg_clk``  20 ns      40 ns      south edge, x 1,240.32 um
+============ ========== ========== ========================================
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock, so the clock must run for a release to take
+effect. The interface page gives the outcome of each reset alone, and
+neither has to come before the other.
+
+=============================== ======================================================================
+Event                           What you must provide, and what happens
+=============================== ======================================================================
+``rst_n`` asserted              At any time. The synchronizer asserts its reset without a clock
+                                edge. Core state resets, sensor beats are dropped and register
+                                requests wait unacknowledged.
+``rst_n`` released              ``clk`` running. A channel arms on the first long ``tuser`` that
+                                reaches its ports four or more ``clk`` cycles after the release.
+                                A waiting register request is then carried out once.
+``reg_rst_n`` asserted          At any time. ``reg_ack``, ``reg_rdata`` and ``reg_irq`` go low and
+                                requests are ignored. The core keeps running.
+``reg_rst_n`` released          ``reg_clk`` running. The port takes requests once the core side shows
+                                idle. A request in the first ``reg_clk`` cycle after either release
+                                is carried out and acknowledged.
+=============================== ======================================================================
+
+The constraints bound each reset to 9.8 ns from its port to the
+synchronizers, the partitions and the test bypass, and do not check its hold.
+With ``test_mode`` at 1 the synchronizers are bypassed and both resets drive
+every reset pin directly, so hold them high while you shift.
+
+Port budgets
+------------
+
+The block was built and timed against the budgets below. Each budget counts from the
+clock edge as it reaches a register near the block's mean clock arrival, not
+from the clock pin. At the slow corner the latest partition register sees
+``clk`` 4.057 ns after the pin (own check on T25n with P8). Every input is
+driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
+uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
+derated by 5% early and late.
+
+========================================== ============ ================ =========
+Ports, function                            Clock        Max delay        Min delay
+========================================== ============ ================ =========
+``sensor<n>_*``                            ``clk``      input 3.9 ns     0
+``merged<n>_*``                            ``clk``      output 5.4 ns    0
+``reg_req``, ``reg_we``, ``reg_addr``,     ``reg_clk``  input 9.0 ns     0
+``reg_wdata``
+``reg_ack``, ``reg_rdata``, ``reg_irq``    ``reg_clk``  output 9.0 ns    0
+``scan_in``, ``scan_out`` but bit 48,      ``clk``      3.92 ns          0
+``scan_en``, ``test_mode``
+``scan_in[48]``, ``scan_out[48]``          ``reg_clk``  8.0 ns           0
+========================================== ============ ================ =========
+
+In shift every port has 16 ns, 40% of the 40 ns period, counted from its own
+clock. ``scan_in[48]``, ``scan_out[48]`` and the register port are on
+``reg_clk``, and every other port is on ``clk``. Both constraint sets hold
+``test_mode`` constant (0 in function, 1 in shift), and ``scan_en`` as well,
+so a change of either pin is not timed at the block's ports.
+
+The constraints source the sign-off command's ``sdc.tcl``, whose
+``at_mean_arrival`` picks the reference register. If your tools do not have
+it, replace each ``-reference_pin`` budget with one counted from the clock
+pin, adding the block's insertion delay.
+
+Scan and test
+-------------
+
+The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
+``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
+through every chain of T25n with P8's partitions (1,256 cycles at 40 ns) and
+found every chain intact.
+
+============ ============ ================ ==========================================
+Chains       Clock        Flops per chain  Logic
+============ ============ ================ ==========================================
+0 to 47      ``clk``      396 to 401       the partitions, twelve chains each
+48           ``reg_clk``  91               every ``reg_clk`` flop
+49 to 55     ``clk``      156 to 157       the block's own ``clk`` flops
+============ ============ ================ ==========================================
+
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
+40 ns. Every clock gate is then open, the reset synchronizers are bypassed
+and every SRAM is deselected. The change of ``scan_en`` between shift and
+capture is timed only inside the partitions. Its tree from the south edge to
+the far partition took 0.9 ns more than 40% of a 9.8 ns cycle (T19), so
+change ``scan_en`` at the shift rate.
+
+The SRAMs are not on the chains and have no test access at the block's pins.
+Their built-in test port is tied off in the RTL wrappers.
+
+================================== ============================== ================================================
+SRAM pin                           Tied to                        Purpose
+================================== ============================== ================================================
+``A_MEN``                          select and not ``test_mode``   deselects the array while scan owns the logic
+``A_DLY``                          1                              as the macro's datasheet asks
+``A_BM``                           write mask (1024x64),          masked writes of the vector bits, and whole
+                                   all ones (256x32)              words in the statistics SRAMs
+``A_BIST_EN``, ``A_BIST_CLK``,     0                              built-in test port unused
+``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM``
+================================== ============================== ================================================
+
+Timing model against flat timing
+--------------------------------
+
+The block's Liberty view times each partition by the partition's own timing
+model. Its arcs at the block's ports were compared with a model written the
+same way from the flat design. Both were written at the slow corner in
+function mode from T25n's netlist and SPEF, once with P8's Liberty views for
+the partitions and once with P8's netlist and SPEF, and compared arc by arc. A negative figure means the block's view asks for less than flat
+timing (optimistic for setup), a positive one more.
+
+========================================== ======================= ==========================
+Ports                                      Arc                     Block view minus flat (ns)
+========================================== ======================= ==========================
+``sensor<n>_*``                            setup                   -0.768 to -0.002
+``sensor<n>_*``                            hold                    +0.002 to +0.768
+``scan_in`` on ``clk``                     setup                   -0.713 to 0
+``scan_in`` on ``clk``                     hold                    0 to +0.713
+``scan_out`` on ``clk``                    clock to output         -0.035 to 0
+``rst_n``                                  setup                   -0.510
+``merged<n>_*``, register port,            every arc               0
+``scan_in[48]``, ``scan_out[48]``,
+``reg_rst_n``
+``clk``                                    latest clock tree path  0
+``clk``                                    earliest clock tree     -1.648
+                                           path
+========================================== ======================= ==========================
+
+The differences lie at ports that feed the partitions' input registers
+directly, whose checks the partition's view gives as single values. At the
+slow corner, add 0.77 ns to the setup requirement of the block's view at the
+sensor and scan inputs. The typical and fast corners were not measured. The
+earliest clock tree path of the view is 1.870 ns, while the earliest partition
+register sees ``clk`` 3.518 ns after the pin in the flat model.
+
+What the views leave out
+------------------------
+
+- The Liberty views have no power figures. They declare ``VDD`` and ``VSS``
+  as plain inputs without ``pg_pin`` groups.
+- The Liberty views are written from the function constraints alone. They have
+  no arcs for shift, none on ``scan_en`` and ``test_mode``, and none on the
+  pins that the logic ignores or holds at 0 (``sensor<n>_*_tdata[15:12]``,
+  ``reg_addr[1:0]``, ``merged<n>_tdata[23:20]``).
+- The arcs carry neither the port budgets nor the 5% derates, and the setup
+  and hold arcs are single values that do not follow the input slew.
+- Both levels' parasitics come from the kit's single OpenRCX model, which
+  has no slow or fast variant, and are used at every corner. So the slow and
+  fast Liberty views are estimates.
+- The fast views pair standard cells at 1.32 V and -40 C with SRAMs at 1.32 V
+  and -55 C, the kit's nearest SRAM view.
+- The netlists leave out fill and decap cells, which have no signal pins. An
+  LVS run against the GDS must be told to pass them by.
+- There is no SDF, no power intent file and no current or IR view for your
+  own analysis. The supply figures above are the only ones.
+- The GDS of T25n still carries the misses of its whole run: 16 TM1.b and
+  16 topmetal2_pin_Offgrid markers at the supply taps and risers, one TM2.bR
+  marker in the row channel, and the VDD to VSS short at a riser. Setup and
+  hold are missed on long nets inside the block, and 418 pins miss their slew
+  limit at the slow corner (T25n whole run).
