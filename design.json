@@ -64,7 +64,8 @@
       "+test=config",
       "+test=stats",
       "+test=malformed",
-      "+test=enable"
+      "+test=enable",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

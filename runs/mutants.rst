@@ -2,21 +2,38 @@ Mutant survivors
 ================
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
-in control logic at each level. The bench catches 27 of 30 at the top and
-passes its control draw. At the partition it first caught 25 of 30, because
-every framing error of the ``malformed`` run had landed with the
-write-behind buffer empty. One error moved inside a write-behind word (beat
-1,507 instead of 1,500) raised that to 26 of 30 and 15 of 20, and the
-partition-level bench described below to 28 of 30 and 16 of 20.
+in control logic at each level. The bars are 26 of 30 and 14 of 20. At a
+release only the design's own bench counts, so the partition-level bench
+described below is left out of the figures that bind there.
+
+========= ================================= ========= ========= =====================================================
+Level     Benches                           All       Control   Run
+========= ================================= ========= ========= =====================================================
+top       ``sarod_tb``, nine runs           28 of 30  14 of 20  ``signoff run signoff/sarod_top.toml --only mutants``,
+                                                                21 December 2026
+partition ``sarod_tb`` and the partition    28 of 30  16 of 20  ``signoff run signoff/sarod_channel.toml --only
+          bench                                                 mutants``, 21 December 2026
+partition ``sarod_tb`` alone                26 of 30  15 of 20  the same, on a copy of the partition's configuration
+                                                                without its ``[[extra_bench]]`` table, 21 December
+                                                                2026
+========= ================================= ========= ========= =====================================================
+
+The top has no extra bench, so its figures are the same either way. Its
+control survivors (93, 98, 100, 103, 107 and 108) are those of the earlier
+draws.
+
+At the partition the bench first caught 25 of 30, because every framing error
+of the ``malformed`` run had landed with the write-behind buffer empty. One
+error moved inside a write-behind word (beat 1,507 instead of 1,500) raised
+that to 26 of 30 and 15 of 20, which the design's own bench still reaches.
 
 The survivors of the first draw were each applied by hand to a copy of the
-RTL, and every top port was compared in every cycle of all eight runs. None of those still
-surviving, below, changed a port of the top.
+RTL, and every top port was compared in every cycle of all eight runs of that
+time. None of those still surviving, below, changed a port of the top.
 
 ========= ======= ========================================================== ==================================================
 Level     Mutant  Change                                                     Why the ports do not show it
 ========= ======= ========================================================== ==================================================
-top       14      reset synchronizer bypass takes ``~rst_n``                 acts only with ``test_mode`` at 1
 top       15      clock gate test enable inverted                            the gate stays open, which costs only power
 top       16      statistics SRAM always selected                            idle reads that no output uses
 partition 1       last-pair flag inverted in the row's first cycle           the SAD array takes the flag again on every column
@@ -32,5 +49,76 @@ partition-level bench (``tb/sarod_channel_tb.sv``, an extra bench of the
 partition) was added. Its ``reset`` run asserts ``rst_n`` between clock edges
 on a row's last beat, and its ``arming`` run releases ``rst_n`` three cycles
 before a long ``tuser``. With it the partition's draw lost mutants 6, 9 and
-101 as well. The survivors in the table change only power, or behaviour that
-no port can observe.
+101 as well. Without it these three survive again, and the design's own bench
+still meets both bars.
+
+Test mode
+---------
+
+Mutant 14 made the reset synchronizer's bypass take ``~rst_n``, which acts
+only with ``test_mode`` at 1. The ``test_mode`` run of ``sarod_tb`` holds
+``test_mode`` at 1 and ``scan_en`` at 0 through reset and the whole run. The
+interface page gives ``test_mode`` as a reset bypass with the SRAMs deselected
+(Sarod-HDR interface, section "Top-level ports"), and the plan adds that the
+resets are then driven from ``rst_n`` and ``reg_rst_n`` directly (Sarod-HDR
+plan, section "Test"). The run checks what the interface page gives for the
+register port and the resets, none of which needs an SRAM:
+
+- the reset values of all registers, and a write and read back of each
+  writable one, of ``ID`` and of an unmapped word,
+- a framing error on long row 1 of every channel, seen in ``IRQ``,
+  ``STATUS`` and ``reg_irq``,
+- a ``reg_rst_n`` pulse, after which an access in the first ``reg_clk`` cycle
+  is acknowledged, ``reg_irq`` returns within three cycles and the core keeps
+  its registers,
+- an ``rst_n`` pulse of 80 cycles with a read waiting, which must be
+  acknowledged only after the release and return the reset value, and a write
+  of ``ENABLE`` in the first ``reg_clk`` cycle after a second pulse.
+
+The run reads no statistics and expects no merged beat, because the interface
+page gives no value for either with the SRAMs deselected. With mutant 14 every
+reset is held while its port is high, so the first read of ``ID`` is never
+acknowledged. The run failed that way on a copy of the RTL with the mutant
+applied, and the top's mutants run gives 14 as caught by ``test=test_mode``.
+
+The top's bench has nine runs, which took 18.9 s of simulation together in
+``signoff run signoff/sarod_top.toml --only lock,design,bench`` on 21 December
+2026, with the partition's bench check running beside it. The ``test_mode``
+run took 0.3 s of that.
+
+Power-only survivors
+--------------------
+
+The mutants check sets a survivor aside, and draws another in its place, when
+its analysis shows that the change reaches only a RAM's pins while idle, reads
+that no output uses, or a clock gate's test pin that ``[[inserted]]`` holds at
+0 (``signoff help function``, section "mutants"). In the top's run of
+21 December 2026 it set neither 15 nor 16 aside, and both are counted as
+survivors.
+
+=========== ==================================================================================================
+Mutant      What the analysis did
+=========== ==================================================================================================
+15          stopped at its CPU limit without a verdict, which leaves a survivor on a design of this size
+16          found a sequence of 12 steps in which the change reaches beyond idle reads. Its model holds only
+            ``scan_en`` at 0 and leaves ``test_mode`` free. The likely sequence is a zone record with
+            ``test_mode`` at 1, which the stuck select lets write the statistics SRAM that test mode
+            deselects.
+=========== ==================================================================================================
+
+No port-level test can show either mutant, and none was added.
+
+- Mutant 15 inverts ``scan_en`` at the clock gates' ``SCE`` pin. With
+  ``scan_en`` at 0 every such gate stays open. A gate only stops the clock of
+  a unit that has no work, so every port keeps its value in every cycle. With
+  ``scan_en`` at 1 the gates would follow their enables instead, but no
+  functional run can use that, because the scan flops of the netlist then
+  shift.
+- Mutant 16 selects the statistics SRAM in every cycle. With ``test_mode`` at
+  0 the extra accesses are reads while the statistics unit is idle, and each
+  record and register read takes its data from its own access. With
+  ``test_mode`` at 1 the interface page gives no value for a statistics read,
+  so a test has nothing to compare.
+
+Both mutants change power alone, which the bench cannot observe, because it
+may not reach inside ``dut``.

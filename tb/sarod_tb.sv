@@ -514,6 +514,22 @@ module sarod_tb;
     return i;
   endfunction
 
+  // Long rows alone, which arm a channel but start no merged frame
+  function automatic int add_long_rows(input int channel, input longint start, input longint line,
+                                       input int set, input int rows);
+    int i;
+    i = frame_count[channel];
+    if (i >= MAX_INSTANCES) abort_run("frame schedule full");
+    frame_count[channel]++;
+    frame_set[channel][i] = set;
+    frame_height[channel][i] = scene_height;
+    frame_line[channel][i] = line;
+    frame_start[channel][i] = start;
+    frame_merged[channel][i] = 1'b0;
+    for (int r = 0; r < rows; r++) add_row(channel, LONG, start + r * line, i, r, DEFECT_NONE);
+    return i;
+  endfunction
+
   function automatic longint frame_end(input int index);
     return frame_start[0][index] + (scene_height + 2) * frame_line[0][index];
   endfunction
@@ -1738,6 +1754,121 @@ module sarod_tb;
     check_stats_all(f2, "frame 2 statistics");
   endtask
 
+  // Check the pending sets of all four channels
+  task automatic expect_pending_sets(input logic [31:0] words [CHANNELS][6], input string what);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int w = 0; w < 6; w++)
+        expect_reg(channel_address(ch, w), words[ch][w], SET_MASK[w],
+                   $sformatf("%s, channel %0d word %0d", what, ch, w));
+  endtask
+
+  // Test mode bypasses both reset synchronizers, so every reset pulse here reaches its flops directly
+  task automatic test_in_test_mode();
+    logic [31:0] reset_words [CHANNELS][6];
+    logic [31:0] written [CHANNELS][6];
+    logic [31:0] value;
+    bit acknowledged;
+    longint start;
+    longint release_cycle;
+    int f;
+
+    // read the reset values
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int w = 0; w < 6; w++) reset_words[ch][w] = SET_RESET[w];
+    expect_reg(ADDR_ID, ID_VALUE, '1, "ID in test mode");
+    expect_reg(ADDR_ENABLE, 32'h0, '1, "ENABLE after reset");
+    expect_reg(ADDR_HOLD, 32'h0, '1, "HOLD after reset");
+    expect_reg(ADDR_STATUS, 32'h0, '1, "STATUS after reset");
+    expect_reg(ADDR_IRQ, 32'h0, '1, "IRQ after reset");
+    expect_reg(ADDR_IRQ_EN, 32'h0, '1, "IRQ_EN after reset");
+    expect_pending_sets(reset_words, "pending set after reset");
+    expect_irq_line(1'b0, "no interrupt after reset");
+    note("reset values read with test_mode at 1");
+
+    // write the writable registers, ID and an unmapped word
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int w = 0; w < 6; w++) begin
+        written[ch][w] = 32'h9E37_79B9 * 32'(6 * ch + w + 1);
+        reg_write(channel_address(ch, w), written[ch][w]);
+      end
+    reg_write(ADDR_HOLD, 32'h0000_0005);
+    reg_write(ADDR_IRQ_EN, 32'h0000_00F0);
+    reg_write(ADDR_ENABLE, 32'h0000_000F);
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(16'h3000, 32'hFFFF_FFFF);
+    expect_pending_sets(written, "pending set written");
+    expect_reg(ADDR_HOLD, 32'h0000_0005, '1, "HOLD written");
+    expect_reg(ADDR_IRQ_EN, 32'h0000_00F0, '1, "IRQ_EN written");
+    expect_reg(ADDR_ENABLE, 32'h0000_000F, '1, "ENABLE written");
+    expect_reg(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    expect_reg(16'h3000, 32'h0, '1, "unmapped 0x3000 after a write");
+    note("registers written and read back");
+
+    // end long row 1 early on every channel
+    start = cycle + 200;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      f = add_long_rows(ch, start, LINE, set_of(ch, 0), 2);
+      set_defect(ch, LONG, f, 1, DEFECT_EARLY_TLAST, 0);
+    end
+    wait_cycle(start + LINE + EARLY_BEAT + 100);
+    expect_reg(ADDR_IRQ, 32'h0000_00F0, '1, "IRQ after the framing errors");
+    expect_reg(ADDR_STATUS, 32'h0, '1, "STATUS after the framing errors");
+    expect_irq_line(1'b1, "framing errors enabled");
+    reg_write(ADDR_IRQ, 32'h0000_0010);
+    expect_reg(ADDR_IRQ, 32'h0000_00E0, '1, "IRQ after clearing bit 4");
+    expect_irq_line(1'b1, "framing errors of channels 1 to 3 pending");
+    note("framing errors raised on long row 1");
+
+    // pulse reg_rst_n alone, then access in the first reg_clk cycle after it
+    pulse_reg_reset(1'b0);
+    fork
+      reg_access(1'b0, ADDR_IRQ, '0, value, acknowledged, 1'b1);
+      begin
+        repeat (IRQ_LAG) @(negedge reg_clk);
+        if (reg_irq !== 1'b1) fail("reg_irq not back three reg_clk cycles after reg_rst_n");
+      end
+    join
+    if (!acknowledged || value !== 32'h0000_00E0)
+      fail($sformatf("first access after reg_rst_n reads IRQ 0x%08x, expected 0x000000e0", value));
+    expect_reg(ADDR_IRQ_EN, 32'h0000_00F0, '1, "IRQ_EN kept over reg_rst_n");
+    expect_reg(ADDR_HOLD, 32'h0000_0005, '1, "HOLD kept over reg_rst_n");
+    expect_pending_sets(written, "pending set kept over reg_rst_n");
+    note("reg_rst_n cleared the port and left the core");
+
+    // assert rst_n with a read of HEIGHT waiting
+    release_cycle = -1;
+    fork
+      reg_access(1'b0, channel_address(2, 1), '0, value, acknowledged, 1'b0, 1'b0, 400);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("read of HEIGHT finished before rst_n");
+        release_cycle = cycle + 80;
+        pulse_core_reset(release_cycle);
+      end
+    join
+    if (!acknowledged || value !== SET_RESET[1])
+      fail($sformatf("read of HEIGHT waiting over rst_n returns 0x%08x, expected the reset value 0x%08x",
+                     value, SET_RESET[1]));
+    else if (reg_ack_cycle <= release_cycle)
+      fail($sformatf("read of HEIGHT acknowledged in cycle %0d, before rst_n was released in cycle %0d",
+                     reg_ack_cycle, release_cycle));
+    expect_reg(ADDR_ENABLE, 32'h0, '1, "ENABLE after rst_n");
+    expect_reg(ADDR_HOLD, 32'h0, '1, "HOLD after rst_n");
+    expect_reg(ADDR_STATUS, 32'h0, '1, "STATUS after rst_n");
+    expect_reg(ADDR_IRQ, 32'h0, '1, "IRQ after rst_n");
+    expect_reg(ADDR_IRQ_EN, 32'h0, '1, "IRQ_EN after rst_n");
+    expect_irq_line(1'b0, "interrupts after rst_n");
+    expect_pending_sets(reset_words, "pending set after rst_n");
+    note("rst_n returned the core to its reset values");
+
+    // write ENABLE in the first reg_clk cycle after a second rst_n pulse
+    pulse_core_reset(cycle + 24);
+    reg_access(1'b1, ADDR_ENABLE, 32'h0000_0003, value, acknowledged, 1'b1);
+    if (!acknowledged) fail("write of ENABLE in the first reg_clk cycle after rst_n not acknowledged");
+    expect_reg(ADDR_ENABLE, 32'h0000_0003, '1, "ENABLE written right after rst_n");
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -1760,10 +1891,14 @@ module sarod_tb;
     case (test_name)
       "workload": scene_name = "workload";
       "stats": scene_name = "zones";
-      "frame_edges", "core_reset", "reg_reset", "config", "malformed", "enable": scene_name = "edges";
+      "frame_edges", "core_reset", "reg_reset", "config", "malformed", "enable", "test_mode":
+        scene_name = "edges";
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
-    note($sformatf("test %s on scene %s, clk period %0.2f ns", test_name, scene_name, period_ns));
+    // hold test mode through reset and the whole run, as a scan capture does
+    if (test_name == "test_mode") test_mode = 1'b1;
+    note($sformatf("test %s on scene %s, clk period %0.2f ns, test_mode %b", test_name, scene_name,
+                   period_ns, test_mode));
     load_scene(scene_name);
     reset_both();
 
@@ -1775,6 +1910,7 @@ module sarod_tb;
       "config": test_config();
       "stats": test_stats();
       "malformed": test_malformed();
+      "test_mode": test_in_test_mode();
       default: test_enable();
     endcase
     finish_run();
