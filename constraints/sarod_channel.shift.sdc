@@ -15,9 +15,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Drivers and loads
+# Drivers and loads, from the wire that the top's floorplan hangs on each port group (the plan's partition port loads)
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+set_load 0.39 [get_ports out_*]
+set_load 0.28 [get_ports {stat_* evt_* scan_out*}]
+
+# Load the far input ports too, so that the driver's transition at the pin is that of the wire across a south partition
+set_load 0.28 [get_ports {cfg_* scan_in* scan_en test_mode rst_n}]
+set_load 0.05 [get_ports {long_* short_*}]
 
 # Every port 40% of the period, counted from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]

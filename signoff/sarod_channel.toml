@@ -35,6 +35,15 @@ name = ["out_*", "stat_*", "evt_*"]
 modes = ["func"]
 output_ns = [0.0, 6.0]
 
+# Loads of the wire that the top's floorplan hangs on each output group (the plan's partition port loads)
+[[timing.port]]
+name = ["out_*"]
+load_ff = 390
+
+[[timing.port]]
+name = ["stat_*", "evt_*", "scan_out*"]
+load_ff = 280
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 40.0]

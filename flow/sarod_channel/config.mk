@@ -2,6 +2,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Synthesize and place the partition on eight threads, since it is built ahead of the top with nothing beside it
+export NUM_CORES = 8
+
 export DESIGN_NAME = sarod_channel
 export WORK_HOME = $(SAROD_ROOT)/build/sarod_channel
 export VERILOG_FILES := $(addprefix $(SAROD_ROOT)/,$(shell $(READ_FILE_LIST) $(SAROD_ROOT)/designs/sarod_channel.json))
