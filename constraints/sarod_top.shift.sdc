@@ -10,8 +10,8 @@ create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
-# Shift holds scan_en and test_mode at 1, which opens every clock gate, bypasses the reset synchronizers and deselects the SRAMs
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode at 1, which bypasses the reset synchronizers and deselects the SRAMs. scan_en stays free and is
+# timed as an input below, so that its change between shift and capture is checked at every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -40,6 +40,10 @@ set_input_delay {*}$port_outside -max 16.0 $register_inputs
 set_input_delay {*}$port_outside -min 0.0 $register_inputs
 set_output_delay {*}$port_outside -max 16.0 $register_outputs
 set_output_delay {*}$port_outside -min 0.0 $register_outputs
+
+# Scan enable, from the tester at the shift clock
+set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # Start the raw resets at their ports for the bounds below
 set_input_delay 0.0 -clock clk [get_ports rst_n]
