@@ -9,9 +9,20 @@ LEVELS := sarod_channel sarod_top
 
 all: handoff
 
+# Content stamps of committed inputs. A stamp is rewritten only when its file's content changes, and takes the
+# file's own date when first made, so stages follow what their inputs say rather than when they were checked out.
+STAMPS = build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $* $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+
 # Flow stages, views and hand-off
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # Own checks beside sign-off
 include checks/checks.mk

@@ -13,25 +13,26 @@ floorplan: channel-floorplan top-floorplan
 place: channel-place top-place
 
 # Stages of one level: synthesis, outline, floorplan, macros and pins, grid, placement.
-# Each stage saves its database, so a change reruns the flow from the first stage that reads it.
+# Each stage saves its database, so a change reruns the flow from the first stage that reads it. Committed inputs
+# count by their content stamps, so that a fresh checkout beside a kept build/ redoes nothing.
 define LEVEL
-$(call results,$(1))/1_synth.odb: $(2) constraints/$(1).func.sdc flow/common.mk flow/$(1)/config.mk $(3)
+$(call results,$(1))/1_synth.odb: $(call content,$(2) constraints/$(1).func.sdc flow/common.mk flow/$(1)/config.mk) $(3)
 	$$(call ORFS,$(1)) clean_synth synth
 
-build/$(1)/outline.mk: $(call results,$(1))/1_synth.odb flow/$(1)/outline.py $(3)
+build/$(1)/outline.mk: $(call results,$(1))/1_synth.odb $(call content,flow/$(1)/outline.py) $(3)
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/outline.py RUN_LOG_NAME_STEM=2_0_outline
 
-$(call results,$(1))/2_1_floorplan.odb: build/$(1)/outline.mk flow/make_tracks.tcl flow/fastroute.tcl
+$(call results,$(1))/2_1_floorplan.odb: build/$(1)/outline.mk $(call content,flow/make_tracks.tcl flow/fastroute.tcl)
 	$$(call ORFS,$(1)) do-2_1_floorplan
 
-$(call results,$(1))/2_2_floorplan_macro.odb: $(call results,$(1))/2_1_floorplan.odb flow/$(1)/floorplan.py flow/scan_replace.py
+$(call results,$(1))/2_2_floorplan_macro.odb: $(call results,$(1))/2_1_floorplan.odb $(call content,flow/$(1)/floorplan.py flow/scan_replace.py)
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/floorplan.py RUN_LOG_NAME_STEM=2_2_floorplan_macro
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scan_replace.py RUN_LOG_NAME_STEM=2_2_scan_replace
 
-$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/2_2_floorplan_macro.odb flow/cut_rows.tcl flow/$(1)/pdn.tcl
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/2_2_floorplan_macro.odb $(call content,flow/cut_rows.tcl flow/$(1)/pdn.tcl)
 	$$(call ORFS,$(1)) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb flow/repair_setup.tcl $(4)
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(call content,flow/repair_setup.tcl $(4))
 	$$(call ORFS,$(1)) do-place
 endef
 
@@ -45,28 +46,28 @@ channel-place: $(channel_results)/3_place.odb
 	cp $< build/sarod_channel/placed.odb
 
 # Partition clock tree with timing repair, gated on the read registers, the SRAM clocks and the insertion delay
-$(channel_results)/4_cts.odb: $(channel_results)/3_place.odb flow/repair_clock_tree.tcl flow/sarod_channel/read_clock_skew.tcl
+$(channel_results)/4_cts.odb: $(channel_results)/3_place.odb $(call content,flow/repair_clock_tree.tcl flow/sarod_channel/read_clock_skew.tcl)
 	$(call ORFS,sarod_channel) do-cts
 channel-cts: $(channel_results)/4_cts.odb
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	  CHECK_DATABASE=$(CURDIR)/$<
 
 # Partition routing: global route with antenna repair, then decap, detailed route and fill cells
-$(channel_results)/5_1_grt.odb: $(channel_results)/4_cts.odb flow/fastroute.tcl
+$(channel_results)/5_1_grt.odb: $(channel_results)/4_cts.odb $(call content,flow/fastroute.tcl)
 	$(call ORFS,sarod_channel) do-5_1_grt
-$(channel_results)/5_3_fillcell.odb: $(channel_results)/5_1_grt.odb flow/insert_decap.tcl
+$(channel_results)/5_3_fillcell.odb: $(channel_results)/5_1_grt.odb $(call content,flow/insert_decap.tcl)
 	$(call ORFS,sarod_channel) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Scripted ECO on the routed database, from its own extraction: hold repair and read register skew, routed again
-$(channel_results)/5_3_fillcell.spef: $(channel_results)/5_3_fillcell.odb flow/extract.tcl
+$(channel_results)/5_3_fillcell.spef: $(channel_results)/5_3_fillcell.odb $(call content,flow/extract.tcl)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
-$(channel_results)/5_route.odb: $(channel_results)/5_3_fillcell.spef flow/sarod_channel/eco.tcl flow/sarod_channel/read_clock_skew.tcl
+$(channel_results)/5_route.odb: $(channel_results)/5_3_fillcell.spef $(call content,flow/sarod_channel/eco.tcl flow/sarod_channel/read_clock_skew.tcl)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(channel_results)/5_4_eco.odb $@
 channel-route: $(channel_results)/5_route.odb
 
 # Partition metal fill, final report with extraction, and the GDS with the platform's layer map
-$(channel_results)/6_final.gds: $(channel_results)/5_route.odb flow/sarod_channel/fill_rules.tcl flow/sarod_channel/fill_lanes.tcl
+$(channel_results)/6_final.gds: $(channel_results)/5_route.odb $(call content,flow/sarod_channel/fill_rules.tcl flow/sarod_channel/fill_lanes.tcl)
 	$(call ORFS,sarod_channel) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call ORFS,sarod_channel) do-gds
 
@@ -75,14 +76,14 @@ $(channel_results)/6_final.gds: $(channel_results)/5_route.odb flow/sarod_channe
 include flow/sarod_channel/lanes.mk
 DENSITY_FILL = klayout -b -r flow/density_fill.py -rd threads=$(NUM_FILL_THREADS)
 NUM_FILL_THREADS = 4
-$(channel_results)/6_filled.gds: $(channel_results)/6_final.gds flow/density_fill.py flow/sarod_channel/lanes.mk
+$(channel_results)/6_filled.gds: $(channel_results)/6_final.gds $(call content,flow/density_fill.py flow/sarod_channel/lanes.mk)
 	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=partition -rd lane_pitch=$(TOP_LANE_PITCH) \
 	  -rd lane_offset=$(TOP_LANE_OFFSET) -rd lane_width=$(TOP_LANE_WIDTH) -rd lane_clearance=$(TOP_LANE_CLEARANCE) \
 	  -rd row_channel=$(TOP_ROW_CHANNEL) -rd refill=TopMetal2
 channel-final: $(channel_results)/6_filled.gds
 
 # Supply feed points of the sign-off configuration, where the top's TopMetal2 lanes cross the partition's straps
-channel-power-sources: $(channel_results)/6_final.gds flow/sarod_channel/power_sources.py
+channel-power-sources: $(channel_results)/6_final.gds $(call content,flow/sarod_channel/power_sources.py)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/power_sources.py RUN_LOG_NAME_STEM=power_sources
 
 cts: channel-cts
@@ -92,7 +93,7 @@ final: channel-final
 # Partition views for the top from the routed database, one corner per session so that each corner keeps its own
 # clock-to-output. The flow times slow and fast, and sign-off also reads the typical view.
 channel_views = $(addprefix $(channel_results)/sarod_channel,.lef _slow.lib _typ.lib _fast.lib)
-$(channel_views) &: $(channel_results)/6_final.gds flow/views.tcl flow/sarod_channel/abstract.py
+$(channel_views) &: $(channel_results)/6_final.gds $(call content,flow/views.tcl flow/sarod_channel/abstract.py)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast

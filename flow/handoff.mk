@@ -39,11 +39,11 @@ $(handoff_views): $(HANDOFF)/%: $(top_views) $(channel_views) | $(HANDOFF)
 	cp $(filter %/$*,$(top_views) $(channel_views)) $@
 
 # Write each level's netlists, without and with supply pins, in a session on its final database
-$(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_top.pg.v &: $(top_results)/6_final.odb flow/write_netlists.tcl | $(HANDOFF)
+$(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_top.pg.v &: $(top_results)/6_final.odb $(call content,flow/write_netlists.tcl) | $(HANDOFF)
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/write_netlists.tcl RUN_LOG_NAME_STEM=handoff_netlists \
 	  NETLIST_DATABASE=$(abspath $(top_results)/6_final.odb) NETLIST_STEM=$(abspath $(HANDOFF)/sarod_top)
 
-$(HANDOFF)/sarod_channel.v $(HANDOFF)/sarod_channel.pg.v &: $(channel_results)/6_final.gds flow/write_netlists.tcl | $(HANDOFF)
+$(HANDOFF)/sarod_channel.v $(HANDOFF)/sarod_channel.pg.v &: $(channel_results)/6_final.gds $(call content,flow/write_netlists.tcl) | $(HANDOFF)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/write_netlists.tcl RUN_LOG_NAME_STEM=handoff_netlists \
 	  NETLIST_DATABASE=$(abspath $(channel_results)/6_final.odb) NETLIST_STEM=$(abspath $(HANDOFF)/sarod_channel)
 
