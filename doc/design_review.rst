@@ -4,7 +4,8 @@ Sarod-HDR design review
 The plan was reviewed against the customer's requirements before design work
 started, by reviewers who had no part in it and who worked concrete cases
 through it. A second reading of the plan against the requirements added the
-cases R1 to R4. Each row gives the failing case, its severity, the fix that
+cases R1 to R4, and a reading of the partition's port loads and the top's
+placement of its own logic, when both changed after RTL freeze, added R5 to R8. Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
@@ -157,3 +158,37 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        that remain, and the ready bit follows the frame's actual last row.
      - ``stats`` run on a 20-row frame, and the model's zone tests at 1,498
        rows
+   * - R5
+     - The partition's south-edge loads counted only the run across a south
+       partition. A net from the north-east partition's statistics pins to
+       ``u_stats`` is about 2,900 um (0.53 pF) with no repeater on the way,
+       and nothing in the top held the first repeater to a place.
+     - serious
+     - The top places a repeater at the strip's top under every south-edge
+       pin of a north partition whose net leads into the strip, so the
+       partition drives the 1,500 um that its constraints assume.
+     - T31 and later routed tops (the corridor repeaters in the placement
+       log), and the partition's sign-off run at its loads
+   * - R6
+     - The merged outputs' 2,100 um is a straight line across the east
+       partition, which no layer of the top can follow, and a lumped load
+       leaves out the wire's resistance.
+     - minor
+     - The load is kept, since the top's repeater in the column channel takes
+       each west partition's merged net 400 to 650 um from its pins, a third
+       of the wire that the load assumes. The wire's resistance is the top's
+       and is timed there.
+     - the top's sign-off run
+   * - R7
+     - The input transition was quoted only for a falling edge (0.37 ns), and
+       no top rule held the far-end driver to an ``sg13g2_buf_4``.
+     - minor
+     - The plan gives 0.46 ns rising as well, and the top's repeaters under
+       the north partitions' pins are ``sg13g2_buf_4``.
+     - the top's placement log
+   * - R8
+     - ``u_shadow`` cannot lie 800 um from both configuration pin groups,
+       since with every partition in R0 the two distances add up to 2,022 um.
+     - minor
+     - The plan gives 610 um to the west group and 1,410 um to the east one.
+     - none needed

@@ -402,10 +402,71 @@ each half of either channel, on Metal2 to Metal5. The north partitions'
 configuration and statistics nets run on TopMetal1 over the south partitions,
 so the partition abstract blocks TopMetal1 only at its straps. The global
 route marks every net between the row channel and the strip over a south
-partition so that it stays on Metal5 and TopMetal1. TopMetal1's tracks lie
+partition so that it stays on Metal5 and TopMetal1.
+
+The top's own logic follows its data flow. ``u_stats`` and ``u_shadow`` are
+placed around the statistics SRAMs, which sit in the middle of the strip below
+the column channel, so ``u_shadow`` lies between the west and east partitions'
+``cfg_*`` pins, about 610 um from the west group and 1,410 um from the east one. ``u_regport`` and ``u_regfile``
+gather in the 700 um of strip that ends 300 um west of the SRAMs, above the
+register pins, which are placed on the south edge under them. The test pins
+follow east of the register pins, up to 300 um past the SRAMs. ``u_spine``
+goes to the east margin beside the merged pins. The pins pull each unit to its
+place, and a placement density of 0.45 keeps the top's 128,000 um2 of cells
+together near them. At 0.30 the logic spread over the whole strip, with
+statistics registers up to 2 mm from their SRAMs. Placement regions for the
+units, and soft blockages that bounded the logic to this part of the strip,
+both stopped the global placer. The legalizer and repair put repeaters
+anywhere in the strip, the channels and the margins. TopMetal1's tracks lie
 3.28 um apart, its width plus its spacing, rather than at the kit's 2.28 um
 pitch, on which neighbouring wires cannot both be drawn. Between two pairs of
 straps this leaves about 15 tracks in every 75.6 um of a partition's width.
+
+Partition port loads
+~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed and repaired on its own, so its constraints must hang on
+each port the wire that the top's floorplan puts there. Over a partition the
+top has no row for a repeater, so a north partition's south-edge pins drive
+their nets across the row channel and the whole south partition before a top
+cell can take them. Each load below is the distance from the pin to its far
+end times 0.18 fF/um, the capacitance of Metal3, the highest of the routing
+layers in the flow's wire model (TopMetal1 is lower), plus 10 fF for the pins
+at the far end.
+
+==================================== ============================================ ========== ========
+Port group                           Far end                                      Distance   Load
+==================================== ============================================ ========== ========
+``out_*``                            ``u_spine`` in the east margin, from a        2,100 um   0.39 pF
+                                     west partition's east edge
+``stat_*``, ``evt_*``, ``scan_out*`` ``u_stats``, ``u_regfile`` and the scan       1,500 um   0.28 pF
+                                     ports in the strip, from a north
+                                     partition's south edge
+``cfg_*``, ``scan_in*``,             ``u_shadow``, the test ports and the core     1,500 um   0.28 pF
+``scan_en``, ``test_mode``,          reset in the strip, to a north partition's
+``rst_n``                            south edge
+``long_*``, ``short_*``              the top's repeater in the column channel     200 um     0.05 pF
+                                     or the west margin
+==================================== ============================================ ========== ========
+
+The 1,500 um are the row channel (40 um), a partition's height (1,327 um) and
+the top of the strip, where the top places a repeater (``sg13g2_buf_4``) under
+each south-edge pin of a north partition whose net leads into the strip. Its
+run on to ``u_stats`` or ``u_shadow``, up to 1,400 um along the strip, is the
+repeater's. The 2,100 um are the straight distance from a west partition's
+merged pins at x = 2,012 um to the east margin. The top takes those nets with
+a repeater in the column channel at the row channel or the strip, 400 to
+650 um from the pins, so the load covers about three times the wire that the
+partition really drives. The output loads are set with ``set_load`` in both
+partition modes, and the sign-off configuration of the partition holds its
+outputs to them, so repair puts a driver behind each output that meets the
+slew limit at that load, and the partition's Liberty view carries that drive.
+Hold at the partition's outputs is timed at the top, with the view's arcs at
+the real load, which is smaller. Inputs keep the ``sg13g2_buf_4`` driver of the
+plan, with the wire's load added to the port, so that the transition at the
+pin is that of a ``sg13g2_buf_4`` at the far end of the wire, 0.46 ns rising
+and 0.37 ns falling at 0.28 pF at the slow corner. The top's repeaters under
+the north partitions' pins are that driver.
 
 Power
 -----

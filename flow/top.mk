@@ -1,19 +1,24 @@
 # Later stages of the top: clock tree, routing, finish and the merged GDS
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-images
+.PHONY: top-cts top-grt top-route top-final top-gds top-images top-views
 
 TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk
 top_backend_files = flow/sarod_top/backend.mk flow/sarod_top/config.mk flow/common.mk
 partition_gds = $(channel_results)/6_filled.gds
 
 # Scan chains, the clock trunk and the trees, then repair against the built tree
-$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_backend_files) \
-  flow/sarod_top/pre_cts.tcl flow/sarod_top/scan_stitch.tcl flow/sarod_top/clock_trunk.tcl flow/sarod_top/post_cts.tcl
-	$(TOP_BACKEND) do-cts
+top_tree_files = flow/sarod_top/pre_cts.tcl flow/sarod_top/scan_stitch.tcl flow/sarod_top/clock_trunk.tcl flow/sarod_top/post_cts.tcl
+$(top_results)/4_1_cts.odb: $(top_results)/3_place.odb $(call content,$(top_backend_files) $(top_tree_files))
+	$(TOP_BACKEND) do-4_1_cts
+
+# Repair on the parasitics of a global route, with the trunk held, saved as the tree stage's database
+top_route_files = flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
+$(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl $(top_route_files))
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/repair_routed.tcl RUN_LOG_NAME_STEM=4_2_repair
 top-cts: $(top_results)/4_cts.odb
 
-# Global route with the partitions' pins protected
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
+# Global route of the repaired netlist in a session of its own, with the partitions' pins protected
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb
 	$(TOP_BACKEND) do-5_1_grt
 top-grt: $(top_results)/5_1_grt.odb
 
@@ -44,28 +49,14 @@ top-images: runs/images/sarod_top_global_route.png
 
 # Top views for the chip's integrator, one corner per session as for the partition
 top_views = $(addprefix $(top_results)/sarod_top,.lef _slow.lib _typ.lib _fast.lib)
-$(top_views) &: $(top_results)/6_final.odb flow/views.tcl
+$(top_views) &: $(top_results)/6_final.odb $(call content,flow/views.tcl)
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 top-views: $(top_views)
 
-# Hand-off: the filled GDS with the partitions merged, the netlists, parasitics, constraints, abstracts and timing views
-HANDOFF = build/handoff
-.PHONY: handoff top-views
-handoff: $(top_results)/6_filled.gds $(top_views) $(channel_views)
-	mkdir -p $(HANDOFF)
-	cp $(top_results)/6_filled.gds $(HANDOFF)/sarod_top.gds
-	cp $(top_results)/6_final.v $(HANDOFF)/sarod_top.v
-	cp $(top_results)/6_final.spef $(HANDOFF)/sarod_top.spef
-	cp $(channel_results)/6_final.v $(HANDOFF)/sarod_channel.v
-	cp $(channel_results)/6_final.spef $(HANDOFF)/sarod_channel.spef
-	cp constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc $(HANDOFF)/
-	cp $(top_views) $(channel_views) $(HANDOFF)/
-	@echo "hand-off views in $(HANDOFF):"; ls -l $(HANDOFF)
-
 # Density fill of the top in the GDS alone, outside the partitions, which carry their own
-$(top_results)/6_filled.gds: $(top_results)/6_final.gds flow/density_fill.py
+$(top_results)/6_filled.gds: $(top_results)/6_final.gds $(call content,flow/density_fill.py)
 	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=top -rd partitions=sarod_channel
 top-fill: $(top_results)/6_filled.gds
 .PHONY: top-fill

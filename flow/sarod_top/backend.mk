@@ -21,10 +21,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SAROD_ROOT)/flow/sarod_top/post_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 
-# No repair between global and detailed routing: the incremental route after it stopped on a corrupted edge usage
-# ([ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed, usage=65535, T19), and repair on the routed
-# database broke the clock trunk (T25)
+# No repair in the global route stage itself: its incremental route stopped on a corrupted edge usage
+# ([ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed, usage=65535, T19), and left about a thousand nets
+# without pin routes (T27). The repair stage before it repairs on a global route of its own and saves the netlist,
+# which this stage then routes afresh.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair margins of the tree and repair stages. The hold margin covers the 12% lower RC of sign-off's fast corner and
+# the 0.05 ns by which flat timing read hold worse than the top alone (T25n).
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
 
 # GDS: the partitions from their routed run, and the SRAMs from the kit
 export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_filled.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)

@@ -35,9 +35,21 @@ export POST_PDN_TCL = $(SAROD_ROOT)/flow/sarod_top/supply_taps.tcl
 # left no Metal3 track at the west edge and the merged ports none at the east edge.
 export PLACE_PINS_ARGS = -min_distance 10 -min_distance_in_tracks
 
-# Spread the top's own logic along the strip. At the common density of 0.65 it gathered within 700 um of the
-# statistics SRAMs, at up to 62% of the strip's area, and overflowed Metal2 to Metal4 there, with the rest of the strip empty.
-export PLACE_DENSITY = 0.30
+# Let the top's logic gather at its SRAMs and pins. At 0.30 it spread over the whole strip and the statistics
+# registers stood up to 2 mm from their SRAMs (T28). At 0.65 it stood within 700 um of the SRAMs at up to 62% of the
+# strip's area and overflowed Metal2 to Metal4 there.
+export PLACE_DENSITY = 0.45
+
+# Place without the routability loop. Its congestion estimate stood at 1.07 through every round, from the partitions'
+# blocked layers, which inflating the top's cells cannot relieve (0.00% inflation), and each round reverted the
+# placement and started again (T29).
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Gather the units into the strip around the statistics SRAMs, from 300 um east of them to 700 um beyond the same
+# distance west, where the register pins lie, and the output registers into the east margin
+export POST_GLOBAL_PLACE_TCL = $(SAROD_ROOT)/flow/sarod_top/global_place.tcl
+export TOP_STATS_SPAN = 300
+export TOP_REGISTER_WIDTH = 700
 
 # Buffer the test ports' nets in placement repair, which passes by the nets that the constraints hold constant
 export PRE_RESIZE_TCL = $(SAROD_ROOT)/flow/sarod_top/pre_resize.tcl

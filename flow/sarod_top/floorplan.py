@@ -12,6 +12,10 @@ PARTITION = "sarod_channel"
 STATS_MEMORY = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 STATS_GAP = 20.0
 CLOCK_WINDOW = 20.0
+STATS_SPAN = float(os.environ["TOP_STATS_SPAN"])
+REGISTER_WIDTH = float(os.environ["TOP_REGISTER_WIDTH"])
+PIN_FOOT = 300.0
+PIN_SPAN_MARGIN = 20.0
 CORNER_CLEARANCE = 20.0
 CHANNEL_END = 60.0
 TRUNK_STRIP_OFFSET = 28.0
@@ -113,11 +117,21 @@ for low, high in zip(edges[0::2], edges[1::2]):
 soft_blockage(west_x + width, south_y, east_x, bottom)
 soft_blockage(west_x + width, top, east_x, south_y + height)
 
+# Place the register pins under the strip west of the statistics SRAMs and the test pins east of them, so that the
+# register port and file gather at their pins beside the statistics. Soft blockages that bounded the top's logic to
+# this part of the strip made the global placer diverge once timing repair had added its buffers (T29).
+memory_x0 = middle - STATS_GAP / 2 - memory_width
+memory_x1 = middle + STATS_GAP / 2 + memory_width
+register_x1 = memory_x0 - STATS_SPAN
+register_x0 = register_x1 - REGISTER_WIDTH
+test_x1 = memory_x1 + STATS_SPAN
+
 # Sort the signal ports into groups by name
 groups = {f"sensor{index}": [f"sensor{index}_*"] for index in range(4)}
 groups.update({f"merged{index}": [f"merged{index}_*"] for index in range(4)})
 groups["clock"] = ["clk"]
-groups["south"] = ["reg_*", "scan_*", "test_mode", "rst_n"]
+groups["register"] = ["reg_*"]
+groups["test"] = ["scan_*", "test_mode", "rst_n"]
 ports = {group: [] for group in groups}
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
@@ -141,14 +155,30 @@ def constrain(names, region):
     )
 
 
-# Sensor pins west and merged pins east, each at the height of its partition
-for index, (x, y) in corners.items():
-    constrain(ports[f"sensor{index}"], f"left:{y:.2f}-{y + height:.2f}")
-    constrain(ports[f"merged{index}"], f"right:{y:.2f}-{y + height:.2f}")
+# Sensor pins west and merged pins east, each at the height of its partition. Where a partition's own pins face the
+# edge, the die's pins stand in front of them. Where the nets must pass another partition, the die's pins stand at the
+# foot of the partition's height, beside the strip or the row channel through which the nets run, so that they do not
+# climb the margin first: spread over the partition's height, the east partitions' sensor nets overflowed Metal4 in
+# the west margin (T30).
+def pin_span(inst, prefixes):
+    ys = [(iterm.getBBox().yMin() + iterm.getBBox().yMax()) / 2 / to_dbu
+          for iterm in inst.getITerms() if iterm.getMTerm().getName().startswith(prefixes)]
+    half = max((max(ys) - min(ys)) / 2 + PIN_SPAN_MARGIN, PIN_FOOT / 2)
+    middle = (min(ys) + max(ys)) / 2
+    return middle - half, middle + half
 
-# Clock at the southwest corner, the register and test pins along the rest of the south edge
+
+for index, (x, y) in corners.items():
+    east = x > west_x
+    sensor = (y, y + PIN_FOOT) if east else pin_span(channels[index], ("long_", "short_"))
+    merged = pin_span(channels[index], ("out_",)) if east else (y, y + PIN_FOOT)
+    constrain(ports[f"sensor{index}"], f"left:{sensor[0]:.2f}-{sensor[1]:.2f}")
+    constrain(ports[f"merged{index}"], f"right:{merged[0]:.2f}-{merged[1]:.2f}")
+
+# Clock at the southwest corner, then the register and test pin windows
 constrain(ports["clock"], f"bottom:{CORNER_CLEARANCE:.2f}-{CORNER_CLEARANCE + CLOCK_WINDOW:.2f}")
-constrain(ports["south"], f"bottom:{CORNER_CLEARANCE + CLOCK_WINDOW:.2f}-{die_x1 - CORNER_CLEARANCE:.2f}")
+constrain(ports["register"], f"bottom:{register_x0:.2f}-{register_x1:.2f}")
+constrain(ports["test"], f"bottom:{register_x1:.2f}-{test_x1:.2f}")
 
 design.writeDb(f"{results}/2_2_floorplan_macro.odb")
 print(f"wrote {results}/2_2_floorplan_macro.odb")

@@ -14,167 +14,214 @@ set to_dbu [$block getDbUnitsPerMicron]
 set west [[[$block findInst u_channel2] getBBox] xMax]
 set east [[[$block findInst u_channel3] getBBox] xMin]
 
-# Move the placer's repeaters in the east margin that only pass a net through it, between the strip, the row
-# channel and the north partitions' pins, to the end of the net where it enters. The margin is the only place with
-# sites on a vertical path beside the east partitions, so each such repeater drew its net up to 1,300 um along the
-# margin, where the output registers, their ports and the east partitions' pins already fill Metal2 and Metal4
-# (T8 to T10). From the end, the net is free to cross the south-east partition on TopMetal1. Taken out instead,
-# the nets were buffered again over the partition, where no site is near (T11a).
-set ::margin_x [[[$block findInst u_channel3] getBBox] xMax]
-proc in_margin {inst} { expr {[lindex [$inst getLocation] 0] >= $::margin_x} }
-set passing {}
+# Prepare the database once. The repair stage routes it first, and the routing stage finds the repeaters and
+# diodes in place and only steers the nets again.
+set ::corridor_cells {}
 set ::margin_cells {}
-foreach inst [$block getInsts] {
-  if {![in_margin $inst] || ![regexp {^(place|wire|rebuffer)[0-9]+$} [$inst getName]]} continue
-  set output [[$inst findITerm X] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} continue
-  lappend passing $inst
-}
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst $passing {
-    set pins [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]]
-    foreach iterm $pins {
-      set other [$iterm getInst]
-      if {$other ne $inst && [in_margin $other] && $other ni $passing} {
-        set passing [lsearch -all -inline -not -exact $passing $inst]
-        set changed 1
-        break
+set prepared [expr {[$block findInst partition_antenna0] ne "NULL"}]
+if {$prepared} {
+  foreach inst [$block getInsts] {
+    if {[string match corridor_* [$inst getName]]} { lappend ::corridor_cells $inst }
+  }
+  puts "partition rows and pins: prepared before, [llength $::corridor_cells] corridor repeaters found"
+} else {
+
+  # Move the placer's repeaters in the east margin that only pass a net through it, between the strip, the row
+  # channel and the north partitions' pins, to the end of the net where it enters. The margin is the only place with
+  # sites on a vertical path beside the east partitions, so each such repeater drew its net up to 1,300 um along the
+  # margin, where the output registers, their ports and the east partitions' pins already fill Metal2 and Metal4
+  # (T8 to T10). From the end, the net is free to cross the south-east partition on TopMetal1. Taken out instead,
+  # the nets were buffered again over the partition, where no site is near (T11a).
+  set ::margin_x [[[$block findInst u_channel3] getBBox] xMax]
+  proc in_margin {inst} { expr {[lindex [$inst getLocation] 0] >= $::margin_x} }
+  set passing {}
+  set ::margin_cells {}
+  foreach inst [$block getInsts] {
+    if {![in_margin $inst] || ![regexp {^(place|wire|rebuffer)[0-9]+$} [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} continue
+    lappend passing $inst
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $passing {
+      set pins [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]]
+      foreach iterm $pins {
+        set other [$iterm getInst]
+        if {$other ne $inst && [in_margin $other] && $other ni $passing} {
+          set passing [lsearch -all -inline -not -exact $passing $inst]
+          set changed 1
+          break
+        }
       }
     }
   }
-}
-set repeater [[ord::get_db] findMaster sg13g2_buf_4]
-foreach inst $passing {
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && ![in_margin [$driver getInst]]} {
-    set box [$driver getBBox]
-  } else {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { set box [$iterm getBBox] }
+  set repeater [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach inst $passing {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![in_margin [$driver getInst]]} {
+      set box [$driver getBBox]
+    } else {
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set box [$iterm getBBox] }
+      }
     }
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst swapMaster $repeater
+    lappend ::margin_cells $inst
   }
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst swapMaster $repeater
-  lappend ::margin_cells $inst
-}
-puts "east margin: [llength $passing] passing repeaters moved to the nets' ends"
+  puts "east margin: [llength $passing] passing repeaters moved to the nets' ends"
 
-# Give each net that crosses a partition's row a repeater where it turns into the strip, the row channel or the
-# north margin, whichever of the two beside that row is nearer to the driver or pin. A partition leaves no horizontal layer over it,
-# so a net from the west edge to an east partition's west side, or from a west partition's east side to the spine,
-# would otherwise overflow across the partition in between.
-set corridor_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set strip_y [expr {[[[$block findInst u_channel2] getBBox] yMin] / double($to_dbu) - 28.0}]
-set north_y [expr {[[$block getCoreArea] yMax] / double($to_dbu) - 6.0}]
-set row_y [expr {([[[$block findInst u_channel2] getBBox] yMax] + [[[$block findInst u_channel0] getBBox] yMin]) / 2.0 / $to_dbu}]
-proc nearer {y low high} { expr {abs($y - $low) < abs($y - $high) ? $low : $high} }
-set channel_x [expr {($west + $east) / 2.0 / $to_dbu}]
-proc corridor {block master name driver_net x y} {
-  set to_dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  foreach iterm [$driver_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+  # Give each net that crosses a partition's row a repeater where it turns into the strip, the row channel or the
+  # north margin, whichever of the two beside that row is nearer to the driver or pin. A partition leaves no horizontal layer over it,
+  # so a net from the west edge to an east partition's west side, or from a west partition's east side to the spine,
+  # would otherwise overflow across the partition in between.
+  set corridor_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set strip_y [expr {[[[$block findInst u_channel2] getBBox] yMin] / double($to_dbu) - 28.0}]
+  set north_y [expr {[[$block getCoreArea] yMax] / double($to_dbu) - 6.0}]
+  set row_y [expr {([[[$block findInst u_channel2] getBBox] yMax] + [[[$block findInst u_channel0] getBBox] yMin]) / 2.0 / $to_dbu}]
+  proc nearer {y low high} { expr {abs($y - $low) < abs($y - $high) ? $low : $high} }
+  set channel_x [expr {($west + $east) / 2.0 / $to_dbu}]
+  proc corridor {block master name driver_net x y} {
+    set to_dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach iterm [$driver_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm X] connect $output
+    lappend ::corridor_cells $inst
+  }
+  proc corridor_pin {block master name driver_net iterm x y} {
+    set to_dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $to_dbu)}] [expr {round($y * $to_dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
     $iterm disconnect
     $iterm connect $output
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm X] connect $output
+    lappend ::corridor_cells $inst
   }
-  [$inst findITerm A] connect $driver_net
-  [$inst findITerm X] connect $output
-  lappend ::corridor_cells $inst
-}
-set ::corridor_cells {}
-foreach index {0 1 2 3} {
-  set inst [$block findInst u_channel$index]
-  set box [$inst getBBox]
-  set north [expr {$index < 2}]
-  set east_side [expr {[$box xMin] > $west}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-    set pin [$iterm getBBox]
+  set strip_top [[[$block findInst u_channel2] getBBox] yMin]
+  set ::corridor_cells {}
+  foreach index {0 1 2 3} {
+    set inst [$block findInst u_channel$index]
+    set box [$inst getBBox]
+    set north [expr {$index < 2}]
+    set east_side [expr {[$box xMin] > $west}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
 
-    # Inputs on an east partition's west side, driven from the west edge
-    if {$east_side && [$iterm isInputSignal] && [$pin xMin] - [$box xMin] < 1000} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      lassign [[$driver getInst] getLocation] dx dy
-      if {$dx > $west} continue
-      set y [expr {$north ? [nearer [expr {$dy / double($to_dbu)}] $row_y $north_y] : [nearer [expr {$dy / double($to_dbu)}] $strip_y $row_y]}]
-      corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net [expr {$dx / double($to_dbu)}] $y
+      # Inputs on an east partition's west side, driven from the west edge
+      if {$east_side && [$iterm isInputSignal] && [$pin xMin] - [$box xMin] < 1000} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        if {$dx > $west} continue
+        set y [expr {$north ? [nearer [expr {$dy / double($to_dbu)}] $row_y $north_y] : [nearer [expr {$dy / double($to_dbu)}] $strip_y $row_y]}]
+        corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net [expr {$dx / double($to_dbu)}] $y
+      }
+
+      # Outputs on a west partition's east side, read at the east edge
+      if {!$east_side && [$iterm isOutputSignal] && [$box xMax] - [$pin xMax] < 1000} {
+        set far 0
+        foreach sink [$net getITerms] {
+          if {$sink eq $iterm} continue
+          if {[lindex [[$sink getInst] getLocation] 0] > $east} { set far 1 }
+        }
+        if {!$far} continue
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $to_dbu}]
+        set y [expr {$north ? [nearer $pin_y $row_y $north_y] : [nearer $pin_y $strip_y $row_y]}]
+        corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $channel_x $y
+      }
+
+      # South-edge pins of a north partition, whose nets cross a south partition to the strip. A repeater at the
+      # strip's top under the pin bounds the partition's pin to the 1,500 um of wire that its constraints assume.
+      if {$north && [$pin yMin] - [$box yMin] < 1000 && ![$net isDoNotTouch]} {
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $to_dbu}]
+        if {[$iterm isOutputSignal]} {
+          set strip 0
+          foreach sink [$net getITerms] {
+            if {$sink ne $iterm && [lindex [[$sink getInst] getLocation] 1] < $strip_top} { set strip 1 }
+          }
+          if {$strip} {
+            corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $pin_x $strip_y
+          }
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL" && [lindex [[$driver getInst] getLocation] 1] < $strip_top} {
+            corridor_pin $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $iterm $pin_x $strip_y
+          }
+        }
+      }
     }
+  }
+  puts "partition rows: [llength $::corridor_cells] corridor repeaters"
 
-    # Outputs on a west partition's east side, read at the east edge
-    if {!$east_side && [$iterm isOutputSignal] && [$box xMax] - [$pin xMax] < 1000} {
-      set far 0
+  # Protect the partitions' pins, whose abstract has no antenna values, so that check_antennas cannot see their nets.
+  # Put a diode beside each partition input and beside each gate that a partition output drives.
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  proc add_diode {block diode net x y} {
+    set inst [odb::dbInst_create $block $diode "partition_antenna$::diode_count"]
+    incr ::diode_count
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    # Free a trunk net, which is kept from repair, while its diode joins it
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
+  }
+  set ::diode_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sarod_channel"} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+
+      # Place an input's diode just outside the partition, in front of its pin
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x - [$outline xMin] < 1000} {
+          set x [expr {[$outline xMin] - 12000}]
+        } elseif {[$outline xMax] - $x < 1000} {
+          set x [expr {[$outline xMax] + 12000}]
+        } elseif {$y - [$outline yMin] < 1000} {
+          set y [expr {[$outline yMin] - 12000}]
+        } else {
+          set y [expr {[$outline yMax] + 12000}]
+        }
+        add_diode $block $diode $net $x $y
+        continue
+      }
+
+      # Place an output's diodes at the gates it drives
       foreach sink [$net getITerms] {
-        if {$sink eq $iterm} continue
-        if {[lindex [[$sink getInst] getLocation] 0] > $east} { set far 1 }
+        if {$sink eq $iterm || ![$sink isInputSignal]} continue
+        set gate [$sink getInst]
+        if {[[$gate getMaster] isBlock]} continue
+        lassign [$gate getLocation] x y
+        add_diode $block $diode $net $x $y
       }
-      if {!$far} continue
-      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $to_dbu}]
-      set y [expr {$north ? [nearer $pin_y $row_y $north_y] : [nearer $pin_y $strip_y $row_y]}]
-      corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $channel_x $y
     }
   }
+  puts "partition pins: $::diode_count antenna diodes"
+
 }
-puts "partition rows: [llength $::corridor_cells] corridor repeaters"
-
-# Protect the partitions' pins, whose abstract has no antenna values, so that check_antennas cannot see their nets.
-# Put a diode beside each partition input and beside each gate that a partition output drives.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-proc add_diode {block diode net x y} {
-  set inst [odb::dbInst_create $block $diode "partition_antenna$::diode_count"]
-  incr ::diode_count
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-
-  # Free a trunk net, which is kept from repair, while its diode joins it
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$inst findITerm A] connect $net
-  $net setDoNotTouch $kept
-}
-set ::diode_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sarod_channel"} continue
-  set outline [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-
-    # Place an input's diode just outside the partition, in front of its pin
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x - [$outline xMin] < 1000} {
-        set x [expr {[$outline xMin] - 12000}]
-      } elseif {[$outline xMax] - $x < 1000} {
-        set x [expr {[$outline xMax] + 12000}]
-      } elseif {$y - [$outline yMin] < 1000} {
-        set y [expr {[$outline yMin] - 12000}]
-      } else {
-        set y [expr {[$outline yMax] + 12000}]
-      }
-      add_diode $block $diode $net $x $y
-      continue
-    }
-
-    # Place an output's diodes at the gates it drives
-    foreach sink [$net getITerms] {
-      if {$sink eq $iterm || ![$sink isInputSignal]} continue
-      set gate [$sink getInst]
-      if {[[$gate getMaster] isBlock]} continue
-      lassign [$gate getLocation] x y
-      add_diode $block $diode $net $x $y
-    }
-  }
-}
-puts "partition pins: $::diode_count antenna diodes"
 
 # Steer the nets that pass a south partition between the row channel and the strip onto TopMetal1 over it.
 # The router ran 18 such nets past the south-east partition, with no pin in the east margin, down the margin's full
@@ -214,3 +261,16 @@ global_connect
 detailed_placement
 check_placement -verbose
 set_dont_touch [lmap inst [concat $::corridor_cells $::margin_cells] {$inst getName}]
+
+# Free the trunk's nets in the routing stage, whose antenna repair adds diodes to them and stops on a dont_touch net
+# (ODB-0373, T32). That stage repairs no timing, and the hook after it keeps the nets from repair again.
+set ::freed_nets {}
+if {![info exists ::repair_stage]} {
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend ::freed_nets $net
+    }
+  }
+  puts "routing stage: [llength $::freed_nets] dont_touch nets freed for antenna repair"
+}

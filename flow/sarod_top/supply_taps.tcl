@@ -24,6 +24,57 @@ proc edge_lanes {net layer die} {
   return [list [lindex $lanes 0] [lindex $lanes end]]
 }
 
+# Move a narrow die-wide stripe of one rail away from a lane of the other, with its vias. The grid leaves a 2.5 um
+# VSS stripe in the row channel 4.1 um from a VDD lane, and the kit wants 5 um beside a line wider than 5 um over
+# more than 50 um (TM2.bR, T25n).
+set wide_space [expr {round(5.0 * $to_dbu)}]
+set wide_width [expr {round(5.0 * $to_dbu)}]
+set stripes {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getDX] < [$die dx] / 2} continue
+      lappend stripes [list $name $swire $wire]
+    }
+  }
+}
+foreach narrow $stripes {
+  lassign $narrow name swire wire
+  if {[$wire getDY] >= $wide_width} continue
+  set shift 0
+  foreach wide $stripes {
+    lassign $wide other - lane
+    if {$other eq $name || [$lane getDY] < $wide_width} continue
+    if {[$lane yMax] <= [$wire yMin] && [$wire yMin] - [$lane yMax] < $wide_space} {
+      set shift [expr {$wide_space - ([$wire yMin] - [$lane yMax])}]
+    } elseif {[$lane yMin] >= [$wire yMax] && [$lane yMin] - [$wire yMax] < $wide_space} {
+      set shift [expr {-($wide_space - ([$lane yMin] - [$wire yMax]))}]
+    }
+  }
+  if {$shift == 0} continue
+  set shift [expr {$shift > 0 ? (($shift + 9) / 10) * 10 : -((-$shift + 9) / 10) * 10}]
+  set low [$wire yMin]
+  set high [$wire yMax]
+  set vias 0
+  foreach via [$swire getWires] {
+    if {![$via isVia]} continue
+    lassign [$via getViaXY] x y
+    if {$y < $low || $y > $high} continue
+    set block_via [$via getBlockVia]
+    if {$block_via ne "NULL"} {
+      odb::dbSBox_create $swire $block_via $x [expr {$y + $shift}] [$via getWireShapeType]
+    } else {
+      odb::dbSBox_create $swire [$via getTechVia] $x [expr {$y + $shift}] [$via getWireShapeType]
+    }
+    odb::dbSBox_destroy $via
+    incr vias
+  }
+  odb::dbSBox_create $swire $layer [$wire xMin] [expr {$low + $shift}] [$wire xMax] [expr {$high + $shift}] [$wire getWireShapeType]
+  odb::dbSBox_destroy $wire
+  puts [format "supply stripe %s: TopMetal2 at %.3f um moved %.3f um away from the other rail's lane, with %d vias" \
+    $name [expr {$low / double($to_dbu)}] [expr {$shift / double($to_dbu)}] $vias]
+}
+
 # Make the taps on those lanes, spread evenly along each edge, as the only supply pins
 foreach name {VDD VSS} {
   set net [$block findNet $name]
