@@ -203,8 +203,9 @@ Ports, function                            Clock        Max delay        Min del
 In shift every port has 16 ns, 40% of the 40 ns period, counted from its own
 clock. ``scan_in[48]``, ``scan_out[48]`` and the register port are on
 ``reg_clk``, and every other port is on ``clk``. Both constraint sets hold
-``test_mode`` constant (0 in function, 1 in shift), and ``scan_en`` as well,
-so a change of either pin is not timed at the block's ports.
+``test_mode`` constant (0 in function, 1 in shift). Function holds ``scan_en``
+at 0, and shift times it as an input on ``clk`` with 16 ns, so its change
+between shift and capture is checked at every scan flop and clock gate.
 
 The constraints source the sign-off command's ``sdc.tcl``, whose
 ``at_mean_arrival`` picks the reference register. If your tools do not have
@@ -230,9 +231,9 @@ Chains       Clock        Flops per chain  Logic
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 40 ns. Every clock gate is then open, the reset synchronizers are bypassed
 and every SRAM is deselected. The change of ``scan_en`` between shift and
-capture is timed only inside the partitions. Its tree from the south edge to
-the far partition took 0.9 ns more than 40% of a 9.8 ns cycle (T19), so
-change ``scan_en`` at the shift rate.
+capture is timed in shift, at the 40 ns shift clock with 16 ns from the port.
+Its tree from the south edge to the far partition took 0.9 ns more than 40% of
+a 9.8 ns cycle (T19), so change ``scan_en`` at the shift rate.
 
 The SRAMs are not on the chains and have no test access at the block's pins.
 Their built-in test port is tied off in the RTL wrappers.

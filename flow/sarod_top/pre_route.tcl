@@ -78,9 +78,12 @@ if {$prepared} {
   # so a net from the west edge to an east partition's west side, or from a west partition's east side to the spine,
   # would otherwise overflow across the partition in between.
   set corridor_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-  set strip_y [expr {[[[$block findInst u_channel2] getBBox] yMin] / double($to_dbu) - 28.0}]
+  # Keep the repeaters off the clock trunk's tracks, 28 um and 42 um below the south partitions and along the row
+  # channel's middle. A repeater under the trunk's Metal5 had no straight way up to TopMetal1, and its net went round
+  # the die for 9 mm (T32).
+  set strip_y [expr {[[[$block findInst u_channel2] getBBox] yMin] / double($to_dbu) - 60.0}]
   set north_y [expr {[[$block getCoreArea] yMax] / double($to_dbu) - 6.0}]
-  set row_y [expr {([[[$block findInst u_channel2] getBBox] yMax] + [[[$block findInst u_channel0] getBBox] yMin]) / 2.0 / $to_dbu}]
+  set row_y [expr {([[[$block findInst u_channel2] getBBox] yMax] + [[[$block findInst u_channel0] getBBox] yMin]) / 2.0 / $to_dbu - 10.0}]
   proc nearer {y low high} { expr {abs($y - $low) < abs($y - $high) ? $low : $high} }
   set channel_x [expr {($west + $east) / 2.0 / $to_dbu}]
   proc corridor {block master name driver_net x y} {
