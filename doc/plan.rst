@@ -360,11 +360,11 @@ over the core area. It is 52% in each partition, measured on the routed
 database.
 
 ============================================= ========================= ===========================
-Item                                          Planned                   Implemented (P7, T20)
+Item                                          Planned                   Implemented (P9, T33)
 ============================================= ========================= ===========================
 SRAM 1024x64                                  784.48 x 336.46 um        784.48 x 336.46 um
 three SRAMs                                   0.792 mm2                 0.792 mm2
-logic                                         18,000 cells, 0.40 mm2    29,427 cells, 0.57 mm2
+logic                                         18,000 cells, 0.40 mm2    30,021 cells, 0.57 mm2
 partition at 1.5:1                            about 1,860 x 1,240 um    1,982.40 x 1,326.78 um
 channels between partitions                   40 um                     40 um and 39.96 um
 south strip (top logic, statistics SRAMs)     about 200 um              245 um
@@ -375,7 +375,7 @@ die                                           about 3,820 x 2,750 um    4,104.80
 
 The tree and repairs add 15 to 20% to the cell area, so the partition outline
 is set from the first placed area times 1.18 and checked again after routing.
-The implemented partition has 69% more cells than planned with five search
+The implemented partition has 67% more cells than planned with five search
 columns, which sets its outline. The row channel is 39.96 um, so that the
 top's supply lanes fall at the same place over both partition rows. The strip
 grew to 245 um to leave room above the statistics SRAMs for the nets that run

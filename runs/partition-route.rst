@@ -356,3 +356,57 @@ power (mW)                47.283       47.321
 The drop rose with the decap's leakage and the routes around it. The own
 checks on P8: the floorplan check above, and the scan shift through all 12
 chains, every one intact (17 passed, 0 failed).
+
+P9: port loads from the top's floorplan
+---------------------------------------
+
+P8 was constrained for 20 fF at every output and a bare ``sg13g2_buf_4`` at
+every input, while the top hung up to 410 fF on a statistics output (T25n).
+The partition's view then drove ``stat_valid`` with 1.76 ns of rising
+transition at 0.28 pF, through an ``sg13g2_buf_1`` whose table ends at 0.3 pF,
+and T25n's worst path started there. P9 constrains each port group for the wire
+that the top's floorplan hangs on it (the plan's partition port loads):
+``out_*`` 0.39 pF, ``stat_*``, ``evt_*`` and ``scan_out*`` 0.28 pF, and the far
+inputs with 0.28 pF behind their ``sg13g2_buf_4``; its sign-off configuration
+holds the outputs to the same loads. The partition was built again from
+synthesis with ``make channel-final views channel-power-sources`` (126
+minutes), and its whole sign-off run (``signoff run signoff/sarod_channel.toml
+-j 6 --record``, 39 minutes) ended:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 626 s
+   PASS  slack        39 of 39 items passed, 695 s
+   PASS  drc          3 of 3 items passed, 1793 s
+   PASS  ir           2 of 2 items passed, 1959 s
+   PASS  mutants      2 of 2 items passed, 2332 s
+   figures: ... power_mw=47.42 period_ns=9.8 setup_slack_ns=0.12085 hold_slack_ns=0.056781 ...
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The slow view now drives every output for its load, read from its tables:
+
+====================================== ============ ============
+Output transition, slow view           P8           P9
+====================================== ============ ============
+``out_tdata[0]``, rising at 0.39 pF    1.88 ns (a)  0.63 ns
+``out_tvalid``, rising at 0.28 pF      1.76 ns      0.46 ns
+``stat_valid``, rising at 0.28 pF      1.76 ns      0.89 ns
+largest load in the tables             0.3 pF       0.6 to 1.2 pF
+====================================== ============ ============
+
+(a) at 0.3 pF, the end of P8's table.
+
+========================= ============ ============
+Figure                    P8b          P9
+========================= ============ ============
+verdict                   PASS         PASS
+setup WNS (ns)            +0.125       +0.121
+hold WNS (ns)             +0.046       +0.057
+static drop (mV, %)       1.30, 0.108  1.08, 0.09
+power (mW)                47.321       47.420
+utilization               52.86%       52.80%
+placed cells (sign-off)   30,150       30,021
+mutants, control          28/30, 16/20 28/30, 16/20
+========================= ============ ============
+
+runs/signoff.csv holds the figures of P9, which the top's levels check finds.

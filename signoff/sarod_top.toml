@@ -32,6 +32,13 @@ lef = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel.l
 gds = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds"
 lib = { slow = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_slow.lib", typical = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_typ.lib", fast = "build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/sarod_channel_fast.lib" }
 
+# Shift times scan_en and so is searched for crossings. test_mode bypasses every reset synchronizer there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift, test_mode bypasses the reset synchronizers, so the raw resets reach the registers' clear pins and the partitions' rst_n directly; the tester holds both resets inactive while it shifts and captures"
+
 # The raw core reset into the partitions, whose own synchronizers release it, as the partition's run checks
 [[crossing]]
 scheme = "other"
@@ -86,7 +93,7 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # Supply taps: five per rail in all, three on the outermost TopMetal2 lane of each rail at the south edge
 # and two at the north edge, at the centres that flow/sarod_top/supply_taps.tcl prints for the current floorplan
 [power]
-# Each partition draws the power of its own run on the workload (P7, 47.3 mW), which its Liberty view does not carry
-macro_mw.sarod_channel = 47.3
+# Each partition draws the power of its own run on the workload (P9, 47.4 mW), which its Liberty view does not carry
+macro_mw.sarod_channel = 47.4
 sources.VDD = [["TopMetal2", 684.13, 69.06], ["TopMetal2", 2052.40, 69.06], ["TopMetal2", 3420.67, 69.06], ["TopMetal2", 1026.20, 2878.47], ["TopMetal2", 3078.60, 2878.47]]
 sources.VSS = [["TopMetal2", 684.13, 31.09], ["TopMetal2", 2052.40, 31.09], ["TopMetal2", 3420.67, 31.09], ["TopMetal2", 1026.20, 2916.43], ["TopMetal2", 3078.60, 2916.43]]
