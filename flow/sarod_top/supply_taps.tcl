@@ -56,6 +56,18 @@ foreach narrow $stripes {
   set low [$wire yMin]
   set high [$wire yMax]
   set vias 0
+
+  # Move the via stacks' TopMetal1 and Metal5 patches too, since a stack left without its patch has TopMetal1 slivers
+  # of 1.26 um (TM1.a, T33)
+  set slack [expr {round(0.5 * $to_dbu)}]
+  foreach patch [$swire getWires] {
+    if {[$patch isVia] || $patch eq $wire || [$patch getTechLayer] eq $layer} continue
+    if {[$patch yMin] < $low - $slack || [$patch yMax] > $high + $slack || [$patch getDX] > round(12.0 * $to_dbu)} continue
+    odb::dbSBox_create $swire [$patch getTechLayer] [$patch xMin] [expr {[$patch yMin] + $shift}] [$patch xMax] \
+      [expr {[$patch yMax] + $shift}] [$patch getWireShapeType]
+    odb::dbSBox_destroy $patch
+    incr vias
+  }
   foreach via [$swire getWires] {
     if {![$via isVia]} continue
     lassign [$via getViaXY] x y
@@ -71,7 +83,7 @@ foreach narrow $stripes {
   }
   odb::dbSBox_create $swire $layer [$wire xMin] [expr {$low + $shift}] [$wire xMax] [expr {$high + $shift}] [$wire getWireShapeType]
   odb::dbSBox_destroy $wire
-  puts [format "supply stripe %s: TopMetal2 at %.3f um moved %.3f um away from the other rail's lane, with %d vias" \
+  puts [format "supply stripe %s: TopMetal2 at %.3f um moved %.3f um away from the other rail's lane, with %d vias and patches" \
     $name [expr {$low / double($to_dbu)}] [expr {$shift / double($to_dbu)}] $vias]
 }
 
