@@ -372,6 +372,66 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing, antenna and routing checks passed; KLayout not run
      - not counted
      - not counted
+   * - T29
+     - ``sarod_top``
+     - global placement: regions stopped the placer (GPL-0304), soft blockages diverged; not used
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - T30
+     - ``sarod_top``
+     - repair stage, stopped in legalization (DPL-0036); pin windows and density 0.45
+     - -3.35 (before repair)
+     - -69.23
+     - 0.00
+     - 23,974
+     - not run
+     - not counted
+     - not counted
+   * - T31
+     - ``sarod_top``
+     - global route; pins at the partitions' feet, repeaters under the north partitions' pins
+     - -5.04
+     - -185.12
+     - not read
+     - 13,142
+     - not run
+     - not counted
+     - not counted
+   * - T32
+     - ``sarod_top``
+     - final report on P8's views; units gathered after global placement
+     - -6.40 (-3.20 at global route)
+     - -147.06
+     - 26 endpoints
+     - 10,159
+     - 0 routing
+     - not counted
+     - not counted
+   * - P9
+     - ``sarod_channel``
+     - GDS and whole sign-off run, ports loaded for the top's wires, SIGNOFF PASS
+     - met at every corner (+0.121)
+     - 0.00
+     - met at every corner (+0.057)
+     - not read
+     - 0 routing; KLayout clean
+     - 30,021
+     - 570,371
+   * - T33
+     - ``sarod_top``
+     - GDS and whole sign-off run on P9's views, the committed flow from synthesis
+     - -0.595 (+0.40 at global route, +0.12 in the flow's report)
+     - -32.15
+     - met at every corner
+     - 8,095
+     - 0 routing; LVS clean; KLayout 165 markers
+     - 9,628
+     - 159,990
 
 Records:
 
@@ -380,10 +440,10 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T28, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T33, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
-- ``partition-route.rst``: P4 to P8, the partition's clock tree, routing, its
+- ``partition-route.rst``: P4 to P9, the partition's clock tree, routing, its
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.

@@ -11,17 +11,17 @@ exposure with the displaced long one through a 16-segment ghost table into
 zone statistics in two 256x32 SRAMs.
 
 The design is **not signed off**. The RTL is frozen, and the RTL,
-testbenches and reference model pass at both levels. Both levels are routed
-to a filled GDS, the top's with the four partitions merged, and both have had
-a whole sign-off run. The partition `sarod_channel` is signed off: its whole
-run gives `SIGNOFF PASS` (P8b). The top `sarod_top` is not. Its whole run, on
-the routed top T25n, gives `SIGNOFF FAIL` with 22 checks passed, among them
-IR drop, antenna, mutants, coverage and the levels check. It misses setup and
-hold timing, slew and capacitance on long nets, clock slew at ten registers,
-33 DRC markers of the supply taps and the grid, and one VDD to VSS short. Two
-later builds of the top (T26, T27), with repair after global routing,
-partition pin buffers and spare cells, did not improve on it and are not
-used.
+testbenches and reference model pass at both levels. The partition
+`sarod_channel` is signed off: its whole run gives `SIGNOFF PASS` (P9), with
+each port loaded for the wire that the top hangs on it. The top `sarod_top`
+is not. Its whole run on the routed top T33 passes hold at every corner, LVS,
+routing, IR drop, mutants and coverage, but misses setup by 0.60 ns on the
+held register access from `reg_clk` into `clk`, has 75 slew and 13
+capacitance misses, one antenna net, one output register with a slow clock
+edge and 165 DRC markers from one fault of the grid step, which is mended
+since. The top has no spare cells yet. T33 is the first top built with
+its logic placed by its data flow and repaired on a global route (T29 to T33),
+and it roughly thirds the misses of the previous best top (T25n).
 
 ![Routed top level](runs/images/sarod_top_routed.png)
 
@@ -29,34 +29,49 @@ used.
 
 Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). All of them are on the RTL of commit
-`8c89a89`, the frozen RTL. "Bench" is `signoff run --only bench` on the top
-level, which CI repeats on every landing; "own check" is a script under
-`checks/`. P8 and P8b are the partition with decap for Activ density, T20 the
-top's routed database before any ECO, and T25n the top rebuilt with the fixes
-that T20 called for, before its ECO. "T25n whole run" is the top's whole
-sign-off run on T25n.
+`8c89a89`, the frozen RTL, and on the flow of this commit. P9 is the
+partition and T33 the top, both built by `make`. "Whole run" is
+`signoff run` on that level with every check; "own check" is a script under
+`checks/`, run with `make checks` on those runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.125 ns in both modes at every corner; top -1.98 ns in function and -1.65 ns in shift (-7.46 ns in T20); flat -2.28 ns in function and -1.76 ns in shift | P8b sign-off run, T25n whole run, T20 sign-off run, own check on T25n with P8 |
-| Hold, every corner | no violation | partition +0.046 ns; top -0.055 ns; flat -0.105 ns | P8b sign-off run, T25n whole run, own check on T25n with P8 |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns in both modes at every corner; top -0.595 ns on the 9.8 ns bound of the held register access, 156 endpoints, all other paths met; flat -1.351 ns in function and -0.777 ns in shift | P9 whole run, T33 whole run, own check on T33 with P9 |
+| Hold, every corner | no violation | partition +0.057 ns; top +0.012 ns over every corner and mode; flat -0.052 ns at the fast corner | P9 whole run, T33 whole run, own check on T33 with P9 |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 29,430 placed cells with repair and spares, without fill and decap | own check on P8 |
-| Top size, own logic | 10,000 cells planned, 20,000 at most | 5,821 cells synthesized, 9,656 placed with repeaters and the clock tree | T25n |
-| Partition utilization | 52% | 52.86% on the routed database | own check on P8 |
-| Die outline | partitions at 52%, 40 um channels | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T25n |
-| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T25n |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares, without fill and decap | P9 whole run |
+| Partition utilization | 52% | 52.80% on the routed database | P9 whole run, own check on P9 |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T33 whole run (goals) |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T33 |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.057 ns and 0.405 ns at the slow corner, 1.866 ns and 0.185 ns at the fast one | own check on T25n with P8 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.108%, top 0.79% (18.1% in T20, before the supply risers), 0.900% in all | P8b sign-off run, T25n whole run, T20 sign-off run, own check on both |
-| Scan chains | at most 500 flops | partition 12 chains of 396 to 401, top 56 ports; every chain shifts intact at both levels | own checks on P8 and T25n |
-| Decap | at least 5% of cell area | 96.41%, for Activ density | own check on P8 |
-| Spare cells | every cell within 150 um | partition 72 groups, farthest cell 147.3 um; top has none in T25n (92 groups in T27, not used, 20 port buffers out of reach) | own checks on P8 and T25n, T27's placement log |
-| Antenna, DRC, LVS | clean | partition clean (Activ 36.69%); top antenna and router clean, DRC 33 markers (TM1.b 16, topmetal2_pin_Offgrid 16, TM2.bR 1), LVS one VDD to VSS short, density passed | P8b sign-off run, T25n whole run |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | T25n whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | P8b sign-off run, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.6% | P8b sign-off run, T20a |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.028 ns and 0.469 ns at the slow corner, 1.867 ns and 0.257 ns at the fast one | own check on T33 with P9 |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.09% (VSS), top 0.80% (VDD) and 0.74% (VSS), 0.89% in all | P9 whole run, T33 whole run |
+| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P9 and T33 |
+| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P9 |
+| Spare cells | every cell within 150 um | partition 81 groups, farthest cell 145.0 um; the top has none | own checks on P9 and T33 |
+| Antenna, DRC, LVS | clean | partition clean; top LVS and routing clean, one antenna net (ratio 270 against 200), DRC 165 markers (TM1.a at via stacks that the grid step moved without their patches) | P9 whole run, T33 whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T33 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (26 of 30 and 15 of 20 with the top's bench alone) | P9 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P9 whole run, T33 whole run |
+
+### Checklist figures
+
+| Item | Partition | Top | Run |
+|---|---|---|---|
+| Antenna | 0 nets | 1 net (net2122, Metal2 ratio 270 against 200) | P9 and T33 whole runs |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.40, 25.52, 38.62, 38.15, 38.06, 38.11, 38.10, 28.38, 48.09% | the density fill of P9 and T33 |
+| Decap share of standard-cell area | 96.38% | not a target | own check on P9 |
+| Farthest cell from a spare group with a scan flop | 145.0 um | no groups | own checks on P9 and T33 |
+| DRC on the filled GDS | clean | 165 markers (TM1.a) | P9 and T33 whole runs |
+| LVS on the filled GDS | clean | clean | P9 and T33 whole runs |
+| Static drop, VDD and VSS | 0.080% and 0.09% | 0.80% and 0.74% | P9 and T33 whole runs; 0.89% in all against 1.6% |
+| Clock insertion and skew over every partition register | see the top | 4.028 ns and 0.469 ns (slow), 1.867 ns and 0.257 ns (fast) | own check on T33 with P9 |
+| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P9 and T33 |
+| Utilization | 52.80% | not a target | P9 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T33 |
+| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P9 and T33 whole runs |
+| Placed cells against the plan | 30,021 against 18,000 (24,946 synthesized) | 9,628 (5,821 synthesized) against 10,000 | P9 and T33 whole runs |
 
 ## RTL freeze
 
@@ -65,7 +80,7 @@ The RTL is frozen at commit `8c89a89`, and coverage runs in CI from then on
 the top). The die outline that the partitions at 52%, the 40 um channels, the
 245 um south strip and the 30 um north and west and 70 um east margins give is
 4,104.80 x 2,968.52 um, or 12,185,181 um2, with partitions of
-1,982.40 x 1,326.78 um (T25n, P8). The plan's floorplan section derives it.
+1,982.40 x 1,326.78 um (T33, P9). The plan's floorplan section derives it.
 
 ## Running it
 
@@ -117,44 +132,42 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+run. The records of the runs that decided them are in runs/.
 
-- The top misses timing on long nets that no repair has seen on routed
-  wires (T25n: setup -1.98 ns at the north-west partition's statistics
-  output, hold -0.055 ns, 418 slew and 115 capacitance misses). The flow's
-  repair between global and detailed routing stopped on a corrupted edge
-  usage (T19), and repair by ECO on the routed database moved the clock
-  trunk's wires and left five of its nets open (T25), so the top has no repair
-  after placement and the tree. Repair after global routing with an
-  incremental route (T26, T27) worked on a route that missed pins of a
-  thousand nets, and came out worse after detailed routing (setup -3.69 ns,
-  hold -0.53 ns); it was taken back out of the flow. The next attempt should
-  route the repaired netlist globally from the start in a session of its own.
-- The top's DRC markers: the supply risers' lane vias stood 0.33 um from via
-  stacks of their own rail, and the taps were off the 5 nm grid. The riser
-  step and the taps are fixed since, and the VDD to VSS short of T25n (a riser
-  over a VSS via stack) with them: T28, built by the committed flow, passes
-  the routing, grid and IR checks, but the decks have not run on it. One
-  TM2.bR marker in the row channel has not been traced. T28 misses setup by
-  3.33 ns, more than T25n, so T25n stays the top's database.
-- The top's global route overflows by 7,115 with the true TopMetal1
-  capacity (T25), in the strip and the east margin, though its detailed route
-  reached 0 violations.
-- The top has no spare cells in T25n. T27 had 92 groups, each placed at the
-  cell farthest from those before it, with their scan enables tied low, but
-  20 port buffers in the west margin were out of reach, and groups in the
-  holes of the blocked central channel crowded the trunk's buffers there.
-  T27's top registers were also clocked about 1.3 ns later than T25n's
-  (5.68 ns at `u_stats.record_ghost[12]`), which has not been traced to the
-  spare flops or to the far-load clock buffers yet.
-- The top's antenna repair needs a site beside every gate it protects. With
-  spare cells and far-load clock buffers in the central channel's holes, its
-  diodes found none (DPL-0036), which stopped the stage (T26, T27).
-- The change of `scan_en` between shift and capture is timed only inside the
-  partitions.
-- The partition has 63% more cells than planned, so the die is
+- Setup at the top misses by 0.60 ns on the 9.8 ns bound of the held
+  register access from `reg_clk` into `clk` (T33). The repair stage closed it
+  to +0.05 ns against the flow's own extraction, which reads these long
+  address-decode nets 0.6 ns faster than sign-off's maximum RC. The next build
+  should repair with a setup margin of about 0.6 ns in the repair stage.
+  Flat timing misses by a further 0.75 ns on paths through the partitions.
+- 75 slew and 13 capacitance misses remain at the top, mostly on north-west
+  partition outputs whose routes across the south-west partition detour
+  around full TopMetal1 tracks, and on two hold buffers. The global route still
+  overflows by 8,095 (T33), most of it on TopMetal1 in the east margin and the
+  column channel, where the router sends crossing nets rather than over the
+  south-east partition.
+- One antenna net (`net2122`) is left after five rounds of the flow's repair.
+  No scripted ECO stage on the routed top exists yet; the last one opened clock
+  trunk nets (T25).
+- One output register (`u_spine.out_tdata[6]`) has a 1.16 ns clock edge at
+  the typical corner.
+- The top's DRC deck found 165 TM1.a markers on T33, slivers at the via
+  stacks of the VSS stripe that the grid step moves off its VDD lane (TM2.bR
+  of T25n), which left the stacks' TopMetal1 patches behind. The grid step now
+  moves the patches with the vias, which has not been through a build. The
+  kit's maximal rule set, which the run does not judge, also marks two small
+  Metal2 and Metal3 islands where a top wire ends on a partition pin.
+- The top has no spare-cell groups. Groups in the west and north margins would
+  need a clock branch of their own, since the top's tree does not reach there
+  and a spare flop on a far leaf breaks the clock slew limit (T27).
+- The whole top run of T33 ran before the crossing entry for `shift` was
+  added, and lists 724 reset crossings of the test bypass as unlisted; with the
+  entry, the crossings check passes on T33 (its own run).
+- The partition's clock insertion is about 2.3 ns against its 2.0 ns share
+  (4.028 ns flat at the slow corner, less the trunk's 1.75 ns).
+- The partition has 67% more cells than planned, so the die is
   4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
-- Clock insertion inside the partition is about 2.3 ns against its 2.0 ns
-  share (4.057 ns flat at the slow corner in T25n, less the trunk's 1.76 ns).
-- Nine mutants survive across the two levels, none of which changes a port
+- Two top mutant survivors (15, 16) change only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
+- CI took 24 minutes on a loaded machine, against an aim of 20.
