@@ -29,8 +29,9 @@ and it roughly thirds the misses of the previous best top (T25n).
 
 Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). All of them are on the RTL of commit
-`8c89a89`, the frozen RTL, and on the flow of this commit. P9 is the
-partition and T33 the top, both built by `make`. "Whole run" is
+`8c89a89`, the frozen RTL. P9 is the partition and T33 the top, both built
+by `make` with this commit's flow, except that T33 predates the grid step's
+fix for the TM1.a markers (commit `f283196`). "Whole run" is
 `signoff run` on that level with every check; "own check" is a script under
 `checks/`, run with `make checks` on those runs.
 
@@ -40,7 +41,7 @@ partition and T33 the top, both built by `make`. "Whole run" is
 | Hold, every corner | no violation | partition +0.057 ns; top +0.012 ns over every corner and mode; flat -0.052 ns at the fast corner | P9 whole run, T33 whole run, own check on T33 with P9 |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares, without fill and decap | P9 whole run |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares (sign-off's count) | P9 whole run |
 | Partition utilization | 52% | 52.80% on the routed database | P9 whole run, own check on P9 |
 | Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T33 whole run (goals) |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T33 |
