@@ -4,7 +4,7 @@
 .PHONY: channel-synth channel-floorplan channel-place top-synth top-floorplan top-place
 .PHONY: cts route final channel-cts channel-route channel-final channel-power-sources
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
 results = build/$(1)/results/ihp-sg13g2/$(1)/base
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -102,7 +102,7 @@ views: $(channel_views)
 
 # Top, placed from the partition's views
 top_results = $(call results,sarod_top)
-$(eval $(call LEVEL,sarod_top,$(call design_files,design.json) flow/sarod_top/synth_canonicalize.tcl,$(channel_views),flow/sarod_top/global_place.tcl flow/sarod_top/pre_resize.tcl flow/sarod_top/post_resize.tcl))
+$(eval $(call LEVEL,sarod_top,$(call design_files,design.json) flow/sarod_top/synth_canonicalize.tcl,$(channel_views),flow/sarod_top/global_place.tcl flow/sarod_top/pre_resize.tcl flow/sarod_top/post_resize.tcl flow/sarod_top/layer_rc.tcl))
 top-synth: $(top_results)/1_synth.odb
 top-floorplan: $(top_results)/2_floorplan.odb
 top-place: $(top_results)/3_place.odb

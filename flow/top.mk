@@ -2,7 +2,7 @@
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-images top-views
 
-TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk
+TOP_BACKEND = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk
 top_backend_files = flow/sarod_top/backend.mk flow/sarod_top/config.mk flow/common.mk
 partition_gds = $(channel_results)/6_filled.gds
 
@@ -12,8 +12,8 @@ $(top_results)/4_1_cts.odb: $(top_results)/3_place.odb $(call content,$(top_back
 	$(TOP_BACKEND) do-4_1_cts
 
 # Repair on the parasitics of a global route, with the trunk held, saved as the tree stage's database
-top_route_files = flow/fastroute.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
-$(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl $(top_route_files))
+top_route_files = flow/fastroute.tcl flow/sarod_top/route_layers.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
+$(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl flow/sarod_top/legalize_repair.tcl $(top_route_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/repair_routed.tcl RUN_LOG_NAME_STEM=4_2_repair
 top-cts: $(top_results)/4_cts.odb
 

@@ -27,10 +27,11 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 # which this stage then routes afresh.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Repair margins of the tree and repair stages. The hold margin covers the 12% lower RC of sign-off's fast corner and
-# the 0.05 ns by which flat timing read hold worse than the top alone (T25n).
+# Repair margins of the tree and repair stages. The layer parasitics carry sign-off's spread of capacitance by
+# corner. The hold margin covers the 0.05 ns by which flat timing read hold worse than the top alone (T25n), and the
+# setup margin the detours that detailed routing adds to the global route.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 
 # GDS: the partitions from their routed run, and the SRAMs from the kit
 export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_filled.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)

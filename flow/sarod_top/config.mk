@@ -26,6 +26,9 @@ BLOCK_TYP_VIEWS = $(PARTITION_RESULTS)/sarod_channel_typ.lib
 # Outline from the partition's size, written by outline.py
 -include $(WORK_HOME)/outline.mk
 
+# Layer parasitics with TopMetal1, which the platform leaves out, and sign-off's spread of capacitance by corner
+export LAYER_PARASITICS_FILE = $(SAROD_ROOT)/flow/sarod_top/layer_rc.tcl
+
 # Signals reach TopMetal1 over the partitions, and TopMetal2 carries the supply
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_TCL = $(SAROD_ROOT)/flow/sarod_top/pdn.tcl

@@ -27,66 +27,30 @@ if {[llength $repeaters]} {
   unset_dont_touch $repeaters
 }
 
+# Record each cell's master, so that legalization holds the cells that repair leaves as they are
+source $::env(SAROD_ROOT)/flow/sarod_top/legalize_repair.tcl
+set masters [::cell_masters]
+
 # Repair slew, capacitance and fanout, then setup and hold at both corners, on the routed nets' own layers.
-# The trunk's nets are dont_touch and the trees' nets are clock nets, which repair leaves alone.
+# The trunk's nets are dont_touch and the trees' nets are clock nets, which repair leaves alone. The nets steered
+# over the south partitions are held out of slew and setup repair. No site lies on their line between the row
+# channel and the strip, and repair put their buffers on the router's detours instead, up to 3 mm off (T34e).
+foreach net $::steered_nets { $net setDoNotTouch 1 }
 repair_design_helper
+
+# Repair the held register access against 8.8 ns instead of its 9.8 ns bound. Its decode spreads over the register
+# file on small gates and long nets, which the fresh route after repair read 0.50 ns slower than the route in this
+# session (T34e), and sign-off 0.65 ns slower than the flow (T33).
+set held_access [get_cells {u_regport.access_we* u_regport.access_addr* u_regport.access_wdata*}]
+report_checks -from $held_access -to [get_clocks clk] -path_delay max -format end -corner slow
+set_max_delay 8.8 -ignore_clock_latency -from $held_access -to [get_clocks clk]
 repair_timing_helper -setup
+set_max_delay 9.8 -ignore_clock_latency -from $held_access -to [get_clocks clk]
+foreach net $::steered_nets { $net setDoNotTouch 0 }
 repair_timing_helper -hold
 
-# Take the new buffers that repair dropped over a partition or into the central channel's blockage to the nearest
-# edge of that area, since no row lies within the legalizer's reach of a partition's middle (DPL-0036, T30, T31)
-set block [ord::get_db_block]
-set halo [expr {round($::env(PARTITION_HALO) * [$block getDbUnitsPerMicron])}]
-set areas {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sarod_channel"} continue
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc ::blocked_area {x y areas} {
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $area }
-  }
-  return {}
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-  lassign [$inst getLocation] x y
-  set area [::blocked_area $x $y $areas]
-  if {![llength $area]} continue
-  lassign $area x0 y0 x1 y1
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-
-  # Leave by the nearest edge that does not lead into another blocked area
-  set best {}
-  foreach {distance nx ny} [list [expr {$x - $x0}] [expr {$x0 - $width}] $y [expr {$x1 - $x}] $x1 $y \
-                             [expr {$y - $y0}] $x [expr {$y0 - $height}] [expr {$y1 - $y}] $x $y1] {
-    if {[llength [::blocked_area $nx $ny $areas]]} continue
-    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
-  }
-  if {[llength $best]} {
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved
-  }
-}
-puts "repair: $moved new cells moved off the partitions and the channel blockage"
-
-# Legalize with a reach of 960 um across and 800 um up. Repair put buffers into the holes of the central channel's
-# blockage, which the trunk's buffers fill, and the nearest free rows lie at the channel's ends, up to 600 um away (T31).
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || [::blocked_area {*}[$inst getLocation] $areas] eq ""} continue
-  puts "repair: [$inst getName] still at [lmap value [$inst getLocation] {expr {$value / 1000.0}}] um in a blocked area"
-}
-detailed_placement -max_displacement {2000 800}
-global_connect
+# Legalize the new and resized cells outside the partitions and the channel blockage
+::legalize_repair $masters
 check_placement -verbose
 puts "after repair, new nets estimated by the resizer:"
 report_worst_slack -max
