@@ -72,6 +72,7 @@ if {$prepared} {
   # so a net from the west edge to an east partition's west side, or from a west partition's east side to the spine,
   # would otherwise overflow across the partition in between.
   set corridor_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set row_buffer [[ord::get_db] findMaster sg13g2_buf_16]
   # Keep the repeaters off the clock trunk's tracks, 28 um and 42 um below the south partitions and along the row
   # channel's middle. A repeater under the trunk's Metal5 had no straight way up to TopMetal1, and its net went round
   # the die for 9 mm (T32).
@@ -142,8 +143,10 @@ if {$prepared} {
         corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $channel_x $y
       }
 
-      # South-edge pins of a north partition, whose nets cross a south partition to the strip. A repeater at the
-      # strip's top under the pin bounds the partition's pin to the 1,500 um of wire that its constraints assume.
+      # South-edge pins of a north partition, whose nets cross a south partition to the strip. Each gets a repeater
+      # at the strip's top under the pin. An output also gets a strong one in the row channel under the pin, so that
+      # the partition's pin drives only the row channel. Driving the whole run to the strip, those pins broke the
+      # slew limit wherever the router went round the congested TopMetal1 over the south-west partition (T33).
       if {$north && [$pin yMin] - [$box yMin] < 1000 && ![$net isDoNotTouch]} {
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $to_dbu}]
         if {[$iterm isOutputSignal]} {
@@ -153,6 +156,7 @@ if {$prepared} {
           }
           if {$strip} {
             corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $pin_x $strip_y
+            corridor $block $row_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $pin_x $row_y
           }
         } else {
           set driver [$net getFirstOutput]
