@@ -143,28 +143,57 @@ if {$prepared} {
         corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $channel_x $y
       }
 
-      # South-edge pins of a north partition, whose nets cross a south partition to the strip. Each gets a repeater
-      # at the strip's top under the pin. An output also gets a strong one in the row channel under the pin, so that
-      # the partition's pin drives only the row channel. Driving the whole run to the strip, those pins broke the
-      # slew limit wherever the router went round the congested TopMetal1 over the south-west partition (T33).
+      # Collect the south-edge pins of a north partition whose nets cross a south partition to the strip
       if {$north && [$pin yMin] - [$box yMin] < 1000 && ![$net isDoNotTouch]} {
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $to_dbu}]
         if {[$iterm isOutputSignal]} {
-          set strip 0
           foreach sink [$net getITerms] {
-            if {$sink ne $iterm && [lindex [[$sink getInst] getLocation] 1] < $strip_top} { set strip 1 }
-          }
-          if {$strip} {
-            corridor $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $pin_x $strip_y
-            corridor $block $row_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $pin_x $row_y
+            if {$sink ne $iterm && [lindex [[$sink getInst] getLocation] 1] < $strip_top} {
+              lappend crossing [list $pin_x $iterm $net]
+              break
+            }
           }
         } else {
           set driver [$net getFirstOutput]
           if {$driver ne "NULL" && [lindex [[$driver getInst] getLocation] 1] < $strip_top} {
-            corridor_pin $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $iterm $pin_x $strip_y
+            lappend crossing [list $pin_x $iterm $net]
           }
         }
       }
+    }
+
+    # Spread the crossing nets 12 um apart, in the order of their pins, over a window centred on the pin group and
+    # kept inside the partition's span. The pins stand in 644 um, where about 130 TopMetal1 tracks lie between the
+    # south partition's straps for 104 nets, and the router took many of them round the die on Metal5 (T34e).
+    # Each net gets a repeater at the strip's top and one in the row channel under its crossing, so that the run
+    # between them, which is steered onto Metal5 and TopMetal1, needs no turn along the row channel, where those
+    # layers are full. The row channel's repeater of an output is a strong one, so that the partition's pin drives
+    # only the row channel. Driving the whole run to the strip, those pins broke the slew limit wherever the router
+    # went round (T33).
+    if {$north && [info exists crossing]} {
+      set crossing [lsort -real -index 0 $crossing]
+      set count [llength $crossing]
+      set span [expr {12.0 * $count}]
+      set centre [expr {([lindex $crossing 0 0] + [lindex $crossing end 0]) / 2.0}]
+      set low [expr {max([$box xMin] / double($to_dbu) + 20.0, $centre - $span / 2.0)}]
+      set high [expr {min([$box xMax] / double($to_dbu) - 20.0, $low + $span)}]
+      set low [expr {$high - $span}]
+      set position 0
+      foreach entry $crossing {
+        lassign $entry pin_x iterm net
+        set x [expr {$low + ($position + 0.5) * ($high - $low) / $count}]
+        set name "corridor_[$inst getName]_[llength $::corridor_cells]"
+        if {[$iterm isOutputSignal]} {
+          corridor $block $corridor_buffer $name $net $x $strip_y
+          corridor $block $row_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $x $row_y
+        } else {
+          corridor_pin $block $corridor_buffer $name $net $iterm $x $strip_y
+          corridor_pin $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" [$iterm getNet] $iterm $x $row_y
+        }
+        incr position
+      }
+      puts [format "u_channel%d: %d nets cross to the strip between x %.1f and %.1f um" $index $count $low $high]
+      unset crossing
     }
   }
   puts "partition rows: [llength $::corridor_cells] corridor repeaters"
