@@ -178,21 +178,51 @@ if {$prepared} {
       set low [expr {max([$box xMin] / double($to_dbu) + 20.0, $centre - $span / 2.0)}]
       set high [expr {min([$box xMax] / double($to_dbu) - 20.0, $low + $span)}]
       set low [expr {$high - $span}]
+
+      # Take the crossings only on TopMetal1 tracks clear of the south partition's straps by 3 um. Two nets whose
+      # crossings fell on a strap went round it to the same track, and detailed routing ended on their shorts (T34).
+      set south [$block findInst u_channel[expr {$index + 2}]]
+      set south_x [lindex [$south getLocation] 0]
+      set straps {}
+      foreach mterm [[$south getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+            lappend straps [list [expr {($south_x + [$shape xMin]) / double($to_dbu)}] [expr {($south_x + [$shape xMax]) / double($to_dbu)}]]
+          }
+        }
+      }
+      set tracks {}
+      for {set track [expr {1.46 + 3.28 * ceil(($low - 1.46) / 3.28)}]} {$track <= $high} {set track [expr {$track + 3.28}]} {
+        set clear 1
+        foreach strap $straps {
+          lassign $strap strap_low strap_high
+          if {$track + 0.82 + 3.0 > $strap_low && $track - 0.82 - 3.0 < $strap_high} { set clear 0; break }
+        }
+        if {$clear} { lappend tracks $track }
+      }
+      if {[llength $tracks] < $count} {
+        error "u_channel$index: [llength $tracks] free TopMetal1 tracks between x $low and $high um for $count crossings"
+      }
       set position 0
       foreach entry $crossing {
         lassign $entry pin_x iterm net
-        set x [expr {$low + ($position + 0.5) * ($high - $low) / $count}]
+        set x [lindex $tracks [expr {int(($position + 0.5) * [llength $tracks] / $count)}]]
         set name "corridor_[$inst getName]_[llength $::corridor_cells]"
+        set small_x [expr {$x - [$corridor_buffer getWidth] / 2.0 / $to_dbu}]
+        set strong_x [expr {$x - [$row_buffer getWidth] / 2.0 / $to_dbu}]
         if {[$iterm isOutputSignal]} {
-          corridor $block $corridor_buffer $name $net $x $strip_y
-          corridor $block $row_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $x $row_y
+          corridor $block $corridor_buffer $name $net $small_x $strip_y
+          corridor $block $row_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" $net $strong_x $row_y
         } else {
-          corridor_pin $block $corridor_buffer $name $net $iterm $x $strip_y
-          corridor_pin $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" [$iterm getNet] $iterm $x $row_y
+          corridor_pin $block $corridor_buffer $name $net $iterm $small_x $strip_y
+          corridor_pin $block $corridor_buffer "corridor_[$inst getName]_[llength $::corridor_cells]" [$iterm getNet] $iterm $small_x $row_y
         }
         incr position
       }
-      puts [format "u_channel%d: %d nets cross to the strip between x %.1f and %.1f um" $index $count $low $high]
+      puts [format "u_channel%d: %d nets cross to the strip on %d free TopMetal1 tracks between x %.1f and %.1f um" \
+        $index $count [llength $tracks] $low $high]
       unset crossing
     }
   }
