@@ -410,3 +410,29 @@ mutants, control          28/30, 16/20 28/30, 16/20
 ========================= ============ ============
 
 runs/signoff.csv holds the figures of P9, which the top's levels check finds.
+
+P10: the partition rebuilt on a new machine
+-------------------------------------------
+
+The build folder of P9 was lost with its machine, so the partition was built
+again from synthesis by ``make channel-final channel-power-sources views``, on
+the committed flow of P9 in an empty ``build/`` (126 minutes, 09:45 to 11:51).
+Its whole run came from ``make -j2 signoff SIGNOFF_ARGS=--record`` beside the
+top's build (``signoff run signoff/sarod_channel.toml -j 6 --record``, 34
+minutes):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 179 s
+   PASS  slack        39 of 39 items passed, 180 s
+   PASS  routing      6 of 6 items passed, 1062 s
+   PASS  lvs          10 of 10 items passed, 1451 s
+   PASS  drc          3 of 3 items passed, 1899 s
+   PASS  mutants      2 of 2 items passed, 2044 s
+   figures: ... power_mw=47.42 period_ns=9.8 setup_slack_ns=0.12085 hold_slack_ns=0.056781 ...
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals P9's (setup +0.121 ns, hold +0.057 ns, 30,021 placed
+cells, 52.80% utilization, 0.09% drop, 47.42 mW, mutants 28 of 30 and 16 of
+20), so the flow rebuilds the partition exactly at its fixed thread count.
+

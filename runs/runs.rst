@@ -432,6 +432,36 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout 165 markers
      - 9,628
      - 159,990
+   * - T34e
+     - ``sarod_top``
+     - global route on views of the placed partition (ideal clock); repair with TopMetal1 parasitics, crossing nets spread
+     - -0.92 in a fresh route after repair (figures not the top's)
+     - not read
+     - not read
+     - 1,283
+     - not run
+     - not counted
+     - not counted
+   * - P10
+     - ``sarod_channel``
+     - P9's flow rebuilt from synthesis on a new machine; whole sign-off run, SIGNOFF PASS
+     - met at every corner (+0.121)
+     - 0.00
+     - met at every corner (+0.057)
+     - not read
+     - 0 routing; KLayout clean
+     - 30,021
+     - 570,371
+   * - T34
+     - ``sarod_top``
+     - detailed route on P10's views, stopped at 3 to 7 TopMetal1 shorts between two crossing nets
+     - +0.13 after repair, on the repair stage's route
+     - 0.00
+     - +0.06 after repair
+     - 1,172 (repair stage)
+     - 3 to 7 routing shorts
+     - not counted
+     - not counted
 
 Records:
 
@@ -440,10 +470,10 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T33, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T35, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
-- ``partition-route.rst``: P4 to P9, the partition's clock tree, routing, its
+- ``partition-route.rst``: P4 to P10, the partition's clock tree, routing, its
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.
