@@ -22,10 +22,17 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb
 	$(TOP_BACKEND) do-5_1_grt
 top-grt: $(top_results)/5_1_grt.odb
 
-# Detailed route and fill cells. The ECO on the routed top moved the clock trunk's wires in its second detailed
-# route and left five trunk nets open (T21, T25), so the routed database goes to the finish as it is.
-$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
-	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route and fill cells
+$(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# Scripted ECO on the routed database, from its own extraction with sign-off's capacitance spread: slew,
+# capacitance, setup and hold repair with the trunk and the corridor repeaters held, the touched nets routed again
+top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl flow/sarod_top/route_layers.tcl
+$(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(top_results)/5_4_eco.odb $@
 top-route: $(top_results)/5_route.odb
 
 # Metal fill and the final report with extraction
