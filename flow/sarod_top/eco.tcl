@@ -73,7 +73,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Drop the wires of every net that reaches a new or moved cell, so that the router takes it again
+# Count the nets that reach a new or moved cell, then drop every net's wires and route the whole top again on
+# its guides. Routed again alone, those nets drew the router into the trees' rule-bound nets, one of which it left
+# open with narrow TopMetal1 (clock_trunk_5_out, T36), with or without the rules.
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -83,10 +85,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr dropped
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [dict size $nets] nets changed, the wires of all $dropped routed nets dropped"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route the changed nets, then repair the antennas that the new routes break. The trunk's nets stay dont_touch
