@@ -462,6 +462,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 3 to 7 routing shorts
      - not counted
      - not counted
+   * - T35
+     - ``sarod_top``
+     - GDS and whole sign-off run on P10's views, by ``make signoff``; crossings on free tracks
+     - -1.314 (+0.18 at global route, -0.50 in the flow's report)
+     - -177.8
+     - -0.126 at the fast corner
+     - 1,371
+     - 0 routing; LVS clean; KLayout DRC_T35
+     - not counted
+     - not counted
+   * - T36
+     - ``sarod_top``
+     - ECO stage on a copy of T35's routed database (eco1 to eco5), layout and timing checks only
+     - met at every corner (eco5)
+     - 0.00
+     - met at every corner (eco5)
+     - not read
+     - 0 routing (eco5); opens in eco1 to eco4
+     - not counted
+     - not counted
 
 Records:
 
@@ -470,7 +490,7 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T35, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T36, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
 - ``partition-route.rst``: P4 to P10, the partition's clock tree, routing, its
