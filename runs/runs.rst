@@ -469,7 +469,7 @@ so. Cells are placed standard cells, area is standard-cell area.
      - -177.8
      - -0.126 at the fast corner
      - 1,371
-     - 0 routing; LVS clean; KLayout DRC_T35
+     - 0 routing; LVS clean; KLayout clean
      - not counted
      - not counted
    * - T36

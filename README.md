@@ -40,20 +40,20 @@ checks alone. "Whole run" is `signoff run` on that level with every check;
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns in both modes at every corner; top -1.314 ns, 417 endpoints, most on the 9.8 ns bound of the held register access, and met with the ECO stage; flat -1.351 ns in function and -0.777 ns in shift (T33) | P10 whole run, T35 whole run, T36, own check on T33 with P9 |
-| Hold, every corner | no violation | partition +0.057 ns; top -0.126 ns at the fast corner (5 endpoints), met with the ECO stage; flat -0.052 ns at the fast corner (T33) | P10 whole run, T35 whole run, T36, own check on T33 with P9 |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns in both modes at every corner; top -1.314 ns, 417 endpoints, most on the 9.8 ns bound of the held register access, and met with the ECO stage; flat -1.485 ns in function and in shift | P10 whole run, T35 whole run, T36, own check on T35 with P10 |
+| Hold, every corner | no violation | partition +0.057 ns; top -0.126 ns at the fast corner (5 endpoints), met with the ECO stage; flat -0.190 ns at the fast corner | P10 whole run, T35 whole run, T36, own check on T35 with P10 |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
 | Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares (sign-off's count) | P10 whole run |
-| Partition utilization | 52% | 52.80% on the routed database | P10 whole run, own check on P9 |
+| Partition utilization | 52% | 52.80% on the routed database | P10 whole run, own check on P10 |
 | Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T35 whole run (goals) |
-| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T33 |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T35 |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.028 ns and 0.469 ns at the slow corner, 1.867 ns and 0.257 ns at the fast one | own check on T33 with P9 |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.018 ns and 0.449 ns at the slow corner, 1.865 ns and 0.235 ns at the fast one | own check on T35 with P10 |
 | Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.09% (VSS), top 0.77% (VDD) and 0.72% (VSS), 0.86% in all | P10 whole run, T35 whole run |
-| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P9 and T33 |
-| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P9 |
-| Spare cells | every cell within 150 um | partition 81 groups, farthest cell 145.0 um; the top has none | own checks on P9 and T33 |
+| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P10 and T35 |
+| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P10 |
+| Spare cells | every cell within 150 um | partition 81 groups, farthest cell 145.0 um; the top has none | own checks on P10 and T35 |
 | Antenna, DRC, LVS | clean | partition clean; top clean (DRC on the filled GDS with the kit's extra rules, LVS, antenna, routing) | P10 whole run, T35 whole run |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T35 whole run, [runs/mutants.rst](runs/mutants.rst) |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (26 of 30 and 15 of 20 with the top's bench alone) | P10 whole run, [runs/mutants.rst](runs/mutants.rst) |
@@ -65,15 +65,15 @@ checks alone. "Whole run" is `signoff run` on that level with every check;
 |---|---|---|---|
 | Antenna | 0 nets | 0 nets | P10 and T35 whole runs |
 | Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.50, 25.51, 38.62, 38.15, 38.08, 38.12, 38.10, 28.91, 48.09% | the density fill of P10 and T35 |
-| Decap share of standard-cell area | 96.38% | not a target | own check on P9 |
-| Farthest cell from a spare group with a scan flop | 145.0 um | no groups | own checks on P9 and T33 |
+| Decap share of standard-cell area | 96.38% | not a target | own check on P10 |
+| Farthest cell from a spare group with a scan flop | 145.0 um | no groups | own checks on P10 and T35 |
 | DRC on the filled GDS | clean | clean | P10 and T35 whole runs |
 | LVS on the filled GDS | clean | clean | P10 and T35 whole runs |
 | Static drop, VDD and VSS | 0.080% and 0.09% | 0.77% and 0.72% | P10 and T35 whole runs; 0.86% in all against 1.6% |
-| Clock insertion and skew over every partition register | see the top | 4.028 ns and 0.469 ns (slow), 1.867 ns and 0.257 ns (fast) | own check on T33 with P9 |
-| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P9 and T33 |
+| Clock insertion and skew over every partition register | see the top | 4.018 ns and 0.449 ns (slow), 1.865 ns and 0.235 ns (fast) | own check on T35 with P10 |
+| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P10 and T35 |
 | Utilization | 52.80% | not a target | P10 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T33 |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T35 |
 | Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P10 and T35 whole runs |
 | Placed cells against the plan | 30,021 against 18,000 (24,946 synthesized) | 9,906 (5,821 synthesized) against 10,000 | P10 and T35 whole runs |
 
