@@ -104,7 +104,7 @@ statistics unit test, the four-state run and
 same on the top; and the partition's flow through placement with its
 constraint, macro and supply gate, the floorplan and scan check, and
 `signoff run --early` on both levels. It ends with a line
-`N passed, M failed` (16 minutes on a loaded machine).
+`N passed, M failed` (12 minutes on an idle machine, 16 on a loaded one).
 
 Other targets:
 
