@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Load the routed database, both corners and the constraints on the built tree
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(LAYER_PARASITICS_FILE)
 source /opt/signoff/sdc.tcl
@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Read the extracted parasitics with the capacitance of each corner scaled as sign-off scales it
-set spef_path $::env(RESULTS_DIR)/5_3_fillcell.spef
+set spef_path $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 set file [open $spef_path]
 set spef [read $file]
 close $file
@@ -21,7 +21,7 @@ if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) (\w+)$} $spef line unit_value unit_n
   error "eco: no *C_UNIT line in $spef_path"
 }
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  set scaled $::env(OBJECTS_DIR)/5_3_fillcell_$corner.spef
+  set scaled $::env(OBJECTS_DIR)/$::env(ECO_INPUT)_$corner.spef
   set file [open $scaled w]
   puts -nonewline $file [string map [list $line "*C_UNIT [expr {$unit_value * $factor}] $unit_name"] $spef]
   close $file
@@ -45,13 +45,145 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Hang each flop that the tree left on a far net onto the nearest leaf net of the same clock that has room. The
+# tree hung u_spine.out_tdata[6], at the strip's east end, on a level-5 net driven from 3 mm to the west (T35).
+# A leaf is a net that drives only flops, and its clock is found by tracing buffers back to a port or a gate.
+proc ::clock_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc ::is_flop {iterm} {
+  expr {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set loads 0
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[::is_flop $iterm]} { incr flops }
+  }
+  if {$loads == $flops && $loads < $::env(TOP_LEAF_FANOUT)} { lappend leaves [list $net [::clock_root $net] $loads] }
+}
+set reach [expr {$::env(TOP_CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![::is_flop $iterm] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} continue
+    set root [::clock_root $net]
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root count
+      if {$leaf_root ne $root || $count >= $::env(TOP_LEAF_FANOUT)} continue
+      lassign [[[$leaf_net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {![llength $best] || $leaf_distance < [lindex $best 0]} { set best [list $leaf_distance $leaf] }
+    }
+    if {![llength $best] || [lindex $best 0] > $reach} {
+      puts [format "eco: %s stays %.0f um from its clock driver, with no leaf of %s in reach" [[$iterm getInst] getName] [expr {$distance / 1000.0}] $root]
+      continue
+    }
+    lassign [lindex $best 1] leaf_net leaf_root count
+    $iterm disconnect
+    $iterm connect $leaf_net
+    set leaves [lmap leaf $leaves {expr {[lindex $leaf 0] eq $leaf_net ? [list $leaf_net $leaf_root [expr {$count + 1}]] : $leaf}}]
+    puts [format "eco: %s moved from %s, %.0f um away, to %s, %.0f um away" [[$iterm getInst] getName] [$net getName] \
+      [expr {$distance / 1000.0}] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
+  }
+}
+
+# Free the corridor repeaters whose nets stay off the partitions, so that repair can size them or buffer their
+# nets. A west partition's output ran 2 mm along the strip from a buf_4 in the column channel to the spine, with
+# 2.8 ns of slew (T36). The nets steered over a partition stay held, since repair put their buffers on detours (T33).
+set partitions {}
+set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sarod_channel"} continue
+  set box [$inst getBBox]
+  lappend partitions [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+}
+set freed_cells {}
+foreach inst [$block getInsts] {
+  if {![string match corridor_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set crossing 0
+  foreach area $partitions {
+    lassign $area px0 py0 px1 py1
+    if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} { set crossing 1 }
+  }
+  if {$crossing} continue
+  $inst setDoNotTouch 0
+  lappend freed_cells $inst
+}
+puts "eco: [llength $freed_cells] corridor repeaters off the partitions freed for repair"
+
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters
-# stay dont_touch, and repair leaves the trees' nets alone.
+# over the partitions stay dont_touch, and repair leaves the trees' nets alone.
 source $::env(FASTROUTE_TCL)
 source $::env(SAROD_ROOT)/flow/sarod_top/route_layers.tcl
 global_route -start_incremental
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Size up the drivers of the nets that the extraction still shows over the slew or capacitance limit. Repair judges
+# a net by its Steiner tree, which runs straight where the routed net detours, and left the spine's inputs from the
+# column channel at 2.8 ns and two nets at 0.7 pF (T37). A buffer becomes a buf_16, and any other driver gets a
+# buf_16 behind it.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set sized {}
+foreach line [split $violations \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} { error "eco: no instance $inst_name for the report's line '$line'" }
+  set net [[$inst findITerm $pin_name] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $sized [$net getName]]} continue
+  dict set sized [$net getName] 1
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  if {[[$driver_inst getMaster] isBlock] || [$driver_inst isDoNotTouch] || [$net isDoNotTouch] || $master eq "sg13g2_buf_16"} {
+    puts "eco: $inst_name/$pin_name stays over its limit behind [$driver_inst getName] ($master)"
+  } elseif {[string match sg13g2_buf_* $master]} {
+    $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "eco: [$driver_inst getName] sized from $master to sg13g2_buf_16 for $inst_name/$pin_name"
+  } else {
+    lassign [$driver_inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name eco_driver[dict size $sized]
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts "eco: a buf_16 put behind [$driver_inst getName] ($master) for $inst_name/$pin_name"
+  }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+foreach inst $freed_cells {
+  if {[$block findInst [$inst getName]] ne "NULL"} { $inst setDoNotTouch 1 }
+}
 
 # Hold the nets that a partition's output or a dont_touch repeater drives out of hold repair, which cannot put a
 # buffer behind such a pin ([ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_channel1/stat_luma[21]', T36)
@@ -67,6 +199,49 @@ foreach net [$block getNets] {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach net $held_nets { $net setDoNotTouch 0 }
+
+# Take each new or resized cell that stands over a partition to the edge nearest the pins that it connects. Taken
+# to the nearest edge instead, hold buffers on nets from the strip stood in the row channel and drove 1.4 mm back
+# to the strip (hold6187, 749 fF, T35).
+set to_edge 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || ([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} continue
+  lassign [$inst getLocation] x y
+  foreach area $partitions {
+    lassign $area x0 y0 x1 y1
+    if {$x <= $x0 - $margin || $x >= $x1 + $margin || $y <= $y0 - $margin || $y >= $y1 + $margin} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set box [$other getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set halo [expr {round($::env(PARTITION_HALO) * [$block getDbUnitsPerMicron])}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    foreach {nx ny} [list [expr {$x0 - $margin - $halo - $width}] $y [expr {$x1 + $margin + $halo}] $y \
+                          $x [expr {$y0 - $margin - $halo - $height}] $x [expr {$y1 + $margin + $halo}]] {
+      set length 0
+      foreach pin $pins {
+        lassign $pin px py
+        set length [expr {$length + abs($px - $nx) + abs($py - $ny)}]
+      }
+      if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $nx $ny] }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr to_edge
+  }
+}
+puts "eco: $to_edge new cells taken off the partitions toward their pins"
+
+# Add the spare cell groups, which repair must not touch
+source $::env(SAROD_ROOT)/flow/sarod_top/spare_cells.tcl
 ::legalize_repair $masters
 puts "eco after repair, new nets estimated by the resizer:"
 report_worst_slack -max
@@ -117,4 +292,4 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts "eco: [check_antennas] nets over the antenna ratio after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
