@@ -31,7 +31,7 @@ $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
 # spare groups, and the whole top routed again. The second round repairs what the first round's new wires show.
 top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
   flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl
-TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140
+TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2
 $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco $(TOP_ECO_SETTINGS)

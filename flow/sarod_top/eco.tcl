@@ -150,9 +150,13 @@ repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(E
 # Size up the drivers of the nets that the extraction still shows over the slew or capacitance limit. Repair judges
 # a net by its Steiner tree, which runs straight where the routed net detours, and left the spine's inputs from the
 # column channel at 2.8 ns and two nets at 0.7 pF (T37). A buffer becomes a buf_16, and any other driver gets a
-# buf_16 behind it.
+# buf_16 behind it. The report is read with scan_en and test_mode free as well, since the function constraints hold
+# them at 0 and hide the nets of shift, where sign-off found a scan_en buffer driving 342 fF (fanout5933, T38).
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set violations [sta::redirect_string_end]
 set sized {}
 foreach line [split $violations \n] {
@@ -199,6 +203,27 @@ foreach net [$block getNets] {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach net $held_nets { $net setDoNotTouch 0 }
+
+# Put delay cells at the flops that the held nets reach, until each has the flat margin of hold. Timed flat, the
+# partitions' outputs reach the spine 0.11 ns earlier than their views say, and u_spine.out_tdata[33] missed hold
+# by 0.008 ns at the fast corner (T38).
+set delayed 0
+foreach net $held_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    for {set count 0} {$count < 3} {incr count} {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $::env(ECO_HOLD_FLAT_MARGIN)} break
+      set name hold_flat$delayed
+      while {[$block findInst $name] ne "NULL"} { append name _1 }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_out
+      incr delayed
+    }
+  }
+}
+puts "eco: $delayed delay cells at flops behind partition outputs and held repeaters"
 
 # Take each new or resized cell that stands over a partition to the edge nearest the pins that it connects. Taken
 # to the nearest edge instead, hold buffers on nets from the strip stood in the row channel and drove 1.4 mm back
