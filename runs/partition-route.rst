@@ -436,3 +436,19 @@ Every figure equals P9's (setup +0.121 ns, hold +0.057 ns, 30,021 placed
 cells, 52.80% utilization, 0.09% drop, 47.42 mW, mutants 28 of 30 and 16 of
 20), so the flow rebuilds the partition exactly at its fixed thread count.
 
+
+P10, release bars
+-----------------
+
+The partition's release run (``signoff run signoff/sarod_channel.toml -j 6 --release``,
+its own ``--out``, at commit ``8a2c698``, whose partition sources and flow are
+P10's) compared its figures with P10's record and counted only the design's
+own bench toward mutants:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=47.42 period_ns=9.8 setup_slack_ns=0.12085 hold_slack_ns=0.056781 ...
+   SIGNOFF PASS sarod_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took about 45 minutes beside the top's ECO build.

@@ -482,6 +482,46 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing (eco5); opens in eco1 to eco4
      - not counted
      - not counted
+   * - P10r
+     - ``sarod_channel``
+     - release run (``--release``) on P10's database, SIGNOFF PASS
+     - +0.121
+     - 0.00
+     - +0.057
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,021
+     - 570,370
+   * - T37
+     - ``sarod_top``
+     - ECO in two rounds with clock sinks moved and spare groups, on a copy of T35 (``t38a``), layout and timing checks only
+     - +0.248
+     - 0.00
+     - +0.076
+     - not read
+     - 0 routing
+     - not counted
+     - 177,650
+   * - T38
+     - ``sarod_top``
+     - T37 with driver sizing, built by ``make``, layout and timing checks and flat timing
+     - +0.287 (flat +0.156)
+     - 0.00
+     - +0.061 (flat -0.008 at the fast corner)
+     - not read
+     - 0 routing
+     - not counted
+     - 178,600
+   * - T39
+     - ``sarod_top``
+     - T38 with shift's nets and the flat hold margin in the ECO, built by ``make``, layout and timing checks
+     - +0.203
+     - 0.00
+     - +0.083
+     - not read
+     - 0 routing
+     - not counted
+     - 179,980
 
 Records:
 
@@ -490,10 +530,10 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T36, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T40, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
-- ``partition-route.rst``: P4 to P10, the partition's clock tree, routing, its
+- ``partition-route.rst``: P4 to P10 and P10's release run, the partition's clock tree, routing, its
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.
