@@ -134,13 +134,14 @@ proc ::spare_group {block db masters index x y} {
     foreach inst $cells {
       $inst setLocation $location $y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      lappend ::spare_cells $inst
       set location [expr {$location + [[$inst getMaster] getWidth]}]
     }
   }
   return $index
 }
 set ::spare_nets {}
+set ::spare_cells {}
 
 # Sweep the cells from west to east. For each one still open, put a group at the place within its reach that
 # covers the most open cells.
@@ -207,6 +208,10 @@ if {[llength $beyond]} {
     set beyond [::spare_sweep $beyond]
   }
 }
+# Connect the supplies before the groups become dont_touch, since global_connect skips dont_touch cells
+# ([WARNING ODB-0383]), which left 1,364 supply pins of T40's groups on no net
+global_connect
+foreach inst $::spare_cells { $inst setDoNotTouch 1 }
 foreach net $::spare_nets { $net setDoNotTouch 1 }
 puts "spare cells: $created groups added, [expr {[llength $points] - [llength $beyond]}] of [llength $points] cells within [expr {$reach / $dbu}] um of a spare flop"
 if {[llength $beyond]} {
