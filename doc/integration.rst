@@ -9,10 +9,12 @@ ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
 The figures come from the runs that the runs table names. The block's database
-is run T25n and the partition's is P8. The block is not signed off. Its whole
-sign-off run on T25n (T25n whole run) misses setup by 1.98 ns and hold by
-0.055 ns, and its GDS carries 33 DRC markers and one VDD to VSS short at a
-supply riser. Treat the views as those of a block that still changes.
+is run T40 and the partition's is P10, unless a figure names another run.
+The block is not signed off. Its whole sign-off run on T40 meets every timing,
+slew and clock limit and passes routing, antenna and LVS, but fails the supply
+grid check, because the database leaves the supply pins of the 682 spare
+cells on no net, and so cannot run the IR check. Treat the views as those of
+a block that still changes.
 
 Views
 -----
@@ -127,14 +129,12 @@ VSS    north   (1,026.20, 2,916.43)  41.0
 VSS    north   (3,078.60, 2,916.43)  39.6
 ====== ======= ===================== ============
 
-Each rail carries 168.6 mA in all. The static drop in the block's grid is
-0.78% on VDD and 0.79% on VSS (T25n whole run), and 0.900% with the drop
-inside a partition added (own check on the T25n whole run and P8b). The
-block's limit is 1.6% at the workload's power, so the drop of your grid up to
-the taps comes on top of that. Note that the south taps of T25n are centred off the kit's 5 nm
-grid (for example at 684.133 um), which gives 16 of its DRC markers. The flow
-now puts them on the grid at 684.135 and 3,420.665 um, but no later database
-has been through the DRC decks.
+Each rail carries 168.6 mA in all (T25n). The static drop in the block's grid is
+0.77% on VDD and 0.72% on VSS on T40 with its spare cells' supply pins
+connected (t40g, since T40's own whole run could not run the IR check), and
+0.86% with the drop inside a partition added (0.09%, P10). The block's limit
+is 1.6% at the workload's power, so the drop of your grid up to the taps
+comes on top of that.
 
 Clocks and resets
 -----------------
@@ -182,7 +182,7 @@ Port budgets
 The block was built and timed against the budgets below. Each budget counts from the
 clock edge as it reaches a register near the block's mean clock arrival, not
 from the clock pin. At the slow corner the latest partition register sees
-``clk`` 4.057 ns after the pin (own check on T25n with P8). Every input is
+``clk`` 4.022 ns after the pin (own check on T40 with P10). Every input is
 driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
 derated by 5% early and late.
@@ -217,7 +217,7 @@ Scan and test
 
 The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
 ``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
-through every chain of T25n with P8's partitions (1,256 cycles at 40 ns) and
+through every chain of T40 with P10's partitions (1,256 cycles at 40 ns) and
 found every chain intact.
 
 ============ ============ ================ ==========================================
@@ -305,8 +305,6 @@ What the views leave out
   LVS run against the GDS must be told to pass them by.
 - There is no SDF, no power intent file and no current or IR view for your
   own analysis. The supply figures above are the only ones.
-- The GDS of T25n still carries the misses of its whole run: 16 TM1.b and
-  16 topmetal2_pin_Offgrid markers at the supply taps and risers, one TM2.bR
-  marker in the row channel, and the VDD to VSS short at a riser. Setup and
-  hold are missed on long nets inside the block, and 418 pins miss their slew
-  limit at the slow corner (T25n whole run).
+- The supply currents above and the comparison of the timing model with
+  flat timing were measured on T25n and have not been measured again on T40,
+  whose outline and partitions are those of T25n.

@@ -522,6 +522,16 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing
      - not counted
      - 179,980
+   * - T40
+     - ``sarod_top``
+     - three ECO rounds; GDS and whole run, which fails the grid check and cannot run IR (spare cells' supply pins on no net)
+     - +0.426 (flat +0.286)
+     - 0.00
+     - +0.068 (flat +0.005 at the fast corner)
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 10,783
+     - 180,130
 
 Records:
 

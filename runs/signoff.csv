@@ -16,16 +16,16 @@ sarod_channel,timed_endpoints,33887
 sarod_channel,wire_length_um,1.35457e+06
 sarod_top,bench_latency_cycles,30
 sarod_top,bench_pixels_per_cycle,1
-sarod_top,cell_area_um2,167569
+sarod_top,cell_area_um2,180128
 sarod_top,core_area_um2,1.20565e+07
 sarod_top,die_area_um2,1.21852e+07
 sarod_top,excepted_endpoints,4280
 sarod_top,exceptions,31
-sarod_top,hold_slack_ns,-0.126182
+sarod_top,hold_slack_ns,0.068444
 sarod_top,max_delays_ns,9.8
 sarod_top,period_ns,9.8
-sarod_top,power_mw,202.047
-sarod_top,setup_slack_ns,-1.31373
+sarod_top,power_mw,201.971
+sarod_top,setup_slack_ns,0.425632
 sarod_top,synth_cells,5821
 sarod_top,timed_endpoints,8467
-sarod_top,wire_length_um,1.96984e+06
+sarod_top,wire_length_um,1.95621e+06
