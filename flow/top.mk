@@ -31,7 +31,7 @@ $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
 # spare groups, and the whole top routed again. Each later round repairs what the wires of the round before show.
 # After two, one SRAM data pin was still 0.9 ps over its slew limit (T39).
 top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
-  flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl
+  flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl flow/top.mk
 TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2
 $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc

@@ -62,18 +62,24 @@ proc ::spare_bins {points bin_size} {
   }
   return $bins
 }
-proc ::spare_near {bins bin_size x y reach} {
-  set found {}
+proc ::spare_keys {bins bin_size x y} {
+  set keys {}
   set column [expr {$x / $bin_size}]
   set row [expr {$y / $bin_size}]
   foreach dx {-1 0 1} {
     foreach dy {-1 0 1} {
       set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-      if {![dict exists $bins $key]} continue
-      foreach point [dict get $bins $key] {
-        lassign $point px py
-        if {hypot($px - $x, $py - $y) <= $reach} { lappend found $point }
-      }
+      if {[dict exists $bins $key]} { lappend keys $key }
+    }
+  }
+  return $keys
+}
+proc ::spare_near {bins bin_size x y reach} {
+  set found {}
+  foreach key [::spare_keys $bins $bin_size $x $y] {
+    foreach point [dict get $bins $key] {
+      lassign $point px py
+      if {hypot($px - $x, $py - $y) <= $reach} { lappend found $point }
     }
   }
   return $found
@@ -83,17 +89,11 @@ set places [::spare_bins $candidates $bin_size]
 
 # Take the cells that a group covers out of the open bins
 proc ::spare_cover {open bin_size x y reach} {
-  set column [expr {$x / $bin_size}]
-  set row [expr {$y / $bin_size}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-      if {![dict exists $open $key]} continue
-      dict set open $key [lmap point [dict get $open $key] {
-        lassign $point px py
-        expr {hypot($px - $x, $py - $y) <= $reach ? [continue] : $point}
-      }]
-    }
+  foreach key [::spare_keys $open $bin_size $x $y] {
+    dict set open $key [lmap point [dict get $open $key] {
+      lassign $point px py
+      expr {hypot($px - $x, $py - $y) <= $reach ? [continue] : $point}
+    }]
   }
   return $open
 }
