@@ -6,7 +6,7 @@ CHECKS_TOP_OUT ?= build/signoff/sarod_top
 CHECKS_CHANNEL_DATABASE ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb
 CHECKS_TOP_DATABASE ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb
 CHECKS_SPARES ?= ^spare_
-CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum
+CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents
 
 .PHONY: checks $(CHECKS)
 
@@ -47,3 +47,6 @@ flat-timing:
 
 ir-sum:
 	python3 checks/ir_sum.py $(CHECKS_CHANNEL_OUT)/report.json $(CHECKS_TOP_OUT)/report.json
+
+tap-currents:
+	python3 checks/tap_currents.py $(CHECKS_TOP_OUT)
