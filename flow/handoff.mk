@@ -82,3 +82,23 @@ e  Times each partition by its own abstract timing model (sarod_channel_<corner>
 f  Standard cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's nearest SRAM view.
 g  TopMetal1 is open between the supply straps, for the top's own routing over the partition.
 endef
+
+# Top timing view against flat timing at the top's ports, slow corner, function mode
+VIEW_COMPARE = build/view-compare
+view_compare_models = $(VIEW_COMPARE)/sarod_top_view.lib $(VIEW_COMPARE)/sarod_top_flat.lib
+
+# Follow the hand-off through its manifest, which every hand-off rewrites. Naming the hand-off files themselves would
+# let this target remake the hand-off from the flow's databases.
+$(view_compare_models) &: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc flow/compare_views.tcl
+	mkdir -p $(VIEW_COMPARE)
+	set -o pipefail; for model in view flat; do \
+	  echo "view-compare: $$model model, log in $(VIEW_COMPARE)/$$model.log"; \
+	  COMPARE_VIEWS_MODEL=$$model COMPARE_VIEWS_LIB=$(VIEW_COMPARE)/sarod_top_$$model.lib \
+	    COMPARE_VIEWS_SDC=constraints/sarod_top.func.sdc HANDOFF=$(HANDOFF) \
+	    sta -no_splash -threads 2 -exit flow/compare_views.tcl 2>&1 | tee $(VIEW_COMPARE)/$$model.log || exit 1; \
+	done
+
+.PHONY: view-compare
+view-compare: $(view_compare_models) flow/compare_views.py
+	set -o pipefail; python3 flow/compare_views.py $(view_compare_models) --arcs $(VIEW_COMPARE)/arcs.txt \
+	  | tee $(VIEW_COMPARE)/summary.txt
