@@ -117,6 +117,7 @@ Other targets:
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build) and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
 | `make checks` | the own checks alone, on the latest sign-off runs |
+| `make view-compare` | the top's slow timing view in function mode against a model written the same way from the flat netlists and parasitics, arc by arc, in `build/view-compare` |
 | `make images` | the layout pictures in runs/images |
 
 Build results go to `build/`, which a clean checkout creates.
@@ -131,7 +132,7 @@ Build results go to `build/`, which a clean checkout creates.
 | `tests/cases/` | generated scenes of the model, with their generator |
 | `tests/unit/` | the statistics saturation test |
 | `tb/` | the self-checking testbenches of the top level and of the partition |
-| `checks/` | the project's own checks beside sign-off (scan shift, four-state run, floorplan targets, flat clock and timing, IR sum) |
+| `checks/` | the project's own checks beside sign-off (scan shift, four-state run, floorplan targets, flat clock and timing, IR sum, supply tap currents) |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations, hooks, floorplan and check scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
