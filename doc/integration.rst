@@ -44,12 +44,13 @@ and does not contain it.
 Outline and pins
 ----------------
 
-The outline is 4,104.80 x 2,968.52 um (T25n), with its origin at the lower
-left corner. Every signal pin is on the west, east or south edge. The north
-edge carries no signal pin.
+The outline is 4,104.80 x 2,968.52 um, with its origin at the lower left
+corner. Every signal pin is on the west, east or south edge. The north edge
+carries no signal pin. ``make pin-table`` reads the figures below from the
+top's final database. They are from T41.
 
 ================ ==================================================
-Item             Value (T25n)
+Item             Value
 ================ ==================================================
 outline          4,104.80 x 2,968.52 um, 12,185,181 um2
 ``u_channel0``   (30.24, 1,611.96) to (2,012.64, 2,938.74) um, NW
@@ -59,31 +60,34 @@ outline          4,104.80 x 2,968.52 um, 12,185,181 um2
 statistics SRAMs x 1,606.02 to 2,459.46 um, y 7.56 to 126.34 um
 ================ ==================================================
 
-The pins were read from the database of T25n. Positions are pin centres.
-Pins on the west and east edges are Metal3, 0.72 x 0.20 um. Pins on the south
-edge are Metal2, 0.20 x 0.72 um. Each interface's pins are spread over the
-range given, at least ten tracks apart, with the pins of other interfaces
-between them.
+Positions are pin centres. Pins on the west and east edges are Metal3,
+0.72 x 0.20 um, at least 4.20 um (ten tracks) apart. Pins on the south edge
+are Metal2, 0.20 x 0.72 um, at least 4.80 um (ten tracks) apart. Each
+interface's pins are spread over the range given, with the pins of other
+interfaces between them.
 
-=============================================== ====== ======= ======= =========================
-Interface                                       Pins   Edge    Layer   Range (um)
-=============================================== ====== ======= ======= =========================
-``sensor0_*``, ``sensor1_*``                    76     west    Metal3  y 1,950.48 to 2,601.48
-``sensor2_*``, ``sensor3_*``                    76     west    Metal3  y 581.28 to 1,236.48
-``merged0_*``, ``merged1_*``                    54     east    Metal3  y 1,614.48 to 2,063.88
-``merged2_*``, ``merged3_*``                    54     east    Metal3  y 245.28 to 677.88
-``clk``                                         1      south   Metal2  x 21.12
-``rst_n``                                       1      south   Metal2  x 49.92
-``scan_en``                                     1      south   Metal2  x 54.72
-``test_mode``                                   1      south   Metal2  x 97.92
-``scan_in[55:0]``                               56     south   Metal2  x 59.52 to 2,915.52
-``scan_out[55:0]``                              56     south   Metal2  x 121.92 to 2,877.12
-``reg_clk``                                     1      south   Metal2  x 1,240.32
-``reg_rst_n``                                   1      south   Metal2  x 2,641.92
-``reg_req``, ``reg_we``, ``reg_addr``,          50     south   Metal2  x 40.32 to 3,169.92
-``reg_wdata``
-``reg_ack``, ``reg_rdata``, ``reg_irq``         34     south   Metal2  x 1,926.72 to 2,675.52
-=============================================== ====== ======= ======= =========================
+==================================================== ==== ===== ====== ======================
+Interface                                            Pins Edge  Layer  Range (um)
+==================================================== ==== ===== ====== ======================
+``sensor0_*``                                        38   west  Metal3 y 2,063.88 to 2,584.68
+``sensor1_*``                                        38   west  Metal3 y 1,753.08 to 1,908.48
+``sensor2_*``                                        38   west  Metal3 y 698.88 to 1,219.68
+``sensor3_*``                                        38   west  Metal3 y 388.08 to 543.48
+``merged0_*``                                        27   east  Metal3 y 1,614.48 to 1,908.48
+``merged1_*``                                        27   east  Metal3 y 1,862.28 to 2,042.88
+``merged2_*``                                        27   east  Metal3 y 245.28 to 354.48
+``merged3_*``                                        27   east  Metal3 y 497.28 to 656.88
+``clk``                                              1    south Metal2 x 21.12
+``rst_n``                                            1    south Metal2 x 1,576.32
+``scan_en``                                          1    south Metal2 x 1,581.12
+``test_mode``                                        1    south Metal2 x 1,624.32
+``scan_in[55:0]``                                    56   south Metal2 x 1,321.92 to 2,757.12
+``scan_out[55:0]``                                   56   south Metal2 x 1,307.52 to 2,646.72
+``reg_clk``                                          1    south Metal2 x 1,235.52
+``reg_rst_n``                                        1    south Metal2 x 1,067.52
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` 50   south Metal2 x 606.72 to 1,302.72
+``reg_ack``, ``reg_rdata``, ``reg_irq``              34   south Metal2 x 904.32 to 1,230.72
+==================================================== ==== ===== ====== ======================
 
 The sensor pins of channels 0 and 1 both lie beside the north-west partition,
 and those of channels 2 and 3 beside the south-west one, because the east
@@ -255,35 +259,42 @@ Timing model against flat timing
 --------------------------------
 
 The block's Liberty view times each partition by the partition's own timing
-model. Its arcs at the block's ports were compared with a model written the
-same way from the flat design. Both were written at the slow corner in
-function mode from T25n's netlist and SPEF, once with P8's Liberty views for
-the partitions and once with P8's netlist and SPEF, and compared arc by arc. A negative figure means the block's view asks for less than flat
-timing (optimistic for setup), a positive one more.
+model. ``make view-compare`` measures how far its arcs at the block's ports lie
+from flat timing. It writes the block's model twice from the hand-off's
+netlists and SPEF, at the slow corner in function mode and the way the views
+are written, once with the partition's slow Liberty view in each instance and
+once with the partition's netlist and SPEF, and compares the 1,634 arcs one by
+one, each by its largest table entry. The figures below are from T41 with
+P10. A negative figure means the block's view asks for less than flat timing
+(optimistic for setup), a positive one more.
 
 ========================================== ======================= ==========================
 Ports                                      Arc                     Block view minus flat (ns)
 ========================================== ======================= ==========================
-``sensor<n>_*``                            setup                   -0.768 to -0.002
-``sensor<n>_*``                            hold                    +0.002 to +0.768
-``scan_in`` on ``clk``                     setup                   -0.713 to 0
-``scan_in`` on ``clk``                     hold                    0 to +0.713
-``scan_out`` on ``clk``                    clock to output         -0.035 to 0
-``rst_n``                                  setup                   -0.510
+``sensor<n>_*``                            setup                   -0.562 to -0.002
+``sensor<n>_*``                            hold                    +0.002 to +0.562
+``scan_in`` on ``clk``                     setup                   -0.206 to 0
+``scan_in`` on ``clk``                     hold                    0 to +0.206
+``scan_out`` on ``clk``                    clock to output         -0.028 to 0
+``rst_n``                                  setup                   -0.049
 ``merged<n>_*``, register port,            every arc               0
 ``scan_in[48]``, ``scan_out[48]``,
 ``reg_rst_n``
 ``clk``                                    latest clock tree path  0
-``clk``                                    earliest clock tree     -1.648
+``clk``                                    earliest clock tree     -1.614
                                            path
 ========================================== ======================= ==========================
 
 The differences lie at ports that feed the partitions' input registers
-directly, whose checks the partition's view gives as single values. At the
-slow corner, add 0.77 ns to the setup requirement of the block's view at the
-sensor and scan inputs. The typical and fast corners were not measured. The
-earliest clock tree path of the view is 1.870 ns, while the earliest partition
-register sees ``clk`` 3.518 ns after the pin in the flat model.
+directly. The partition's view gives their setup and hold checks as single
+values for a sharp edge, while flat timing charges the first gate inside the
+partition for the slow edge that the top's long input nets bring (1.93 ns at
+``u_channel3/short_tdata[0]`` on T40, whose arcs differ most). At the slow corner,
+add 0.57 ns to the setup requirement of the block's view at the sensor inputs
+and 0.21 ns at the scan inputs. The typical and fast corners were not
+measured. The earliest clock tree path of the view is 1.838 ns, since it ends
+at the partition's clock pin, while the earliest partition register sees
+``clk`` 3.452 ns after the pin in the flat model.
 
 What the views leave out
 ------------------------

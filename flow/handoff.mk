@@ -102,3 +102,9 @@ $(view_compare_models) &: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc
 view-compare: $(view_compare_models) flow/compare_views.py
 	set -o pipefail; python3 flow/compare_views.py $(view_compare_models) --arcs $(VIEW_COMPARE)/arcs.txt \
 	  | tee $(VIEW_COMPARE)/summary.txt
+
+# Outline, block placements and pin table of the top for the integration notes
+.PHONY: pin-table
+pin-table: $(top_results)/6_final.odb flow/pin_table.py
+	mkdir -p build/pin-table
+	set -o pipefail; openroad -no_splash -threads 1 -python -exit flow/pin_table.py $< | tee build/pin-table/pins.txt
