@@ -9,12 +9,9 @@ ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
 The figures come from the runs that the runs table names. The block's database
-is run T40 and the partition's is P10, unless a figure names another run.
-The block is not signed off. Its whole sign-off run on T40 meets every timing,
-slew and clock limit and passes routing, antenna and LVS, but fails the supply
-grid check, because the database leaves the supply pins of the 682 spare
-cells on no net, and so cannot run the IR check. Treat the views as those of
-a block that still changes.
+is run T41 and the partition's is P10, unless a figure names another run. Both
+levels are signed off: the whole sign-off runs of T41 and of the partition
+(P13) gave ``SIGNOFF PASS``.
 
 Views
 -----
@@ -113,32 +110,31 @@ south lane of the rail and two on the outermost north lane. Each tap is
 wide carry the current up through the strip to the partition straps above it
 (194 um long for VDD and 231 um for VSS).
 
-The currents were read from the current file of the top's IR check in the
-T25n whole run, at 1.2 V and 202 mW in all, with each partition drawing the
-47.3 mW of its own workload run (P7). A tap's current is the sum of the
-currents leaving the nodes under it.
+The currents below were read by ``make tap-currents`` from the current files
+of the top's IR check in T41's whole run, at 1.2 V and 202 mW in all, with
+each partition drawing the 47.4 mW of its own workload run (P9). A tap's
+current is the sum of the currents in the branches that leave it.
 
 ====== ======= ===================== ============
 Rail   Edge    Tap centre (um)       Current (mA)
 ====== ======= ===================== ============
-VDD    south   (684.13, 69.06)       30.2
-VDD    south   (2,052.40, 69.06)     28.3
-VDD    south   (3,420.67, 69.06)     29.9
+VDD    south   (684.13, 69.06)       30.9
+VDD    south   (2,052.40, 69.06)     29.4
+VDD    south   (3,420.67, 69.06)     28.7
 VDD    north   (1,026.20, 2,878.47)  40.0
 VDD    north   (3,078.60, 2,878.47)  40.2
-VSS    south   (684.13, 31.09)       27.8
-VSS    south   (2,052.40, 31.09)     31.9
-VSS    south   (3,420.67, 31.09)     28.3
-VSS    north   (1,026.20, 2,916.43)  41.0
-VSS    north   (3,078.60, 2,916.43)  39.6
+VSS    south   (684.13, 31.09)       28.7
+VSS    south   (2,052.40, 31.09)     32.1
+VSS    south   (3,420.67, 31.09)     27.2
+VSS    north   (1,026.20, 2,916.43)  40.9
+VSS    north   (3,078.60, 2,916.43)  39.5
 ====== ======= ===================== ============
 
-Each rail carries 168.6 mA in all (T25n). The static drop in the block's grid is
-0.77% on VDD and 0.72% on VSS on T40 with its spare cells' supply pins
-connected (t40g, since T40's own whole run could not run the IR check), and
-0.86% with the drop inside a partition added (0.09%, P10). The block's limit
-is 1.6% at the workload's power, so the drop of your grid up to the taps
-comes on top of that.
+The taps carry 169.2 mA on VDD and 168.3 mA on VSS in all (T41). The static
+drop in the block's grid is 0.77% on VDD and 0.72% on VSS (T41), and 0.86%
+with the drop inside a partition added (0.09%, P13). The block's limit is 1.6%
+at the workload's power, so the drop of your grid up to the taps comes on top
+of that.
 
 Clocks and resets
 -----------------
@@ -186,7 +182,7 @@ Port budgets
 The block was built and timed against the budgets below. Each budget counts from the
 clock edge as it reaches a register near the block's mean clock arrival, not
 from the clock pin. At the slow corner the latest partition register sees
-``clk`` 4.022 ns after the pin (own check on T40 with P10). Every input is
+``clk`` 4.022 ns after the pin (own check on T41 with P13). Every input is
 driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
 derated by 5% early and late.
@@ -221,13 +217,13 @@ Scan and test
 
 The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
 ``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
-through every chain of T40 with P10's partitions (1,256 cycles at 40 ns) and
+through every chain of T41 with P13's partitions (1,256 cycles at 40 ns) and
 found every chain intact.
 
 ============ ============ ================ ==========================================
 Chains       Clock        Flops per chain  Logic
 ============ ============ ================ ==========================================
-0 to 47      ``clk``      396 to 401       the partitions, twelve chains each
+0 to 47      ``clk``      397 to 401       the partitions, twelve chains each
 48           ``reg_clk``  91               every ``reg_clk`` flop
 49 to 55     ``clk``      156 to 157       the block's own ``clk`` flops
 ============ ============ ================ ==========================================
@@ -316,6 +312,3 @@ What the views leave out
   LVS run against the GDS must be told to pass them by.
 - There is no SDF, no power intent file and no current or IR view for your
   own analysis. The supply figures above are the only ones.
-- The supply currents above and the comparison of the timing model with
-  flat timing were measured on T25n and have not been measured again on T40,
-  whose outline and partitions are those of T25n.

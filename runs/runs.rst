@@ -532,6 +532,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 10,783
      - 180,130
+   * - P13
+     - ``sarod_channel``
+     - whole run by ``make -j2 signoff`` on P10's database, SIGNOFF PASS
+     - +0.121
+     - 0.00
+     - +0.057
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,021
+     - 570,370
+   * - T41
+     - ``sarod_top``
+     - ``make -j2 signoff`` from commit ``d27f7d9`` (spare supplies connected): three ECO rounds, GDS, whole run SIGNOFF PASS, own checks pass
+     - +0.426 (flat +0.286)
+     - 0.00
+     - +0.068 (flat +0.005 at the fast corner)
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 10,783
+     - 180,128
 
 Records:
 
@@ -540,10 +560,10 @@ Records:
 - ``placement.rst``: P2 and P3, the first placed timing of both levels.
 - ``top-clock-tree.rst``: T1 and T2, the top's scan chains, clock trunk and
   trees.
-- ``top-route.rst``: T3 to T40, the top's global and detailed route, its
+- ``top-route.rst``: T3 to T41, the top's global and detailed route, its
   sign-off runs (T25n's whole run among them), the supply risers, the ECO and
   the repair after global routing that replaced it.
-- ``partition-route.rst``: P4 to P10 and P10's release run, the partition's clock tree, routing, its
+- ``partition-route.rst``: P4 to P13 and the release runs, the partition's clock tree, routing, its
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.
