@@ -10,73 +10,64 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-The design is **not signed off**. The RTL is frozen, and the RTL,
-testbenches and reference model pass at both levels. The partition
-`sarod_channel` is signed off: its whole run gives `SIGNOFF PASS` (P10, an
-exact rebuild of P9 by `make`), and so does its run with the release bars
-(P10r). The top `sarod_top` is not. Its whole run on T40, the first with the
-three-round ECO stage and the top's spare groups, meets setup, hold, every
-slew, capacitance and clock limit, routing, antenna, LVS, DRC on the filled GDS, mutants
-and coverage, and flat timing, the clock tree, scan shift, four-state and
-floorplan checks pass on it, but it fails the
-supply grid check and cannot run the IR check: the 682 cells of the spare
-groups have their supply pins on no net, because `global_connect` skips
-dont_touch cells. The spare script now connects them first (commit
-`47c77b9`), and T40's database with those pins connected passes the grid
-check (t40g), but no whole run has been made on a rebuild with the fix.
+Both levels are **signed off**. `make -j2 signoff` from a clean checkout
+gave `SIGNOFF PASS` for the partition `sarod_channel` (P13) and for the top
+`sarod_top` (T41), and every own check under `checks/` passed on them.
+Release 1.0 is RELEASE_TEXT
 
-![Routed top level, T40](runs/images/sarod_top_routed.png)
+![Routed top level, T41](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). All of them are on the RTL of commit
-`8c89a89`, the frozen RTL. P10 is the partition, built from an empty
-`build/` by `make`, and P10r its release run. T40 is the top, built by `make`
-with the flow of commit `f882f63` (three ECO rounds on the routed top), its
-tree and routes being those of T35. "Whole run" is `signoff run` on that
-level with every check; "own check" is a script under `checks/`, run on T40
-with P10.
+`8c89a89`, the frozen RTL. The partition's database is P10's, built from an
+empty `build/` by `make`; P13 is its whole run in `make signoff`. T41 is the
+top, built by `make signoff` at commit `d27f7d9` (three ECO rounds on the
+routed top, whose tree and routes are T35's). "Whole run" is `signoff run` on
+that level with every check; "own check" is a script under `checks/`, run on
+T41 with P13.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns; top +0.426 ns; flat +0.286 ns, in both modes | P10 whole run, T40 whole run, own check on T40 with P10 |
-| Hold, every corner | no violation | partition +0.057 ns; top +0.068 ns; flat +0.005 ns at the fast corner and +0.191 ns at the slow one | P10 whole run, T40 whole run, own check on T40 with P10 |
-| Slew, capacitance, fanout | Liberty's limits | partition and top met at every corner in both modes | P10 whole run, T40 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns; top +0.426 ns; flat +0.286 ns, in both modes | P13 whole run, T41 whole run, own check on T41 with P13 |
+| Hold, every corner | no violation | partition +0.057 ns; top +0.068 ns; flat +0.005 ns at the fast corner and +0.191 ns at the slow one | P13 whole run, T41 whole run, own check on T41 with P13 |
+| Slew, capacitance, fanout | Liberty's limits | partition and top met at every corner in both modes | P13 whole run, T41 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares (sign-off's count) | P10 whole run |
-| Partition utilization | 52% | 52.80% on the routed database | P10 whole run, own check on P10 |
-| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T40 (goals) |
-| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T40 |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares (sign-off's count) | P13 whole run |
+| Partition utilization | 52% | 52.80% on the routed database | P13 whole run, own check on P13 |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T41 (goals) |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T41 |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.022 ns and 0.443 ns at the slow corner, 1.867 ns and 0.232 ns at the fast one | own check on T40 with P10 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.09% (VSS); top 0.77% (VDD) and 0.72% (VSS) with the spare cells' supply pins connected, 0.86% in all; T40's whole run could not run the check | P10 whole run, t40g (`--only ir` on T40 with those pins connected) |
-| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P10 and T40 |
-| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P10 |
-| Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.0 um; top 62 groups, farthest cell 140.0 um | own checks on P10 and T40 |
-| Antenna, DRC, LVS | clean | partition clean; top: antenna, routing, LVS and DRC on the filled GDS clean | P10 whole run, T40 whole run |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T40 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release run counts | P10 whole run, P10r, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P10 whole run, T40 whole run |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.022 ns and 0.443 ns at the slow corner, 1.867 ns and 0.232 ns at the fast one | own check on T41 with P13 |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.09% (VSS); top 0.77% (VDD) and 0.72% (VSS); 0.86% in all | P13 whole run, T41 whole run, own check on T41 with P13 |
+| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P13 and T41 |
+| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P13 |
+| Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.0 um; top 62 groups, farthest cell 140.0 um | own checks on P13 and T41 |
+| Antenna, DRC, LVS | clean | partition clean; top: antenna, routing, LVS and DRC on the filled GDS clean | P13 whole run, T41 whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T41 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release run counts | P13 whole run, P10r, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P13 whole run, T41 whole run |
 
 ### Checklist figures
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets | P10 whole run, T40 whole run |
-| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.52, 25.49, 38.62, 38.14, 38.07, 38.13, 38.10, 28.90, 48.09% | the density fill of P10 and T40 |
-| Decap share of standard-cell area | 96.38% | not a target | own check on P10 |
-| Farthest cell from a spare group with a scan flop | 145.0 um | 140.0 um | own checks on P10 and T40 |
-| DRC on the filled GDS | clean | clean | P10 whole run, T40 whole run |
-| LVS on the filled GDS | clean | clean | P10 whole run, T40 whole run |
-| Static drop, VDD and VSS | 0.080% and 0.09% | 0.77% and 0.72% | P10 whole run, t40g; 0.86% in all against 1.6% |
-| Clock insertion and skew over every partition register | see the top | 4.022 ns and 0.443 ns (slow), 1.867 ns and 0.232 ns (fast) | own check on T40 with P10 |
-| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P10 and T40 |
-| Utilization | 52.80% | not a target | P10 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T40 |
-| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P10 whole run, T40 |
-| Placed cells against the plan | 30,021 against 18,000 (24,946 synthesized) | 10,783 (5,821 synthesized) against 10,000 | P10 whole run, T40 whole run |
+| Antenna | 0 nets | 0 nets | P13 whole run, T41 whole run |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.52, 25.49, 38.62, 38.14, 38.07, 38.13, 38.10, 28.90, 48.09% | the density fill of P10 and T41 |
+| Decap share of standard-cell area | 96.38% | not a target | own check on P13 |
+| Farthest cell from a spare group with a scan flop | 145.0 um | 140.0 um | own checks on P13 and T41 |
+| DRC on the filled GDS | clean | clean | P13 whole run, T41 whole run |
+| LVS on the filled GDS | clean | clean | P13 whole run, T41 whole run |
+| Static drop, VDD and VSS | 0.080% and 0.09% | 0.77% and 0.72% | P13 whole run, T41 whole run; 0.86% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 169.2 mA and 168.3 mA over five taps each | own check on T41 |
+| Clock insertion and skew over every partition register | see the top | 4.022 ns and 0.443 ns (slow), 1.867 ns and 0.232 ns (fast) | own check on T41 with P13 |
+| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P13 and T41 |
+| Utilization | 52.80% | not a target | P13 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T41 |
+| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P13 whole run, T41 |
+| Placed cells against the plan | 30,021 against 18,000 (24,946 synthesized) | 10,783 (5,821 synthesized) against 10,000 | P13 whole run, T41 whole run |
 
 ## RTL freeze
 
@@ -140,33 +131,32 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-run. The records of the runs that decided them are in runs/.
+Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
+weaknesses remain, each recorded in runs/:
 
-- The top's grid check fails and its IR check cannot run on T40, because the
-  spare groups' supply pins are on no net. The fix is committed but not yet
-  rebuilt; with the pins connected on T40's database the grid check passes
-  (t40g) and the drop is 0.77% on VDD and 0.72% on VSS. The own IR sum
-  check was not run on T40, since it reads the whole run's drop.
-- Flat hold at the fast corner is met by 5 ps only (T40 with P10), at the
+- Flat hold at the fast corner is met by 5 ps only (T41 with P13), at the
   spine's inputs from the north-east partition. The ECO gives flops behind a
   partition output 0.2 ns of hold in the partition's view, since flat timing
   reads those paths about 0.11 ns worse (T38).
-- T40's third ECO round was run by hand with the recipe's own command lines
-  on T39's second-round database, and `make` then went on from it, because
-  `make` follows the content of a stage's scripts but not a change to its
-  recipe. A clean checkout runs the three rounds in one go.
 - The partition's Liberty views are written from the flow's extraction at
   nominal capacitance, while sign-off and flat timing scale it by 1.12 at the
   slow corner and by 0.88 at the fast one, which is one likely part of the gap
   between flat timing and the top's own run.
+- The top's Liberty view asks up to 0.56 ns less setup than flat timing at
+  the sensor inputs and 0.21 ns less at the scan inputs (`make view-compare`
+  on T41 with P10), because the partition's view gives its input checks for a
+  sharp edge ([doc/integration.rst](doc/integration.rst)).
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
-  (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T40).
+  (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
 - The partition has 67% more cells than planned, so the die is
   4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
 - Two top mutant survivors (15, 16) change only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
-- Release 1.0 has not been made. The partition passes the release bars (P10r,
-  `SIGNOFF PASS` with `--release`), but the top's release run, which compares
-  its figures with T40's record, has not been run. The integration guide's tap
-  currents and Liberty-versus-flat figures are still those of T25n.
+- Sign-off leaves out the kit's extra DRC rules above 10,000 cells, and
+  cannot check antennas on nets that cross a partition's edge, because the
+  partition's LEF has no ANTENNAGATEAREA. The top places a diode beside each
+  partition input and each gate that a partition drives for this reason. A
+  stricter copy of the kit's antenna deck, without the diode credit, run once
+  by hand on T41's filled GDS, marked no partition net but one top net,
+  `scan_in[47]` into the delay cell `hold6135`, at a ratio of 202.6 against 200
+  ([runs/top-route.rst](runs/top-route.rst)).
