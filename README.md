@@ -13,7 +13,7 @@ zone statistics in two 256x32 SRAMs.
 Both levels are **signed off**. `make -j2 signoff` from a clean checkout
 gave `SIGNOFF PASS` for the partition `sarod_channel` (P13) and for the top
 `sarod_top` (T41), and every own check under `checks/` passed on them.
-Release 1.0 is RELEASE_TEXT
+The release runs of both levels (`--release`) are recorded in runs/runs.rst.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
 
