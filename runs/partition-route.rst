@@ -452,3 +452,27 @@ own bench toward mutants:
    SIGNOFF PASS sarod_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 It took about 45 minutes beside the top's ECO build.
+
+P13 and its release run
+-----------------------
+
+P13 is the partition's whole run in ``make -j2 signoff SIGNOFF_ARGS=--record``
+at commit ``d27f7d9`` (21:33 to 22:14, beside the top's ECO rounds), on P10's
+database, which ``make`` did not rebuild since no input of it had changed. It
+gave ``SIGNOFF PASS sarod_channel: 29 passed`` with every figure of P10, so the
+record in runs/signoff.csv did not change.
+
+The release run (``signoff run signoff/sarod_channel.toml --release -j 4``,
+its own ``--out``, at commit ``f7bd544``, 00:14 to 01:08 beside the top's
+release run) compared the figures with that record and counted the design's
+own bench alone toward mutants:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3259 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=47.42 period_ns=9.8 setup_slack_ns=0.12085 hold_slack_ns=0.056781 ...
+   SIGNOFF PASS sarod_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With the top's bench alone the mutants caught are 26 of 30 (86.7%) and 15 of
+20 in control (75%), against 26 and 14 required.

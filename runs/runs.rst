@@ -552,6 +552,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 10,783
      - 180,128
+   * - P13r
+     - ``sarod_channel``
+     - release run (``--release``) at commit ``f7bd544`` on P10's database, SIGNOFF PASS, 30 passed
+     - +0.121
+     - 0.00
+     - +0.057
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,021
+     - 570,370
+   * - T41r
+     - ``sarod_top``
+     - release run (``--release``) at commit ``f7bd544`` on T41's database, SIGNOFF PASS, 31 passed
+     - +0.426
+     - 0.00
+     - +0.068
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 10,783
+     - 180,128
 
 Records:
 

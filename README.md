@@ -11,9 +11,14 @@ exposure with the displaced long one through a 16-segment ghost table into
 zone statistics in two 256x32 SRAMs.
 
 Both levels are **signed off**. `make -j2 signoff` from a clean checkout
-gave `SIGNOFF PASS` for the partition `sarod_channel` (P13) and for the top
+(with `build/` kept, so that `make` redid only the stages whose inputs had
+changed, the top's ECO rounds onward) gave `SIGNOFF PASS` for the partition `sarod_channel` (P13) and for the top
 `sarod_top` (T41), and every own check under `checks/` passed on them.
-The release runs of both levels (`--release`) are recorded in runs/runs.rst.
+Release 1.0 is commit `f7bd544`: both levels' release runs
+(`signoff run --release`) gave `SIGNOFF PASS` on it, the partition's (P13r)
+with 30 checks passed and the top's (T41r) with 31, and `make` built the
+hand-off views from T41 and P10 and read them all back into OpenROAD. The
+commits after it change only documents and run records.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
 
@@ -26,7 +31,7 @@ empty `build/` by `make`; P13 is its whole run in `make signoff`. T41 is the
 top, built by `make signoff` at commit `d27f7d9` (three ECO rounds on the
 routed top, whose tree and routes are T35's). "Whole run" is `signoff run` on
 that level with every check; "own check" is a script under `checks/`, run on
-T41 with P13.
+T41 with P13. The release runs T41r and P13r gave the same sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -47,7 +52,7 @@ T41 with P13.
 | Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.0 um; top 62 groups, farthest cell 140.0 um | own checks on P13 and T41 |
 | Antenna, DRC, LVS | clean | partition clean; top: antenna, routing, LVS and DRC on the filled GDS clean | P13 whole run, T41 whole run |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T41 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release run counts | P13 whole run, P10r, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release run counts | P13 whole run, P13r, [runs/mutants.rst](runs/mutants.rst) |
 | RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P13 whole run, T41 whole run |
 
 ### Checklist figures
