@@ -59,7 +59,7 @@ T41 with P13. The release runs T41r and P13r gave the same sign-off figures.
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets | P13 whole run, T41 whole run |
+| Antenna | 0 nets | 0 nets; a stricter copy of the kit's deck marks one net, `scan_in[47]`, at 202.6 against 200 | P13 whole run, T41 whole run, the stricter deck on T41 |
 | Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.52, 25.49, 38.62, 38.14, 38.07, 38.13, 38.10, 28.90, 48.09% | the density fill of P10 and T41 |
 | Decap share of standard-cell area | 96.38% | not a target | own check on P13 |
 | Farthest cell from a spare group with a scan flop | 145.0 um | 140.0 um | own checks on P13 and T41 |
