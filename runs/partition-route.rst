@@ -462,6 +462,14 @@ database, which ``make`` did not rebuild since no input of it had changed. It
 gave ``SIGNOFF PASS sarod_channel: 29 passed`` with every figure of P10, so the
 record in runs/signoff.csv did not change.
 
+Its worst paths in function mode (slack in ns):
+
+.. code-block:: text
+
+   setup, slow:  0.1209  scan_en -> u_config.cfg_ghost[102]$_DFFE_PN0P_
+   hold, fast:   0.0568  u_window.sram_write[1]$_DFF_PN0_ -> u_window.u_sram1.u_macro
+                 0.0639  spare_46_flop -> u_window.read_data[103]$_DFF_PN0_
+
 The release run (``signoff run signoff/sarod_channel.toml --release -j 4``,
 its own ``--out``, at commit ``f7bd544``, 00:14 to 01:08 beside the top's
 release run) compared the figures with that record and counted the design's
