@@ -21,9 +21,9 @@ set_load 0.020 [all_outputs]
 set_load 0.39 [get_ports out_*]
 set_load 0.28 [get_ports {stat_* evt_* scan_out*}]
 
-# Load the far input ports too, so that the driver's transition at the pin is that of the wire across a south partition
-set_load 0.28 [get_ports {cfg_* scan_in* scan_en test_mode rst_n}]
-set_load 0.05 [get_ports {long_* short_*}]
+# Load every input but the clock, so that its driver gives the latest edge that the top holds at a partition pin
+# (0.40 ns at the slow corner, the plan's partition port transitions)
+set_load 0.25 [get_ports {long_* short_* cfg_* scan_in* scan_en test_mode rst_n}]
 
 # Every port 40% of the period, counted from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]

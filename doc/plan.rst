@@ -442,11 +442,6 @@ Port group                           Far end                                    
 ``stat_*``, ``evt_*``, ``scan_out*`` ``u_stats``, ``u_regfile`` and the scan       1,500 um   0.28 pF
                                      ports in the strip, from a north
                                      partition's south edge
-``cfg_*``, ``scan_in*``,             ``u_shadow``, the test ports and the core     1,500 um   0.28 pF
-``scan_en``, ``test_mode``,          reset in the strip, to a north partition's
-``rst_n``                            south edge
-``long_*``, ``short_*``              the top's repeater in the column channel     200 um     0.05 pF
-                                     or the west margin
 ==================================== ============================================ ========== ========
 
 The 1,500 um are the row channel (40 um), a partition's height (1,327 um) and
@@ -462,11 +457,46 @@ partition modes, and the sign-off configuration of the partition holds its
 outputs to them, so repair puts a driver behind each output that meets the
 slew limit at that load, and the partition's Liberty view carries that drive.
 Hold at the partition's outputs is timed at the top, with the view's arcs at
-the real load, which is smaller. Inputs keep the ``sg13g2_buf_4`` driver of the
-plan, with the wire's load added to the port, so that the transition at the
-pin is that of a ``sg13g2_buf_4`` at the far end of the wire, 0.46 ns rising
-and 0.37 ns falling at 0.28 pF at the slow corner. The top's repeaters under
-the north partitions' pins are that driver.
+the real load, which is smaller.
+
+Partition input transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's timing inside the partition depends on the edge that the top
+delivers at the pin, so the two levels share one figure for it. The top may
+leave at most 0.25 pF behind a ``sg13g2_buf_4`` in front of a partition pin,
+which is about 1.3 mm of Metal3 at 0.18 fF/um and the pins at its end. That
+covers the floorplan's runs. A north partition's south-edge inputs are driven
+from a repeater in the row channel 40 um away, the sensor inputs from
+repeaters in the column channel or the west margin, and a south partition's
+configuration and test inputs from the strip below it, along which the top
+puts a repeater where the run from ``u_shadow`` or the test ports is longer.
+The edges below are those of a ``sg13g2_buf_4`` through 0.25 pF (latest) and
+through its pin alone (earliest), read from the kit's Liberty tables with a
+0.1 ns input edge. The clock pin is driven by the trunk's last buffer, whose
+edge measured 0.06 ns at every partition clock pin at the slow corner (T41),
+and gets the edge of a ``sg13g2_buf_4`` through 0.05 pF as its limit.
+
+The data inputs are ``long_*``, ``short_*``, ``cfg_*``, ``scan_in*``,
+``scan_en``, ``test_mode`` and ``rst_n``.
+
+========= ================== ==================== ============ ==============
+Corner    Data input latest  Data input earliest  Clock latest Clock earliest
+========= ================== ==================== ============ ==============
+slow      0.40 ns            0.03 ns              0.10 ns      0.03 ns
+typical   0.26 ns            0.02 ns              0.07 ns      0.02 ns
+fast      0.17 ns            0.02 ns              0.05 ns      0.02 ns
+========= ================== ==================== ============ ==============
+
+The partition's constraints keep the ``sg13g2_buf_4`` driver of the plan on
+every input and add 0.25 pF to every input but the clock, which gives 0.41 ns
+rising and 0.33 ns falling at the pin at the slow corner. The partition's
+timing views are written with the latest edge for setup and the earliest for
+hold at each corner, and carry the latest as each input's ``max_transition``.
+The top reads those views, so its repair, its ECO and its sign-off hold every
+partition pin to that limit. In T41, before the limit, the top delivered up to
+1.93 ns (``u_channel3/short_tdata[0]``), and 178 partition pins were over
+0.40 ns. The figures stand in ``constraints/sarod_channel.transitions.tcl``.
 
 Power
 -----
