@@ -4,17 +4,30 @@ set handoff [file normalize [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF
 set views {
   manifest.txt sarod_top.gds sarod_top.lef sarod_channel.lef
   sarod_top_slow.lib sarod_top_typ.lib sarod_top_fast.lib sarod_channel_slow.lib sarod_channel_typ.lib sarod_channel_fast.lib
+  sarod_top_shift_slow.lib sarod_top_shift_typ.lib sarod_top_shift_fast.lib
+  sarod_channel_shift_slow.lib sarod_channel_shift_typ.lib sarod_channel_shift_fast.lib
+  sarod_top_slow.sdf sarod_top_fast.sdf sarod_channel_slow.sdf sarod_channel_fast.sdf
   sarod_top.v sarod_top.pg.v sarod_channel.v sarod_channel.pg.v sarod_top.spef sarod_channel.spef
   sarod_top.func.sdc sarod_top.shift.sdc
 }
 
-# List each session's level, netlist and corner, and the parasitics and constraints that it reads after linking
+# List each session's level, netlist, corner and mode of its timing views, and the parasitics and constraints that
+# it reads after linking
 set sessions {
-  top_func       {sarod_top     sarod_top.v        slow sarod_top.spef     sarod_top.func.sdc}
-  top_shift      {sarod_top     sarod_top.v        fast sarod_top.spef     sarod_top.shift.sdc}
-  top_supply     {sarod_top     sarod_top.pg.v     typ  {}                 {}}
-  channel        {sarod_channel sarod_channel.v    slow sarod_channel.spef {}}
-  channel_supply {sarod_channel sarod_channel.pg.v typ  {}                 {}}
+  top_func       {sarod_top     sarod_top.v        slow func  sarod_top.spef     sarod_top.func.sdc}
+  top_shift      {sarod_top     sarod_top.v        fast shift sarod_top.spef     sarod_top.shift.sdc}
+  top_supply     {sarod_top     sarod_top.pg.v     typ  func  {}                 {}}
+  channel        {sarod_channel sarod_channel.v    slow func  sarod_channel.spef {}}
+  channel_shift  {sarod_channel sarod_channel.v    typ  shift sarod_channel.spef {}}
+  channel_supply {sarod_channel sarod_channel.pg.v typ  func  {}                 {}}
+}
+
+# List each delay file with the netlists that it annotates, the partition's first
+set delay_sessions {
+  channel_delays_slow {sarod_channel slow sarod_channel_slow.sdf {sarod_channel.v}}
+  channel_delays_fast {sarod_channel fast sarod_channel_fast.sdf {sarod_channel.v}}
+  top_delays_slow     {sarod_top     slow sarod_top_slow.sdf     {sarod_channel.v sarod_top.v}}
+  top_delays_fast     {sarod_top     fast sarod_top_fast.sdf     {sarod_channel.v sarod_top.v}}
 }
 
 # Pair the kit's cell and SRAM corners. The SRAMs have no view at -40 C, so the fast corner takes their -55 C one.
@@ -82,7 +95,8 @@ proc compare_pins {view expected found what} {
 
 # Read one netlist with its abstracts, Liberty views, parasitics and constraints, in a session of its own
 if {[info exists ::env(CHECK_VIEWS_SESSION)]} {
-  lassign [dict get $sessions $::env(CHECK_VIEWS_SESSION)] level netlist corner parasitics constraints
+  lassign [dict get $sessions $::env(CHECK_VIEWS_SESSION)] level netlist corner mode parasitics constraints
+  set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
   lassign [dict get $kit_corners $corner] cell_corner sram_corner
   if {![info exists ::env(PDK_ROOT)]} { fail kit "PDK_ROOT is not set" }
   set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
@@ -109,11 +123,26 @@ if {[info exists ::env(CHECK_VIEWS_SESSION)]} {
   load_kit $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
   load_kit $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib read_liberty
   foreach name $abstracts {
-    load ${name}_$corner.lib read_liberty
+    set view ${name}_$suffix.lib
+    load $view read_liberty
     set cell [lindex [get_lib_cells -quiet */$name] end]
-    if {$cell eq ""} { fail ${name}_$corner.lib "no cell $name" }
-    compare_pins ${name}_$corner.lib $macro_pins($name) [liberty_pins $cell] $name.lef
-    pass ${name}_$corner.lib "cell $name in library [get_name [get_property $cell library]], pins as in $name.lef"
+    if {$cell eq ""} { fail $view "no cell $name" }
+    compare_pins $view $macro_pins($name) [liberty_pins $cell] $name.lef
+    set library [get_name [get_property $cell library]]
+    if {$library ne "${name}_$suffix"} { fail $view "library $library, expected ${name}_$suffix" }
+
+    # Check the supply pin groups, every signal pin's supplies, and the partition's input transition limits
+    set file [open [view_path $view]]
+    set text [read $file]
+    close $file
+    if {[regexp -all {pg_pin\("(VDD|VSS)"\)} $text] != 2} { fail $view "no supply pin groups VDD and VSS" }
+    set pins [regexp -all {\n\s*pin\("} $text]
+    set related [regexp -all {related_power_pin : "VDD";\n\s*related_ground_pin : "VSS";} $text]
+    if {$related != $pins} { fail $view "$related of $pins signal pins related to VDD and VSS" }
+    set limited [regexp -all {direction : input;\n\s*related_power_pin : "VDD";\n\s*related_ground_pin : "VSS";\n\s*max_transition : [0-9.]+;} $text]
+    set inputs [regexp -all {\n\s*pin\("[^"]+"\) \{\n\s*direction : input;} $text]
+    if {$name eq "sarod_channel" && $limited != $inputs} { fail $view "$limited of $inputs input pins with a transition limit" }
+    pass $view "cell $name in library $library, pins as in $name.lef, supplies on all $pins signal pins[expr {$name eq "sarod_channel" ? ", transition limits on all $inputs inputs" : ""}]"
   }
 
   # Read the netlist and link it against the abstracts
@@ -188,6 +217,54 @@ if {[info exists ::env(CHECK_VIEWS_SESSION)]} {
   exit 0
 }
 
+# Annotate one netlist with its delay file, in a session of its own
+if {[info exists ::env(CHECK_VIEWS_DELAYS)]} {
+  lassign [dict get $delay_sessions $::env(CHECK_VIEWS_DELAYS)] level corner delays netlists
+  lassign [dict get $kit_corners $corner] cell_corner sram_corner
+  if {![info exists ::env(PDK_ROOT)]} { fail kit "PDK_ROOT is not set" }
+  set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+  puts "session $::env(CHECK_VIEWS_DELAYS): $delays on [join $netlists { and }] at the $corner corner"
+
+  # Read the kit's libraries, the netlists and the level
+  load_kit $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
+  foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    load_kit $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib read_liberty
+  }
+  foreach netlist $netlists { load $netlist read_verilog }
+  if {[catch {link_design $level} message]} { fail [lindex $netlists end] $message }
+
+  # Read the delays. The writer gives each conditional arc of a cell an IOPATH of its own under COND, which the
+  # reader cannot match to the Liberty arc, so a not-found IOPATH passes only where its line follows a COND.
+  set path [view_path $delays]
+  sta::redirect_string_begin
+  set code [catch {read_sdf $path} message]
+  set output [sta::redirect_string_end]
+  if {$code} { fail $delays [lindex [split [string trim $message] "\n"] 0] }
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set conditional 0
+  foreach line [split $output "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning 191: .* line (\d+), cell \S+ IOPATH \S+ -> \S+ not found\.$} $line -> number] &&
+        [string match "*(COND *" [lindex $lines [expr {$number - 2}]]]} {
+      incr conditional
+      continue
+    }
+    fail $delays "reader: $line"
+  }
+
+  # Every cell and net arc must take a delay from the file
+  sta::redirect_string_begin
+  report_annotated_delay
+  set annotation [sta::redirect_string_end]
+  if {![regexp -line {^\s+(\d+)\s+(\d+)\s+(\d+)$} $annotation -> total annotated missing]} { fail $delays "no annotation total" }
+  if {$missing != 0 || $annotated != $total} { fail $delays "$missing of $total arcs without a delay" }
+  pass $delays "all $total cell and net arcs of $level annotated, $conditional conditional arcs passed by"
+  puts "session complete"
+  exit 0
+}
+
 puts "views check of $handoff"
 
 # Find every view before any session reads one
@@ -228,12 +305,16 @@ if {$head eq "\x00\x06\x00\x02" && $tail eq "\x00\x04\x04\x00"} {
 }
 
 # Read the other views back, one session each
-foreach session [dict keys $sessions] {
+set runs {}
+foreach name [dict keys $sessions] { lappend runs CHECK_VIEWS_SESSION $name }
+foreach name [dict keys $delay_sessions] { lappend runs CHECK_VIEWS_DELAYS $name }
+foreach {variable session} $runs {
   puts "session $session"
   flush stdout
-  set ::env(CHECK_VIEWS_SESSION) $session
-  set code [catch {exec openroad -no_init -no_splash -threads 4 -exit [info script] 2>@1} output]
-  unset ::env(CHECK_VIEWS_SESSION)
+  set ::env($variable) $session
+  set reader [expr {$variable eq "CHECK_VIEWS_DELAYS" ? {sta -no_splash} : {openroad -no_init -no_splash}}]
+  set code [catch {exec {*}$reader -threads 4 -exit [info script] 2>@1} output]
+  unset ::env($variable)
   set complete 0
   set stopped 0
   foreach line [split $output "\n"] {

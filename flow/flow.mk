@@ -90,15 +90,26 @@ cts: channel-cts
 route: channel-route
 final: channel-final
 
-# Partition views for the top from the routed database, one corner per session so that each corner keeps its own
-# clock-to-output. The flow times slow and fast, and sign-off also reads the typical view.
+# Partition views for the top from the routed database, each corner and mode in a session of its own so that each
+# keeps its own clock-to-output. The top reads the functional views; the shift views and the delays serve integration.
 channel_views = $(addprefix $(channel_results)/sarod_channel,.lef _slow.lib _typ.lib _fast.lib)
-$(channel_views) &: $(channel_results)/6_final.gds $(call content,flow/views.tcl flow/sarod_channel/abstract.py)
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
-	python3 flow/sarod_channel/abstract.py $(channel_views)
-views: $(channel_views)
+channel_extra_views = $(addprefix $(channel_results)/sarod_channel,_shift_slow.lib _shift_typ.lib _shift_fast.lib _slow.sdf _fast.sdf)
+view_scripts = flow/views.tcl flow/view_inputs.tcl flow/liberty_views.py flow/lef_antenna.py
+channel_view_inputs = $(view_scripts) flow/sarod_channel/abstract.py constraints/sarod_channel.func.sdc \
+  constraints/sarod_channel.shift.sdc constraints/sarod_channel.transitions.tcl
+$(channel_views) $(channel_extra_views) &: $(channel_results)/6_final.gds $(call content,$(channel_view_inputs))
+	for corner in slow typ fast; do \
+	  $(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_MODE=func VIEW_SDF=0 VIEW_LEF=0 || exit 1; \
+	  $(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$$corner \
+	    CORNERS=$$corner VIEW_MODE=shift VIEW_SDF=$$([ $$corner = typ ] && echo 0 || echo 1) \
+	    VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) || exit 1; \
+	done
+	python3 flow/sarod_channel/abstract.py $(channel_results)/sarod_channel.lef
+	python3 flow/liberty_views.py $(filter %.lib,$(channel_views) $(channel_extra_views))
+	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/lef_antenna.py RUN_LOG_NAME_STEM=views_antenna \
+	  ANTENNA_LEF=$(CURDIR)/$(channel_results)/sarod_channel.lef
+views: $(channel_views) $(channel_extra_views)
 
 # Top, placed from the partition's views
 top_results = $(call results,sarod_top)

@@ -6,7 +6,37 @@ HANDOFF = build/handoff
 top_run ?= not recorded
 channel_run ?= not recorded
 
-handoff_views = $(addprefix $(HANDOFF)/,$(notdir $(top_views) $(channel_views)))
+# Top views for the chip's integrator. The abstract comes from the final database, and the timing views and delays
+# from flat timing of both netlists with each corner's scaled extraction, so that their clock tree paths reach the
+# partitions' registers. Each corner and mode takes a session of its own, three side by side.
+top_views = $(addprefix $(top_results)/sarod_top,.lef _slow.lib _typ.lib _fast.lib _shift_slow.lib _shift_typ.lib \
+  _shift_fast.lib _slow.sdf _fast.sdf)
+top_view_inputs = flow/block_views.tcl flow/abstract_lef.tcl flow/view_inputs.tcl flow/liberty_views.py flow/lef_antenna.py \
+  constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc
+TOP_VIEWS_WORK = build/sarod_top/views
+$(top_views) &: $(top_results)/6_final.odb $(channel_results)/6_final.gds $(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_channel.v \
+  $(call content,$(top_view_inputs))
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/abstract_lef.tcl RUN_LOG_NAME_STEM=views_lef
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/lef_antenna.py RUN_LOG_NAME_STEM=views_antenna \
+	  ANTENNA_LEF=$(CURDIR)/$(top_results)/sarod_top.lef
+	mkdir -p $(TOP_VIEWS_WORK)
+	for mode in func shift; do \
+	  pids=; \
+	  for corner in slow typ fast; do \
+	    stem=$(top_results)/sarod_top_$$([ $$mode = func ] || echo shift_)$$corner; \
+	    echo "views: $$mode view of the $$corner corner, log in $(TOP_VIEWS_WORK)/$$mode.$$corner.log"; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIB=$$stem.lib \
+	      VIEW_SDF=$$([ $$mode = shift ] && [ $$corner != typ ] && echo $(top_results)/sarod_top_$$corner.sdf) \
+	      TOP_NETLIST=$(HANDOFF)/sarod_top.v CHANNEL_NETLIST=$(HANDOFF)/sarod_channel.v \
+	      TOP_SPEF=$(top_results)/6_final.spef CHANNEL_SPEF=$(channel_results)/6_final.spef WORK=$(TOP_VIEWS_WORK) \
+	      sta -no_splash -threads 1 -exit flow/block_views.tcl > $(TOP_VIEWS_WORK)/$$mode.$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "views: a $$mode session failed, see $(TOP_VIEWS_WORK)"; exit 1; }; done; \
+	done
+	python3 flow/liberty_views.py $(filter %.lib,$(top_views))
+
+handoff_views = $(addprefix $(HANDOFF)/,$(notdir $(top_views) $(channel_views) $(channel_extra_views)))
 handoff_files = $(addprefix $(HANDOFF)/,sarod_top.gds sarod_top.v sarod_top.pg.v sarod_top.spef sarod_top.func.sdc \
   sarod_top.shift.sdc sarod_channel.v sarod_channel.pg.v sarod_channel.spef) $(handoff_views)
 
@@ -35,8 +65,11 @@ $(HANDOFF)/sarod_top.%.sdc: constraints/sarod_top.%.sdc | $(HANDOFF)
 	cp $< $@
 
 # Copy the abstracts and Liberty views, which the views rules write one corner per session
-$(handoff_views): $(HANDOFF)/%: $(top_views) $(channel_views) | $(HANDOFF)
-	cp $(filter %/$*,$(top_views) $(channel_views)) $@
+$(handoff_views): $(HANDOFF)/%: $(top_views) $(channel_views) $(channel_extra_views) | $(HANDOFF)
+	cp $(filter %/$*,$(top_views) $(channel_views) $(channel_extra_views)) $@
+
+.PHONY: top-views
+top-views: $(top_views)
 
 # Write each level's netlists, without and with supply pins, in a session on its final database
 $(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_top.pg.v &: $(top_results)/6_final.odb $(call content,flow/write_netlists.tcl) | $(HANDOFF)

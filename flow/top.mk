@@ -1,6 +1,6 @@
 # Later stages of the top: clock tree, routing, finish and the merged GDS
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-images top-views
+.PHONY: top-cts top-grt top-route top-final top-gds top-images
 
 TOP_BACKEND = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk
 top_backend_files = flow/sarod_top/backend.mk flow/sarod_top/config.mk flow/common.mk
@@ -61,14 +61,6 @@ final: top-fill
 runs/images/sarod_top_global_route.png: $(top_results)/5_1_grt.odb
 	IMAGE_DATABASE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl
 top-images: runs/images/sarod_top_global_route.png
-
-# Top views for the chip's integrator, one corner per session as for the partition
-top_views = $(addprefix $(top_results)/sarod_top,.lef _slow.lib _typ.lib _fast.lib)
-$(top_views) &: $(top_results)/6_final.odb $(call content,flow/views.tcl)
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
-top-views: $(top_views)
 
 # Density fill of the top in the GDS alone, outside the partitions, which carry their own
 $(top_results)/6_filled.gds: $(top_results)/6_final.gds $(call content,flow/density_fill.py)

@@ -3,7 +3,7 @@
 import re
 import sys
 
-lef_path, *lib_paths = sys.argv[1:]
+lef_path, = sys.argv[1:]
 
 # Open TopMetal1 over the partition outside its supply straps, which are its pins,
 # so that the top can route the north partitions' nets over the south ones
@@ -20,12 +20,3 @@ if "LAYER TopMetal1" not in text:
     sys.exit(f"no TopMetal1 supply pins left in {lef_path}")
 open(lef_path, "w").write(text)
 print(f"{lef_path}: TopMetal1 obstruction removed, {len(kept) - 1} layers still obstructed")
-
-# Name each corner's library after its corner, so that a session reading both corners meets no clash of names
-for lib_path in lib_paths:
-    corner = re.search(r"_([a-z]+)\.lib$", lib_path).group(1)
-    text, count = re.subn(r"^library \((\w+)\)", rf"library (\1_{corner})", open(lib_path).read(), count=1, flags=re.M)
-    if count != 1:
-        sys.exit(f"no library statement in {lib_path}")
-    open(lib_path, "w").write(text)
-    print(f"{lib_path}: library named for the {corner} corner")
