@@ -194,8 +194,10 @@ def check_chains(level, pattern):
     plain = [inst.getName() for inst in cells if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith(SCAN_FLOPS)
              and inst.getMaster().getName() != "sg13g2_slgcp_1" and not pattern.search(inst.getName())]
     missed = [name for name in scan if name not in visited]
-    item("flops on chains", not missed and not plain, f"{len(visited)} of {len(scan)} scan flops outside the spares on a chain, "
-         f"{len(missed)} missed, {len(plain)} other flops" + (f", first {(missed + plain)[:3]}" if missed or plain else ""))
+    spares = len(visited) - (len(scan) - len(missed))
+    item("flops on chains", not missed and not plain, f"{len(scan) - len(missed)} of {len(scan)} scan flops outside the spares on a chain, "
+         f"{len(missed)} missed, {spares} spare flops on the chains too, {len(plain)} other flops"
+         + (f", first {(missed + plain)[:3]}" if missed or plain else ""))
 
 
 def check_top():

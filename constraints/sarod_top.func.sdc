@@ -15,9 +15,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 # Hold test_mode at 0, which is its only value in function: the reset synchronizers then drive every reset pin
 set_case_analysis 0 [get_ports test_mode]
 
-# Hold scan_en at 0, its only value in function. Shift holds it at 1, so its change between shift and capture
-# is not timed at the top. Its tree from the south edge to the far partition took 0.9 ns more than the 40% budget of
-# a 9.8 ns cycle (T19), which a change at the 25 MHz shift rate never needs.
+# Hold scan_en at 0, its only value in function. Its change between shift and capture is timed in the shift
+# constraints at the 40 ns shift clock. Its tree from the south edge to the far partition took 0.9 ns more than the
+# 40% budget of a 9.8 ns cycle (T19), which a change at the 25 MHz shift rate never needs.
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
