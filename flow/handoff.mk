@@ -58,7 +58,7 @@ sarod_channel: run $(channel_run), database $(call database_of,$(channel_results
 File                    Level          Made from                                       Notes
 sarod_top.gds           sarod_top      6_filled.gds, partitions and SRAMs merged
 sarod_top.v             sarod_top      6_final.odb, write_verilog                      a
-sarod_top.pg.v          sarod_top      6_final.odb, write_verilog -include_pwr_gnd     a
+sarod_top.pg.v          sarod_top      6_final.odb, write_verilog -include_pwr_gnd     h
 sarod_top.spef          sarod_top      6_final.spef                                    estimate b
 sarod_top.func.sdc      sarod_top      constraints/sarod_top.func.sdc                  c
 sarod_top.shift.sdc     sarod_top      constraints/sarod_top.shift.sdc                 c
@@ -67,7 +67,7 @@ sarod_top_slow.lib      sarod_top      6_final.odb and .spef, write_timing_model
 sarod_top_typ.lib       sarod_top      6_final.odb and .spef, write_timing_model       estimate b e
 sarod_top_fast.lib      sarod_top      6_final.odb and .spef, write_timing_model       estimate b e f
 sarod_channel.v         sarod_channel  6_final.odb, write_verilog                      a
-sarod_channel.pg.v      sarod_channel  6_final.odb, write_verilog -include_pwr_gnd     a
+sarod_channel.pg.v      sarod_channel  6_final.odb, write_verilog -include_pwr_gnd     h
 sarod_channel.spef      sarod_channel  6_final.spef                                    estimate b
 sarod_channel.lef       sarod_channel  6_final.odb, write_abstract_lef                 abstract g
 sarod_channel_slow.lib  sarod_channel  6_final.odb and .spef, write_timing_model       estimate b
@@ -81,6 +81,7 @@ d  Every layer that holds a shape is blocked over the whole outline.
 e  Times each partition by its own abstract timing model (sarod_channel_<corner>.lib), not by its netlist.
 f  Standard cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's nearest SRAM view.
 g  TopMetal1 is open between the supply straps, for the top's own routing over the partition.
+h  Every cell that holds devices is kept, decaps among them. Fill cells, which hold none in the kit's cell netlist, are left out.
 endef
 
 # Top timing view against flat timing at the top's ports, slow corner, function mode
