@@ -58,7 +58,9 @@ def read_abstract(path):
             pin = None
         elif fields[0] == "PIN":
             fail(f"{path} line {number + 1}: pin {fields[1]} opens inside pin {pin['name']}")
-        elif fields[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and len(fields) >= 3:
+        elif fields[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            if not re.fullmatch(r"\d+(\.\d*)?", fields[1] if len(fields) > 2 else ""):
+                fail(f"{path} line {number + 1}: unparsed area in pin {pin['name']}: {lines[number].strip()}")
             pin["antenna"].setdefault(fields[0], []).append(float(fields[1]))
         elif fields[0].startswith("ANTENNA"):
             pin["antenna"].setdefault(fields[0], [])
@@ -79,7 +81,7 @@ def largest(entries):
     return max((area for area, layer in entries), default=0.0)
 
 
-def number(value):
+def lef_value(value):
     return f"{value:.5f}".rstrip("0").rstrip(".")
 
 
@@ -116,8 +118,11 @@ for path in args.partition:
     mterms = sorted(mterm.getName() for mterm in master.getMTerms())
     if mterms != sorted(partition_pins):
         fail(f"{path} has other pins than {name} in {args.database}")
-    partition_areas[name] = {pin: (max(areas.get("ANTENNAGATEAREA", [0.0])), max(areas.get("ANTENNADIFFAREA", [0.0])))
-                             for pin, areas in ((pin, partition_pins[pin]["antenna"]) for pin in partition_pins)}
+    partition_areas[name] = {}
+    for pin, entry in partition_pins.items():
+        antenna = entry["antenna"]
+        partition_areas[name][pin] = (max(antenna.get("ANTENNAGATEAREA", [0.0])),
+                                      max(antenna.get("ANTENNADIFFAREA", [0.0])))
     annotated = sum(1 for gate, diffusion in partition_areas[name].values() if gate or diffusion)
     print(f"lef_antenna: {name} from {path}, {annotated} of {len(partition_pins)} pins with antenna areas", flush=True)
 
@@ -163,9 +168,9 @@ for name in sorted(signal_pins, key=lambda pin: pins[pin]["end"], reverse=True):
     gate, diffusion = areas[name]
     statements = []
     if diffusion:
-        statements.append(f"    ANTENNADIFFAREA {number(diffusion)} ;")
+        statements.append(f"    ANTENNADIFFAREA {lef_value(diffusion)} ;")
     if gate:
-        statements += ["    ANTENNAMODEL OXIDE1 ;", f"      ANTENNAGATEAREA {number(gate)} ;"]
+        statements += ["    ANTENNAMODEL OXIDE1 ;", f"      ANTENNAGATEAREA {lef_value(gate)} ;"]
     end = pins[name]["end"]
     lines[end:end] = statements
 with open(output_path, "w") as file:
