@@ -17,6 +17,7 @@ def fail(message):
     sys.exit(1)
 
 
+# Find the database, the netlist and the kit's cell netlist
 for path in (database_path, netlist_path):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f"{path} is missing or empty")
@@ -30,16 +31,16 @@ if not os.path.isfile(cdl_path):
 devices = {}
 calls = {}
 subcircuit = None
-statements = []
+cdl_statements = []
 for number, line in enumerate(open(cdl_path), 1):
     fields = line.split()
     if not fields or fields[0].startswith("*"):
         continue
-    if fields[0].startswith("+") and statements:
-        statements[-1][1].extend(field for field in (fields[0][1:], *fields[1:]) if field)
+    if fields[0].startswith("+") and cdl_statements:
+        cdl_statements[-1][1].extend(field for field in (fields[0][1:], *fields[1:]) if field)
     else:
-        statements.append((number, fields))
-for number, fields in statements:
+        cdl_statements.append((number, fields))
+for number, fields in cdl_statements:
     word = fields[0].upper()
     if word == ".SUBCKT" and subcircuit is None:
         subcircuit = fields[1]
