@@ -263,6 +263,44 @@ bit and ``IRQ`` bit n. The first record of the channel's next frame clears the
 ready bit, so a frame's sums stay readable from the ready event until the
 first record of the next frame.
 
+Statistics in test mode
+-----------------------
+
+While ``test_mode`` is 1 both statistics SRAMs are deselected, and so are the
+line memories. The channels still arm, run frames and send zone records, but
+their merged pixels and the sums in their records are undefined, and the top
+takes each record without writing it.
+
+================================= =============================================================
+Event while ``test_mode`` is 1    Outcome
+================================= =============================================================
+Zone record                       No ``LUMA`` or ``GHOSTSUM`` word changes. The ready bits and
+                                  ``IRQ`` follow the records as with ``test_mode`` at 0, so the
+                                  frame's first record clears channel n's ready bit and its last
+                                  record sets the ready bit and ``IRQ`` bit n.
+Statistics read                   Acknowledged. ``reg_rdata`` is undefined.
+Write to a statistics word        Ignored, as at any time.
+``rst_n`` pulse                   The ready bits clear with the rest of the core. No word
+                                  changes, although the same pulse with ``test_mode`` at 0
+                                  leaves the sums undefined (see "Resets").
+``reg_rst_n`` pulse               No word changes.
+================================= =============================================================
+
+After ``test_mode`` returns to 0, each of channel n's words reads what it held
+when ``test_mode`` rose, until the first zone record of channel n that arrives
+with ``test_mode`` at 0. A ready bit that is set after the interval does not
+mean that the words hold the last frame's sums, because a frame that ran in
+test mode sets it without writing them.
+
+This holds only if ``test_mode`` changes while no zone record is being added.
+Change it between frames, after the last record of every frame that was
+running (its ready event or framing error) and before the next frame's first
+record. A record that is being added when ``test_mode`` falls may leave an
+undefined value in its word, and one that is being added when it rises may be
+lost. Records that arrive while ``test_mode`` is 1 are not added, so a frame
+that ran partly in test mode leaves undefined sums. A statistics read that is
+in progress when ``test_mode`` changes returns undefined data.
+
 Channel partition ports
 -----------------------
 
