@@ -65,7 +65,8 @@
       "+test=stats",
       "+test=malformed",
       "+test=enable",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=test_mode_stats"
     ]
   },
   "spec": "doc/plan.rst",

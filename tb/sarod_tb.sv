@@ -1869,6 +1869,82 @@ module sarod_tb;
     expect_reg(ADDR_ENABLE, 32'h0000_0003, '1, "ENABLE written right after rst_n");
   endtask
 
+  // Change test_mode at a falling clk edge between frames, with no record or statistics read in progress
+  task automatic set_test_mode(input logic level);
+    @(negedge clk);
+    test_mode = level;
+    note($sformatf("test_mode set to %b", level));
+  endtask
+
+  // Statistics words keep frame 0's sums over a test-mode interval in which records arrive
+  task automatic test_stats_over_test_mode();
+    int f0;
+    int f1;
+    int f2;
+    longint start;
+    logic [31:0] value;
+
+    // final sums of frame 0
+    program_all(4'hF, 8'h0F);
+    start = cycle + 200;
+    f0 = add_frame_all(start, LINE, 0, 1'b1);
+    note("frame 0 sent with test_mode at 0");
+    wait_frame(f0);
+    wait_ready(4'hF, "frame 0");
+    check_stats_edges(f0, 0, "frame 0 statistics before test mode");
+    reg_write(ADDR_IRQ, 32'h0000_000F);
+    expect_reg(ADDR_IRQ, 32'h0, '1, "IRQ cleared before test mode");
+
+    // The SRAMs are deselected, so frame 1's merged beats are not judged
+    check_on = 1'b0;
+    set_test_mode(1'b1);
+    start = cycle + 200;
+    f1 = add_frame_all(start, LINE, 1, 1'b0);
+    note("frame 1 sent with test_mode at 1");
+
+    // first records clear the ready bits
+    wait_cycle(short_row_start(0, f1, 2));
+    expect_reg(ADDR_STATUS, 32'h0000_00F0, 32'h0000_0FFF, "STATUS during frame 1 in test mode");
+
+    // read and write statistics words while records arrive
+    reg_read(luma_address(0, 3), value);
+    note($sformatf("LUMA of channel 0 zone 3 read in test mode: 0x%08x, not judged", value));
+    reg_read(ghost_address(2, 60), value);
+    note($sformatf("GHOSTSUM of channel 2 zone 60 read in test mode: 0x%08x, not judged", value));
+    reg_write(luma_address(1, 5), 32'hFFFF_FFFF);
+    reg_write(ghost_address(3, 58), 32'h0);
+
+    // the last records set the ready bits and interrupts
+    wait_cycle(frame_end(f1));
+    wait_ready(4'hF, "frame 1 in test mode");
+    expect_reg(ADDR_IRQ, 32'h0000_000F, '1, "IRQ after frame 1 in test mode");
+    expect_irq_line(1'b1, "ready events in test mode");
+
+    // pulse both resets inside the interval
+    pulse_reg_reset(1'b0);
+    expect_reg(ADDR_IRQ, 32'h0000_000F, '1, "IRQ kept over reg_rst_n in test mode");
+    pulse_core_reset(cycle + 24);
+    expect_reg(ADDR_STATUS, 32'h0, '1, "STATUS after rst_n in test mode");
+    expect_reg(ADDR_IRQ, 32'h0, '1, "IRQ after rst_n in test mode");
+    note("both resets pulsed with test_mode at 1");
+
+    // frame 0's sums are back
+    set_test_mode(1'b0);
+    check_stats_edges(f0, 0, "frame 0 statistics after test mode");
+    expect_reg(ADDR_STATUS, 32'h0, '1, "STATUS after test mode");
+
+    // a frame after the interval replaces them
+    check_on = 1'b1;
+    program_all(4'hF, 8'h0F);
+    start = cycle + 200;
+    f2 = add_frame_all(start, LINE, 1, 1'b1);
+    note("frame 2 sent with test_mode at 0");
+    wait_frame(f2);
+    wait_ready(4'hF, "frame 2");
+    expect_reg(ADDR_IRQ, 32'h0000_000F, '1, "IRQ after frame 2");
+    check_stats_edges(f2, 0, "frame 2 statistics");
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -1891,7 +1967,8 @@ module sarod_tb;
     case (test_name)
       "workload": scene_name = "workload";
       "stats": scene_name = "zones";
-      "frame_edges", "core_reset", "reg_reset", "config", "malformed", "enable", "test_mode":
+      "frame_edges", "core_reset", "reg_reset", "config", "malformed", "enable", "test_mode",
+      "test_mode_stats":
         scene_name = "edges";
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
@@ -1911,6 +1988,7 @@ module sarod_tb;
       "stats": test_stats();
       "malformed": test_malformed();
       "test_mode": test_in_test_mode();
+      "test_mode_stats": test_stats_over_test_mode();
       default: test_enable();
     endcase
     finish_run();
