@@ -20,7 +20,9 @@ partition ``sarod_tb`` alone                26 of 30  15 of 20  the same, on a c
 
 The top has no extra bench, so its figures are the same either way. Its
 control survivors (93, 98, 100, 103, 107 and 108) are those of the earlier
-draws.
+draws. The bench has had a tenth run, ``test_mode_stats``, since these
+figures were taken, and the mutants check has not been run with it (see
+"Test mode").
 
 At the partition the bench first caught 25 of 30, because every framing error
 of the ``malformed`` run had landed with the write-behind buffer empty. One
@@ -35,7 +37,8 @@ time. None of those still surviving, below, changed a port of the top.
 Level     Mutant  Change                                                     Why the ports do not show it
 ========= ======= ========================================================== ==================================================
 top       15      clock gate test enable inverted                            the gate stays open, which costs only power
-top       16      statistics SRAM always selected                            idle reads that no output uses
+top       16      statistics SRAM always selected                            idle reads that no output uses, with ``test_mode``
+                                                                             at 0
 partition 1       last-pair flag inverted in the row's first cycle           the SAD array takes the flag again on every column
 partition 17      merge weight register without reset                        reloaded every cycle from reset registers
 partition 90      extra frame begin in the double-frame error cycle          the error branch wins in that cycle
@@ -43,6 +46,9 @@ partition 91      last refine stage dropped from the SAD busy term           rew
 partition 102     short write offset never loaded                            the offset is 0 at every row start
 partition 107     short write offset held over an abort                      as above
 ========= ======= ========================================================== ==================================================
+
+None of those runs sent zone records with ``test_mode`` at 1, which is where
+mutant 16 changes a port (see "Test mode").
 
 Mutants 9 and 101 could be seen only at the partition's own ports, so a
 partition-level bench (``tb/sarod_channel_tb.sv``, an extra bench of the
@@ -81,13 +87,52 @@ reset is held while its port is high, so the first read of ``ID`` is never
 acknowledged. The run failed that way on a copy of the RTL with the mutant
 applied, and the top's mutants run gives 14 as caught by ``test=test_mode``.
 
-The top's bench has nine runs, which took 18.9 s of simulation together in
+Mutant 16 holds ``u_sram_luma``'s select at 1, so test mode no longer
+deselects that SRAM, and a zone record taken with ``test_mode`` at 1 writes
+its word. The interface page gives the statistics words' content across a
+test-mode interval (Sarod-HDR interface, section "Statistics in test mode"),
+and the ``test_mode_stats`` run of ``sarod_tb`` checks it:
+
+- frame 0 runs with ``test_mode`` at 0, and zones 0 to 7 and 56 to 63 of
+  every channel are read and compared with the model,
+- ``test_mode`` rises between frames with ``scan_en`` at 0, and frame 1 runs
+  on all four channels, whose merged beats are not judged,
+- during frame 1, ``STATUS`` shows the ready bits cleared by its first
+  records, two statistics reads are acknowledged (their data are not judged)
+  and two statistics words are written,
+- after frame 1, the ready bits, ``IRQ`` and ``reg_irq`` show its ready
+  events, ``reg_rst_n`` leaves ``IRQ`` as it was, and an ``rst_n`` pulse
+  clears ``STATUS`` and ``IRQ``,
+- ``test_mode`` falls, and the same words must read frame 0's sums again,
+- frame 2 runs with ``test_mode`` at 0, and its merged beats and the same
+  zones must match the model.
+
+The run was seen to fail on a copy of the RTL in which ``u_sram_luma`` has
+``select`` tied to 1 and ``test_mode`` to 0, which leaves its enable stuck at
+1 as mutant 16 does. The ``LUMA`` words read after the interval held sums
+written in frame 1 until the run stopped at its twelfth error, and the other
+nine runs passed:
+
+.. code-block:: text
+
+   cycle 63329: ERROR frame 0 statistics after test mode: channel 0 zone 0 LUMA expected 0x0004643f, got 0x00067e7c
+   SIGNOFF FAIL sarod_top (not signed off): 1 passed; failed: bench; ...
+
+The run failed in the same way on the mutants check's mutated top with
+``+signoff_mutant=16``, and passed there with no mutant and with mutant
+15. On the unchanged RTL it passes. The mutants check itself was not run after
+the run was added, so the figures above still count 16 as a survivor.
+
+The top's bench had nine runs, which took 18.9 s of simulation together in
 ``signoff run signoff/sarod_top.toml --only lock,design,bench`` on 21 December
 2026, with the partition's bench check running beside it. The ``test_mode``
-run took 0.3 s of that.
+run took 0.3 s of that. With ``test_mode_stats`` the ten runs took 14.6 s in
+``signoff run signoff/sarod_top.toml -j 4 --only lock,design,bench`` with no
+other check beside it, where the nine took 14.1 s. The ``test_mode_stats`` run
+took 1.8 s of that.
 
-Power-only survivors
---------------------
+Survivors 15 and 16
+-------------------
 
 The mutants check sets a survivor aside, and draws another in its place, when
 its analysis shows that the change reaches only a RAM's pins while idle, reads
@@ -106,19 +151,17 @@ Mutant      What the analysis did
             deselects.
 =========== ==================================================================================================
 
-No port-level test can show either mutant, and none was added.
+No port-level test can show mutant 15, and none was added. It inverts
+``scan_en`` at the clock gates' ``SCE`` pin. With ``scan_en`` at 0 every such
+gate stays open. A gate only stops the clock of a unit that has no work, so
+every port keeps its value in every cycle. With ``scan_en`` at 1 the gates
+would follow their enables instead, but no functional run can use that,
+because the scan flops of the netlist then shift. Mutant 15 changes power
+alone, which the bench cannot observe, because it may not reach inside
+``dut``.
 
-- Mutant 15 inverts ``scan_en`` at the clock gates' ``SCE`` pin. With
-  ``scan_en`` at 0 every such gate stays open. A gate only stops the clock of
-  a unit that has no work, so every port keeps its value in every cycle. With
-  ``scan_en`` at 1 the gates would follow their enables instead, but no
-  functional run can use that, because the scan flops of the netlist then
-  shift.
-- Mutant 16 selects the statistics SRAM in every cycle. With ``test_mode`` at
-  0 the extra accesses are reads while the statistics unit is idle, and each
-  record and register read takes its data from its own access. With
-  ``test_mode`` at 1 the interface page gives no value for a statistics read,
-  so a test has nothing to compare.
-
-Both mutants change power alone, which the bench cannot observe, because it
-may not reach inside ``dut``.
+Mutant 16 selects ``u_sram_luma`` in every cycle. With ``test_mode`` at 0
+the extra accesses are reads while the statistics unit is idle, and each
+record and register read takes its data from its own access, so only power
+changes. With ``test_mode`` at 1 it lets zone records write the SRAM, which
+the ``test_mode_stats`` run catches (see "Test mode").

@@ -156,8 +156,10 @@ weaknesses remain, each recorded in runs/:
   (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
 - The partition has 67% more cells than planned, so the die is
   4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
-- Two top mutant survivors (15, 16) change only power, which no port shows
-  ([runs/mutants.rst](runs/mutants.rst)).
+- Top mutant survivor 15 changes only power, which no port shows. Survivor
+  16 is caught by the bench's `test_mode_stats` run on a copy of the RTL with
+  the mutant applied, but the mutants check has not been run since that run
+  was added ([runs/mutants.rst](runs/mutants.rst)).
 - Sign-off leaves out the kit's extra DRC rules above 10,000 cells, and
   cannot check antennas on nets that cross a partition's edge, because the
   partition's LEF has no ANTENNAGATEAREA. The top places a diode beside each
