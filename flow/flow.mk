@@ -107,8 +107,7 @@ $(channel_views) $(channel_extra_views) &: $(channel_results)/6_final.gds $(call
 	done
 	python3 flow/sarod_channel/abstract.py $(channel_results)/sarod_channel.lef
 	python3 flow/liberty_views.py $(filter %.lib,$(channel_views) $(channel_extra_views))
-	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/lef_antenna.py RUN_LOG_NAME_STEM=views_antenna \
-	  ANTENNA_LEF=$(CURDIR)/$(channel_results)/sarod_channel.lef
+	openroad -no_splash -threads 1 -python -exit flow/lef_antenna.py $(channel_results)/6_final.odb $(channel_results)/sarod_channel.lef
 views: $(channel_views) $(channel_extra_views)
 
 # Top, placed from the partition's views

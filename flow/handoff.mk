@@ -17,8 +17,8 @@ TOP_VIEWS_WORK = build/sarod_top/views
 $(top_views) &: $(top_results)/6_final.odb $(channel_results)/6_final.gds $(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_channel.v \
   $(call content,$(top_view_inputs))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/abstract_lef.tcl RUN_LOG_NAME_STEM=views_lef
-	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/lef_antenna.py RUN_LOG_NAME_STEM=views_antenna \
-	  ANTENNA_LEF=$(CURDIR)/$(top_results)/sarod_top.lef
+	openroad -no_splash -threads 1 -python -exit flow/lef_antenna.py $(top_results)/6_final.odb $(top_results)/sarod_top.lef \
+	  --partition $(channel_results)/sarod_channel.lef
 	mkdir -p $(TOP_VIEWS_WORK)
 	for mode in func shift; do \
 	  pids=; \
@@ -45,6 +45,8 @@ handoff: $(handoff_files)
 	$(file >$(HANDOFF)/manifest.txt,$(handoff_manifest))
 	@echo "handoff: manifest in $(HANDOFF)/manifest.txt"
 	HANDOFF=$(HANDOFF) openroad -no_init -no_splash -threads 4 -exit flow/check_views.tcl
+	openroad -no_splash -threads 1 -python -exit flow/check_netlists.py $(channel_results)/6_final.odb $(HANDOFF)/sarod_channel.pg.v
+	openroad -no_splash -threads 1 -python -exit flow/check_netlists.py $(top_results)/6_final.odb $(HANDOFF)/sarod_top.pg.v
 
 $(HANDOFF):
 	mkdir -p $@
@@ -88,33 +90,51 @@ Sarod-HDR hand-off views
 sarod_top: run $(top_run), database $(call database_of,$(top_results))
 sarod_channel: run $(channel_run), database $(call database_of,$(channel_results))
 
-File                    Level          Made from                                       Notes
-sarod_top.gds           sarod_top      6_filled.gds, partitions and SRAMs merged
-sarod_top.v             sarod_top      6_final.odb, write_verilog                      a
-sarod_top.pg.v          sarod_top      6_final.odb, write_verilog -include_pwr_gnd     h
-sarod_top.spef          sarod_top      6_final.spef                                    estimate b
-sarod_top.func.sdc      sarod_top      constraints/sarod_top.func.sdc                  c
-sarod_top.shift.sdc     sarod_top      constraints/sarod_top.shift.sdc                 c
-sarod_top.lef           sarod_top      6_final.odb, write_abstract_lef                 abstract d
-sarod_top_slow.lib      sarod_top      6_final.odb and .spef, write_timing_model       estimate b e
-sarod_top_typ.lib       sarod_top      6_final.odb and .spef, write_timing_model       estimate b e
-sarod_top_fast.lib      sarod_top      6_final.odb and .spef, write_timing_model       estimate b e f
-sarod_channel.v         sarod_channel  6_final.odb, write_verilog                      a
-sarod_channel.pg.v      sarod_channel  6_final.odb, write_verilog -include_pwr_gnd     h
-sarod_channel.spef      sarod_channel  6_final.spef                                    estimate b
-sarod_channel.lef       sarod_channel  6_final.odb, write_abstract_lef                 abstract g
-sarod_channel_slow.lib  sarod_channel  6_final.odb and .spef, write_timing_model       estimate b
-sarod_channel_typ.lib   sarod_channel  6_final.odb and .spef, write_timing_model       estimate b
-sarod_channel_fast.lib  sarod_channel  6_final.odb and .spef, write_timing_model       estimate b f
+File                         Level          Made from                                             Notes
+sarod_top.gds                sarod_top      6_filled.gds, partitions and SRAMs merged
+sarod_top.v                  sarod_top      6_final.odb, write_verilog                            a
+sarod_top.pg.v               sarod_top      6_final.odb, write_verilog -include_pwr_gnd           h
+sarod_top.spef               sarod_top      6_final.spef, nominal capacitance                     b
+sarod_top.func.sdc           sarod_top      constraints/sarod_top.func.sdc                        c
+sarod_top.shift.sdc          sarod_top      constraints/sarod_top.shift.sdc                       c
+sarod_top.lef                sarod_top      6_final.odb, write_abstract_lef                       abstract d i
+sarod_top_slow.lib           sarod_top      both netlists and .spef, write_timing_model, func     b e j
+sarod_top_typ.lib            sarod_top      both netlists and .spef, write_timing_model, func     b e j
+sarod_top_fast.lib           sarod_top      both netlists and .spef, write_timing_model, func     b e f j
+sarod_top_shift_slow.lib     sarod_top      both netlists and .spef, write_timing_model, shift    b e j k
+sarod_top_shift_typ.lib      sarod_top      both netlists and .spef, write_timing_model, shift    b e j k
+sarod_top_shift_fast.lib     sarod_top      both netlists and .spef, write_timing_model, shift    b e f j k
+sarod_top_slow.sdf           sarod_top      both netlists and .spef, write_sdf                    b e
+sarod_top_fast.sdf           sarod_top      both netlists and .spef, write_sdf                    b e f
+sarod_channel.v              sarod_channel  6_final.odb, write_verilog                            a
+sarod_channel.pg.v           sarod_channel  6_final.odb, write_verilog -include_pwr_gnd           h
+sarod_channel.spef           sarod_channel  6_final.spef, nominal capacitance                     b
+sarod_channel.lef            sarod_channel  6_final.odb, write_abstract_lef                       abstract g i
+sarod_channel_slow.lib       sarod_channel  6_final.odb and .spef, write_timing_model, func       b j l
+sarod_channel_typ.lib        sarod_channel  6_final.odb and .spef, write_timing_model, func       b j l
+sarod_channel_fast.lib       sarod_channel  6_final.odb and .spef, write_timing_model, func       b f j l
+sarod_channel_shift_slow.lib sarod_channel  6_final.odb and .spef, write_timing_model, shift      b j k l
+sarod_channel_shift_typ.lib  sarod_channel  6_final.odb and .spef, write_timing_model, shift      b j k l
+sarod_channel_shift_fast.lib sarod_channel  6_final.odb and .spef, write_timing_model, shift      b f j k l
+sarod_channel_slow.sdf       sarod_channel  6_final.odb and .spef, write_sdf                      b
+sarod_channel_fast.sdf       sarod_channel  6_final.odb and .spef, write_sdf                      b f
 
 a  Fill and decap cells, which have no signal pins, are left out.
-b  Extracted with the kit's single OpenRCX model, which has no slow or fast variant, and used at every corner.
+b  The kit's single OpenRCX model at nominal capacitance. Each corner's views and delays read it with its capacitance
+   scaled as sign-off scales it, by 1.12 at slow, 1.0 at typical and 0.88 at fast.
 c  Sources the sign-off command's sdc.tcl, and counts port budgets from a register near the mean clock arrival.
 d  Every layer that holds a shape is blocked over the whole outline.
-e  Times each partition by its own abstract timing model (sarod_channel_<corner>.lib), not by its netlist.
+e  Flat timing of the top's netlist with the partition's netlist and parasitics in each of its four instances, so
+   that the clock tree paths reach the partitions' registers.
 f  Standard cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's nearest SRAM view.
 g  TopMetal1 is open between the supply straps, for the top's own routing over the partition.
 h  Every cell that holds devices is kept, decaps among them. Fill cells, which hold none in the kit's cell netlist, are left out.
+i  ANTENNAGATEAREA and ANTENNADIFFAREA on every signal pin, summed over the pin's net inside the level.
+j  VDD and VSS are supply pin groups, and every signal pin names them as its related power and ground pins.
+k  Written with scan_en and test_mode free of case analysis and timed from clk, so that they carry arcs for shift
+   and capture. The func views hold test_mode, and at the top scan_en too, at 0.
+l  Written with the input transitions that the top holds at the partition's pins, whose latest edge each input
+   carries as max_transition.
 endef
 
 # Top timing view against flat timing at the top's ports, slow corner, function mode

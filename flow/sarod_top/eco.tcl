@@ -140,12 +140,55 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $freed_cells] corridor repeaters off the partitions freed for repair"
 
+# Put a buffer beside each partition input whose edge is over the partition's limit, so that the last wire before
+# the pin is short. Repair stops on such a net where it also feeds a held corridor repeater ([ERROR RSZ-3006] on
+# net5540, into u_channel3/cfg_data[4] and corridor_u_channel1_357, on T41's database). The report is read with
+# scan_en and test_mode free, as below.
+sta::redirect_string_begin
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set violations [sta::redirect_string_end]
+set pin_buffers 0
+foreach line [split $violations \n] {
+  if {![regexp {^(u_channel\d)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> partition pin_name]} continue
+  set iterm [[$block findInst $partition] findITerm $pin_name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set name partition_input$pin_buffers
+  set pin [get_pins $partition/$pin_name]
+  if {[llength $pin] != 1} { error "eco: no single pin $partition/$pin_name for the report's line '$line'" }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name $name -net_name ${name}_out -location [list $x $y]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match $name* [[$driver getInst] getName]]} { error "eco: no buffer put before $partition/$pin_name" }
+  incr pin_buffers
+}
+puts "eco: $pin_buffers buffers put beside partition inputs over their transition limit"
+
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters
 # over the partitions stay dont_touch, and repair leaves the trees' nets alone.
 source $::env(FASTROUTE_TCL)
 source $::env(SAROD_ROOT)/flow/sarod_top/route_layers.tcl
 global_route -start_incremental
+
+# Hold the nets that feed a held cell out of repair, which cannot put a buffer ahead of a dont_touch load
+# ([ERROR RSZ-3006] on net5598 into corridor_u_channel1_337, on T41's database with the partition's input limits)
+set load_held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend load_held $net
+      break
+    }
+  }
+}
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+foreach net $load_held { $net setDoNotTouch 0 }
+puts "eco: [llength $load_held] nets into held cells kept out of repair_design"
 
 # Size up the drivers of the nets that the extraction still shows over the slew or capacitance limit. Repair judges
 # a net by its Steiner tree, which runs straight where the routed net detours, and left the spine's inputs from the
@@ -224,6 +267,50 @@ foreach net $held_nets {
   }
 }
 puts "eco: $delayed delay cells at flops behind partition outputs and held repeaters"
+
+# Put a diode beside each gate that an input port's net reaches more than 30 um from the port, unless one stands
+# within 10 um. The port brings no diffusion of its own, and the kit's antenna deck without its diode credit found
+# scan_in[47] into the hold buffer hold6135 at a ratio of 202.6 against 200 (T41), with the net's only diode far away.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set diodes {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getName] eq "sg13g2_antennanp"} {
+      lappend diodes [[$iterm getInst] getLocation]
+    } elseif {[$iterm isInputSignal]} {
+      lappend gates $iterm
+    }
+  }
+  foreach iterm $gates {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $port_x) + abs($y - $port_y) <= 30 * $dbu} continue
+    set near 0
+    foreach diode $diodes {
+      lassign $diode diode_x diode_y
+      if {abs($x - $diode_x) + abs($y - $diode_y) <= 10 * $dbu} { set near 1 }
+    }
+    if {$near} continue
+    set name port_antenna$port_diodes
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes [list $x $y]
+    incr port_diodes
+  }
+}
+puts "eco: $port_diodes diodes put beside gates far from their input ports"
 
 # Take each new or resized cell that stands over a partition to the edge nearest the pins that it connects. Taken
 # to the nearest edge instead, hold buffers on nets from the strip stood in the row channel and drove 1.4 mm back
