@@ -5,7 +5,9 @@ The plan was reviewed against the customer's requirements before design work
 started, by reviewers who had no part in it and who worked concrete cases
 through it. A second reading of the plan against the requirements added the
 cases R1 to R4, and a reading of the partition's port loads and the top's
-placement of its own logic, when both changed after RTL freeze, added R5 to R8. Each row gives the failing case, its severity, the fix that
+placement of its own logic, when both changed after RTL freeze, added R5 to R8.
+A reading of release 1.0's hand-off views against its layout added H1 to H11.
+Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
@@ -192,3 +194,97 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - minor
      - The plan gives 610 um to the west group and 1,410 um to the east one.
      - none needed
+   * - H1
+     - The partition's constraints drove ``long_*`` and ``short_*`` from an
+       ``sg13g2_buf_4`` through 0.05 pF, and its views were written with an
+       ideal edge, while the top delivered edges of up to 1.93 ns at
+       partition inputs (``u_channel3/short_tdata[0]``, T40). The block's
+       view was 0.562 ns optimistic for setup at the sensor inputs and
+       0.206 ns at ``scan_in`` against flat timing (T41 with P10).
+     - serious
+     - One input transition for each corner, shared by both levels and
+       derived in the plan ("Partition input transitions"). The partition
+       is constrained with it, its views are written with its earliest and
+       latest edge and carry the latest as ``max_transition``, and the top's
+       ECO puts a buffer beside each partition input over that limit.
+     - ``make view-compare`` and the top's sign-off run (electrical check at
+       the partition pins), P14 and T42
+   * - H2
+     - The views were written from the extraction at nominal capacitance,
+       while sign-off and flat timing scale it by 1.12 at the slow corner
+       and 0.88 at the fast one.
+     - serious
+     - Each corner's views and delays read the extraction with the corner's
+       scale, as sign-off scales it. The manifest says so.
+     - ``make view-compare``, whose flat reference reads sign-off's own
+       parasitics, P14 and T42
+   * - H3
+     - The block's view gave 1.838 ns as its earliest clock tree path, the
+       partitions' clock pins, against 3.452 ns to the earliest register in
+       flat timing.
+     - minor
+     - The block's views are written from flat timing of both netlists, so
+       their clock tree paths end at the registers.
+     - ``make view-compare``, T42
+   * - H4
+     - The views had no arcs on ``scan_en`` and ``test_mode`` and no shift
+       mode.
+     - minor
+     - Each level has shift views, written with ``scan_en`` and
+       ``test_mode`` free of case analysis and timed from ``clk``, beside
+       the function views. The integration notes list which view carries
+       which arcs.
+     - ``make handoff`` (views check) and ``make view-compare``, T42
+   * - H5
+     - The Liberty views declared ``VDD`` and ``VSS`` as plain inputs.
+     - minor
+     - Supply pin groups with voltage maps, and related power and ground pins
+       on every signal pin.
+     - ``make handoff`` (views check), T42
+   * - H6
+     - Neither abstract carried ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``,
+       so the top's antenna check could not see the gates inside a partition.
+     - serious
+     - Both abstracts carry the areas summed over each pin's net, the top's
+       flow and sign-off read the partition's. With the areas read, T41's
+       top had 0 antenna violations with its diodes beside the partition
+       pins and 52 violating nets with those diodes removed, so the diodes
+       stay.
+     - ``flow/partition_diodes.tcl`` on T41, the top's sign-off antenna
+       check, T42
+   * - H7
+     - The kit's antenna deck without its diode credit marked
+       ``scan_in[47]`` into ``hold6135`` at 202.6 against 200 on T41's
+       filled GDS.
+     - minor
+     - The top's ECO puts a diode beside every gate that an input port
+       reaches more than 30 um from the port.
+     - the stricter deck run by hand on T42's filled GDS
+   * - H8
+     - The supply-pin netlists left out the decap cells, which hold devices.
+     - serious
+     - The ``.pg.v`` netlists keep every cell with devices and leave out
+       only fill cells, which hold none in the kit's cell netlist.
+     - ``make handoff`` (``flow/check_netlists.py`` on both levels), T42
+   * - H9
+     - There was no SDF for gate-level simulation.
+     - minor
+     - SDF of each level at the slow and fast corners, from the scaled
+       parasitics.
+     - ``make handoff`` (views check reads each back), T42
+   * - H10
+     - The records said "from a clean checkout (with ``build/`` kept)",
+       while the run had redone only the ECO rounds.
+     - minor
+     - Release runs start from a fresh clone with an empty ``build/``, and
+       the records say so.
+     - the release record
+   * - H11
+     - Mutant 16 (statistics SRAM always selected) survived, since the
+       interface page gave no content for the statistics memories across a
+       test-mode interval.
+     - minor
+     - The interface page gives it ("Statistics in test mode"), and the
+       ``test_mode_stats`` run checks it at the ports. It failed with the
+       mutant applied by hand.
+     - ``test_mode_stats`` run

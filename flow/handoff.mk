@@ -14,7 +14,7 @@ top_views = $(addprefix $(top_results)/sarod_top,.lef _slow.lib _typ.lib _fast.l
 top_view_inputs = flow/block_views.tcl flow/abstract_lef.tcl flow/view_inputs.tcl flow/liberty_views.py flow/lef_antenna.py \
   constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc
 TOP_VIEWS_WORK = build/sarod_top/views
-$(top_views) &: $(top_results)/6_final.odb $(channel_results)/6_final.gds $(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_channel.v \
+$(top_views) &: $(top_results)/6_final.odb $(channel_views) $(HANDOFF)/sarod_top.v $(HANDOFF)/sarod_channel.v \
   $(call content,$(top_view_inputs))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/abstract_lef.tcl RUN_LOG_NAME_STEM=views_lef
 	openroad -no_splash -threads 1 -python -exit flow/lef_antenna.py $(top_results)/6_final.odb $(top_results)/sarod_top.lef \

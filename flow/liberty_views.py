@@ -33,13 +33,22 @@ def finish(path):
     if count != 1:
         fail(path, "no nom_voltage line")
 
-    # Turn the supply pins into supply pin groups
-    for name, kind in SUPPLIES.items():
-        pattern = rf'^(\s*)pin\("{name}"\) \{{\n\s*direction : input;\n\s*capacitance : [0-9.]+;\n\s*\}}\n'
-        text, count = re.subn(pattern, rf'\1pg_pin("{name}") {{\n\1  voltage_name : {name};\n\1  pg_type : {kind};\n\1}}\n',
-                              text, flags=re.M)
+    # Turn the supply pins into supply pin groups. A view written from a netlist without supply ports has none, and
+    # gets the groups at the head of its cell.
+    plain = {name: rf'^(\s*)pin\("{name}"\) \{{\n\s*direction : input;\n\s*capacitance : [0-9.]+;\n\s*\}}\n' for name in SUPPLIES}
+    found = [len(re.findall(pattern, text, flags=re.M)) for pattern in plain.values()]
+    if found == [1, 1]:
+        for name, kind in SUPPLIES.items():
+            text = re.sub(plain[name], rf'\1pg_pin("{name}") {{\n\1  voltage_name : {name};\n\1  pg_type : {kind};\n\1}}\n',
+                          text, flags=re.M)
+    elif found == [0, 0] and not re.search(r'pin\("(VDD|VSS)"\)', text):
+        groups = "".join(f'    pg_pin("{name}") {{\n      voltage_name : {name};\n      pg_type : {kind};\n    }}\n'
+                         for name, kind in SUPPLIES.items())
+        text, count = re.subn(r'^(  cell \("\w+"\) \{\n)', rf"\1{groups}", text, count=1, flags=re.M)
         if count != 1:
-            fail(path, f"{count} plain pin groups for {name}, expected one")
+            fail(path, "no cell statement")
+    else:
+        fail(path, f"{found[0]} and {found[1]} plain pin groups for VDD and VSS, expected one each or none")
 
     # Read the latest input edges that the level's parent holds, where the view has them
     limits = {}
