@@ -19,13 +19,13 @@ $(STAMPS)/%.sha256: FORCE
 	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $* $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: FORCE
 
+# Own checks beside sign-off, ahead of the hand-off, whose view comparison reads the same sign-off runs
+include checks/checks.mk
+
 # Flow stages, views and hand-off
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
-
-# Own checks beside sign-off
-include checks/checks.mk
 
 # Quick checks run on every landing
 test:

@@ -6,7 +6,7 @@ CHECKS_TOP_OUT ?= build/signoff/sarod_top
 CHECKS_CHANNEL_DATABASE ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb
 CHECKS_TOP_DATABASE ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb
 CHECKS_SPARES ?= ^spare_
-CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents
+CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents view-compare
 
 .PHONY: checks $(CHECKS)
 

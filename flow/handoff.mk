@@ -83,25 +83,48 @@ f  Standard cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's near
 g  TopMetal1 is open between the supply straps, for the top's own routing over the partition.
 endef
 
-# Top timing view against flat timing at the top's ports, slow corner, function mode
-VIEW_COMPARE = build/view-compare
-view_compare_models = $(VIEW_COMPARE)/sarod_top_view.lib $(VIEW_COMPARE)/sarod_top_flat.lib
+# Timing views against flat timing at the top's ports, every corner and mode
+VIEW_COMPARE ?= build/view-compare
+VIEW_COMPARE_TOP_OUT ?= $(CHECKS_TOP_OUT)
+VIEW_COMPARE_CHANNEL_OUT ?= $(CHECKS_CHANNEL_OUT)
+view_compare_sessions = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)/$(corner)))
+view_compare_models = $(foreach session,$(view_compare_sessions),$(VIEW_COMPARE)/$(session)/flat.lib $(VIEW_COMPARE)/$(session)/hierarchical.lib)
+view_compare_signoff = $(foreach out,$(VIEW_COMPARE_TOP_OUT) $(VIEW_COMPARE_CHANNEL_OUT),$(out)/layout/final.v \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(out)/parasitics/$(corner).spef))
+
+# Write one model a session, MODE/CORNER/MODEL.lib, with its log beside it. Each session's model is deleted first, so
+# that a failed session leaves none behind for the comparison to read.
+define view_compare_session
+@mkdir -p $(@D)
+@rm -f $@
+@echo "view-compare: $(subst /, ,$*) $(notdir $(basename $@)) model, log in $(basename $@).log"
+@COMPARE_VIEWS_MODEL=$(notdir $(basename $@)) COMPARE_VIEWS_MODE=$(word 1,$(subst /, ,$*)) \
+  COMPARE_VIEWS_CORNER=$(word 2,$(subst /, ,$*)) COMPARE_VIEWS_LIB=$@ \
+  COMPARE_VIEWS_SDC=constraints/sarod_top.$(word 1,$(subst /, ,$*)).sdc HANDOFF=$(HANDOFF) \
+  COMPARE_VIEWS_TOP_OUT=$(VIEW_COMPARE_TOP_OUT) COMPARE_VIEWS_CHANNEL_OUT=$(VIEW_COMPARE_CHANNEL_OUT) \
+  timeout 600 sta -no_splash -threads 1 -exit flow/compare_views.tcl > $(basename $@).log 2>&1 \
+  || { echo "view-compare: $(subst /, ,$*) $(notdir $(basename $@)) model failed: $$(tail -n 1 $(basename $@).log)"; exit 1; }
+endef
 
 # Follow the hand-off through its manifest, which every hand-off rewrites. Naming the hand-off files themselves would
 # let this target remake the hand-off from the flow's databases.
-$(view_compare_models) &: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc flow/compare_views.tcl
-	mkdir -p $(VIEW_COMPARE)
-	set -o pipefail; for model in view flat; do \
-	  echo "view-compare: $$model model, log in $(VIEW_COMPARE)/$$model.log"; \
-	  COMPARE_VIEWS_MODEL=$$model COMPARE_VIEWS_LIB=$(VIEW_COMPARE)/sarod_top_$$model.lib \
-	    COMPARE_VIEWS_SDC=constraints/sarod_top.func.sdc HANDOFF=$(HANDOFF) \
-	    sta -no_splash -threads 2 -exit flow/compare_views.tcl 2>&1 | tee $(VIEW_COMPARE)/$$model.log || exit 1; \
-	done
+$(VIEW_COMPARE)/%/flat.lib: $(view_compare_signoff) constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
+  flow/compare_views.tcl
+	$(view_compare_session)
 
+$(VIEW_COMPARE)/%/hierarchical.lib: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
+  flow/compare_views.tcl
+	$(view_compare_session)
+
+# Run four sessions side by side, then compare what they wrote, so that every missing model is named
 .PHONY: view-compare
-view-compare: $(view_compare_models) flow/compare_views.py
-	set -o pipefail; python3 flow/compare_views.py $(view_compare_models) --arcs $(VIEW_COMPARE)/arcs.txt \
-	  | tee $(VIEW_COMPARE)/summary.txt
+view-compare: flow/compare_views.py
+	@mkdir -p $(VIEW_COMPARE)
+	status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 -k $(view_compare_models) || status=1; \
+	python3 flow/compare_views.py $(VIEW_COMPARE) $(HANDOFF) --summary $(VIEW_COMPARE)/summary.txt \
+	  --arcs $(VIEW_COMPARE)/arcs.txt || status=1; \
+	exit $$status
 
 # Outline, block placements and pin table of the top for the integration notes
 .PHONY: pin-table
