@@ -254,15 +254,62 @@ SRAM pin                           Tied to                        Purpose
 Timing model against flat timing
 --------------------------------
 
-The block's Liberty view times each partition by the partition's own timing
-model. ``make view-compare`` measures how far its arcs at the block's ports lie
-from flat timing. It writes the block's model twice from the hand-off's
-netlists and SPEF, at the slow corner in function mode and the way the views
-are written, once with the partition's slow Liberty view in each instance and
-once with the partition's netlist and SPEF, and compares the 1,634 arcs one by
-one, each by its largest table entry. The figures below are from T41 with
-P10. A negative figure means the block's view asks for less than flat timing
-(optimistic for setup), a positive one more.
+``make view-compare`` measures how far the block's timing views lie from flat
+timing at the block's ports. For each corner (slow, typ and fast) and mode
+(``func`` and ``shift``) it writes the block's timing model twice, each in an
+``sta`` session of its own and the way the views are written:
+
+===================== ==========================================================================
+Model                 Made from
+===================== ==========================================================================
+flat (F)              both final netlists of sign-off, with sign-off's parasitics of the corner
+                      and the partition's read into each instance
+hierarchical (H)      the block's netlist and its SPEF scaled for the corner, with the
+                      partition's Liberty view of that corner and mode in each instance
+===================== ==========================================================================
+
+It then reads the block's view of the same corner and mode from the hand-off
+(B), ``sarod_top_<corner>.lib`` or ``sarod_top_shift_<corner>.lib``, and
+compares every arc of B and of H with F, table entry by table entry. The
+constraints are the mode's, without ``set_driving_cell``, which
+``write_timing_model`` would count into every arc. In ``shift`` the case
+analysis on ``scan_en`` and ``test_mode`` is dropped as well, so that their
+arcs are kept. Clocks are propagated and have no source latency. The parasitics
+of the corners are the extraction at nominal capacitance with its unit
+multiplied by 1.12 at slow, 1.0 at typ and 0.88 at fast, as sign-off scales
+them.
+
+H's own clock tree paths end at each partition's clock pin. The comparison
+carries them on into the partition through the view's ``min_clock_tree_path``
+and ``max_clock_tree_path``, as ``report_clock_latency
+-include_internal_latency`` gives them in H's session. The report is made
+without derates, since the model's clock tree paths carry none. The comparison
+fails when that report does not pass through a partition or, without the
+view's paths, does not match H's own arcs.
+
+The comparison counts an arc as optimistic as follows:
+
+=========================================== =========================================
+Arc                                         Optimistic against flat when
+=========================================== =========================================
+setup or hold constraint                    smaller, at every corner
+clock to output, combinational delay,       smaller at slow and typ, larger at fast
+transition, ``max_clock_tree_path``
+``min_clock_tree_path``                     larger at slow and typ, smaller at fast
+=========================================== =========================================
+
+The check fails when an arc of B or H lies beyond the limits of the project
+checks (Project checks, section "Limits"), when an arc is in one model and not
+in the other, and when a file is missing or cannot be read. It writes the worst
+optimism and pessimism of each port group, corner, mode and model, with the
+arc that gives it, to ``build/view-compare/summary.txt``, and every arc to
+``arcs.txt`` beside it.
+
+The table gives the block view minus flat at the slow corner in function mode,
+on T41 with P10, for a block view that times each partition by the
+partition's view. Each arc counts by its largest table entry. A negative
+figure means the block's view asks for less than flat timing (optimistic for
+setup), a positive one more.
 
 ========================================== ======================= ==========================
 Ports                                      Arc                     Block view minus flat (ns)
@@ -287,10 +334,9 @@ values for a sharp edge, while flat timing charges the first gate inside the
 partition for the slow edge that the top's long input nets bring (1.93 ns at
 ``u_channel3/short_tdata[0]`` on T40, whose arcs differ most). At the slow corner,
 add 0.57 ns to the setup requirement of the block's view at the sensor inputs
-and 0.21 ns at the scan inputs. The typical and fast corners were not
-measured. The earliest clock tree path of the view is 1.838 ns, since it ends
-at the partition's clock pin, while the earliest partition register sees
-``clk`` 3.452 ns after the pin in the flat model.
+and 0.21 ns at the scan inputs. The earliest clock tree path of the view is
+1.838 ns, since it ends at the partition's clock pin, while the earliest
+partition register sees ``clk`` 3.452 ns after the pin in the flat model.
 
 What the views leave out
 ------------------------

@@ -114,7 +114,7 @@ Other targets:
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build) and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
 | `make checks` | the own checks alone, on the latest sign-off runs |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
-| `make view-compare` | the top's slow timing view in function mode against a model written the same way from the flat netlists and parasitics, arc by arc, in `build/view-compare` |
+| `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
 | `make images` | the layout pictures in runs/images |
 
 Build results go to `build/`, which a clean checkout creates.
