@@ -327,6 +327,7 @@ def main():
     parser.add_argument('handoff', help='hand-off folder with the block and partition views')
     parser.add_argument('--summary', required=True, help='file for the summary')
     parser.add_argument('--arcs', required=True, help='file for the list of arcs')
+    parser.add_argument('--sessions-failed', action='store_true', help='make could not write every model')
     arguments = parser.parse_args()
 
     items = []
@@ -335,6 +336,20 @@ def main():
         line = f'{"PASS" if ok else "FAIL"}  {name}: {detail}'
         print(line, flush=True)
         items.append(line)
+
+    # Count a model that make could not write, which may be left from an earlier run
+    item('sessions', not arguments.sessions_failed, 'make wrote every model' if not arguments.sessions_failed else
+         'make could not write every model, as its messages above say')
+
+    # Name the runs of the hand-off
+    manifest = os.path.join(arguments.handoff, 'manifest.txt')
+    runs = []
+    try:
+        with open(manifest) as file:
+            runs = [line.strip() for line in file if re.match(r'^sarod_(top|channel): run ', line)]
+        item('manifest', len(runs) == 2, f'{len(runs)} runs named in {manifest}')
+    except OSError as error:
+        item('manifest', False, str(error))
 
     # Read and compare each mode and corner
     rows = []
@@ -419,6 +434,9 @@ def main():
         entry[3] += over
     lines = [
         'Models against flat timing (F) at the top\'s ports, in ns, each arc by its worst table entry.',
+        f'Hand-off {arguments.handoff}:',
+    ] + [f'  {run}' for run in runs] + [
+        '',
         'B: the block view in the hand-off. H: the top with the partition\'s view, its clock tree paths taken',
         'on through the view\'s own.',
         '',

@@ -108,22 +108,24 @@ endef
 
 # Follow the hand-off through its manifest, which every hand-off rewrites. Naming the hand-off files themselves would
 # let this target remake the hand-off from the flow's databases.
-$(VIEW_COMPARE)/%/flat.lib: $(view_compare_signoff) constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
+$(filter %/flat.lib,$(view_compare_models)): $(VIEW_COMPARE)/%/flat.lib: $(view_compare_signoff) constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
   flow/compare_views.tcl
 	$(view_compare_session)
 
-$(VIEW_COMPARE)/%/hierarchical.lib: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
+$(filter %/hierarchical.lib,$(view_compare_models)): $(VIEW_COMPARE)/%/hierarchical.lib: $(HANDOFF)/manifest.txt constraints/sarod_top.func.sdc constraints/sarod_top.shift.sdc \
   flow/compare_views.tcl
 	$(view_compare_session)
 
 # Run four sessions side by side, then compare what they wrote, so that every missing model is named
-.PHONY: view-compare
+.PHONY: view-compare view-compare-models
+view-compare-models: $(view_compare_models)
+
 view-compare: flow/compare_views.py
 	@mkdir -p $(VIEW_COMPARE)
 	status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 -k $(view_compare_models) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 -k view-compare-models || status=1; \
 	python3 flow/compare_views.py $(VIEW_COMPARE) $(HANDOFF) --summary $(VIEW_COMPARE)/summary.txt \
-	  --arcs $(VIEW_COMPARE)/arcs.txt || status=1; \
+	  --arcs $(VIEW_COMPARE)/arcs.txt $$([ $$status = 0 ] || echo --sessions-failed) || status=1; \
 	exit $$status
 
 # Outline, block placements and pin table of the top for the integration notes
