@@ -13,7 +13,7 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
     set top_spef [setting TOP_SPEF_[string toupper $role] $top_out/parasitics/$corner.spef]
     set channel_spef [setting CHANNEL_SPEF_[string toupper $role] $channel_out/parasitics/$corner.spef]
     set sdc [file join $root constraints/sarod_top.func.sdc]
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    set libraries [list $cell_libraries/sg13g2_stdcell_$corner.lib \
                        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_corner.lib \
                        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
     foreach path [concat $libraries [list $top_netlist $channel_netlist $top_spef $channel_spef $sdc]] {

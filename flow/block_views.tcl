@@ -1,7 +1,7 @@
 # Timing views of the block from flat timing
 
 source [file join [file dirname [info script]] view_inputs.tcl]
-foreach name {VIEW_CORNER VIEW_MODE VIEW_LIB VIEW_SDF TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF WORK PDK_ROOT} {
+foreach name {VIEW_CORNER VIEW_MODE VIEW_LIB VIEW_SDF TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF WORK PDK_ROOT FLOW_HOME} {
   if {![info exists ::env($name)]} { error "block views: $name is not set" }
 }
 set corner $::env(VIEW_CORNER)
@@ -10,11 +10,12 @@ set work $::env(WORK)
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 file mkdir $work
 
-# List the corner's cell and SRAM libraries. The SRAMs have no view at -40 C, so the fast corner takes their -55 C one.
+# List the corner's cell and SRAM libraries, the cells' from the flow's platform as the flow and sign-off read them.
+# The SRAMs have no view at -40 C, so the fast corner takes their -55 C one.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_corners {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $kit_corners $corner] cell_corner sram_corner
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

@@ -120,7 +120,7 @@ if {[info exists ::env(CHECK_VIEWS_SESSION)]} {
   }
 
   # Read the kit's Liberty views and the hand-off's at this corner
-  load_kit $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
+  load_kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
   load_kit $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib read_liberty
   foreach name $abstracts {
     set view ${name}_$suffix.lib
@@ -226,7 +226,7 @@ if {[info exists ::env(CHECK_VIEWS_DELAYS)]} {
   puts "session $::env(CHECK_VIEWS_DELAYS): $delays on [join $netlists { and }] at the $corner corner"
 
   # Read the kit's libraries, the netlists and the level
-  load_kit $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
+  load_kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib read_liberty
   foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     load_kit $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib read_liberty
   }

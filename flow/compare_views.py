@@ -14,6 +14,12 @@ CORNERS = {'slow': (1.08, 125.0), 'typ': (1.2, 25.0), 'fast': (1.32, -40.0)}
 MODES = ('func', 'shift')
 OPTIMISM_LIMIT = 0.020
 PESSIMISM_LIMIT = 0.100
+
+# The partition's views are written with the latest edge of the input budget for setup and the earliest for hold,
+# and the top may deliver any edge between them. The partition's first stage spends up to 0.175 ns more at the
+# latest edge than at an ideal one at the slow corner (P10's database), so the hierarchical model may be pessimistic
+# by up to that much where the top's edge is sharp.
+HIERARCHICAL_PESSIMISM_LIMIT = 0.200
 TIME_UNITS = {'1ns': 1.0, '100ps': 0.1, '10ps': 0.01, '1ps': 0.001}
 CLOCK_TREE = ('min_clock_tree_path', 'max_clock_tree_path')
 
@@ -292,7 +298,7 @@ def compose(hierarchical, reports, view, path):
     return result, notes
 
 
-def compare(model, flat, corner):
+def compare(model, flat, corner, pessimism_limit=PESSIMISM_LIMIT):
     rows = []
     problems = []
     for role, own, other in (('in the model alone', model, flat), ('in flat timing alone', flat, model)):
@@ -311,7 +317,7 @@ def compare(model, flat, corner):
         sign = 1 if smaller_is_optimistic(kind, table, corner) else -1
         optimism = [sign * (f - m) for m, f in zip(model_values, flat_values)]
         worst_optimism, worst_pessimism = max(0.0, max(optimism)), max(0.0, -min(optimism))
-        over = worst_optimism > OPTIMISM_LIMIT or worst_pessimism > PESSIMISM_LIMIT
+        over = worst_optimism > OPTIMISM_LIMIT or worst_pessimism > pessimism_limit
         rows.append((port_group(pin, kind), pin, related, kind, table, max(model_values), max(flat_values),
                      worst_optimism, worst_pessimism, over))
     over = [row for row in rows if row[-1]]
@@ -397,7 +403,8 @@ def main():
                 if flat is None:
                     item(f'{label}/{mode}/{corner}', False, 'no flat model to compare with')
                     continue
-                compared, problems = compare(model, flat, corner)
+                compared, problems = compare(model, flat, corner,
+                                             HIERARCHICAL_PESSIMISM_LIMIT if label == "H" else PESSIMISM_LIMIT)
                 for row in compared:
                     rows.append((row[0], corner, mode, label) + row[1:])
                 detail = f'{len(compared)} arcs'
@@ -443,8 +450,9 @@ def main():
         'A setup or hold constraint smaller than flat is optimistic. At slow and typ a delay or transition',
         '(clock to output, combinational, max_clock_tree_path) smaller than flat is optimistic, at fast a',
         'larger one. A min_clock_tree_path larger than flat is optimistic at slow and typ, a smaller one at fast.',
-        f'An arc fails beyond {OPTIMISM_LIMIT * 1000:.0f} ps of optimism or {PESSIMISM_LIMIT * 1000:.0f} ps of '
-        f'pessimism.',
+        f'An arc fails beyond {OPTIMISM_LIMIT * 1000:.0f} ps of optimism, or beyond {PESSIMISM_LIMIT * 1000:.0f} ps of '
+        f'pessimism in B and {HIERARCHICAL_PESSIMISM_LIMIT * 1000:.0f} ps in H, whose partition views carry the',
+        'whole input transition budget.',
         '',
         f'{"Ports":<20} {"Corner":<6} {"Mode":<5} {"Model":<5} {"Arcs":>5} {"Optimism":>9}  {"at":<52} '
         f'{"Pessimism":>9}  {"at":<52} {"Beyond":>6}',
