@@ -17,22 +17,54 @@ Views
 -----
 
 ``make`` writes the views into ``build/handoff`` from the final databases of
-both levels and then reads every one of them back into OpenROAD. The build
-fails when a view is missing or cannot be read. ``manifest.txt`` in the same
+both levels and then reads every one of them back, the delay files into
+OpenSTA on the netlists that they annotate and the rest into OpenROAD. It also
+counts the instances of each ``.pg.v`` netlist by master against the final
+database. The build fails when a view is missing, cannot be read or does not
+match. ``manifest.txt`` in the same
 folder names the run and database of each file and marks the views that rest
 on an estimate.
 
-=========================== ==========================================================================
-File                        Contents
-=========================== ==========================================================================
-``sarod_top.gds``           layout with fill, the partitions and SRAMs merged in
-``sarod_top.lef``           abstract of the block
-``sarod_top_<corner>.lib``  timing model of the block at ``slow``, ``typ`` and ``fast``
-``sarod_top.v``             netlist, and ``sarod_top.pg.v`` with supply pins
-``sarod_top.spef``          parasitics of the block's own nets
-``sarod_top.func.sdc``      constraints in function, and ``sarod_top.shift.sdc`` in scan shift
-``sarod_channel.*``         abstract, timing models, netlists and parasitics of the partition
-=========================== ==========================================================================
+================================= ====================================================================
+File                              Contents
+================================= ====================================================================
+``sarod_top.gds``                 layout with fill, the partitions and SRAMs merged in
+``sarod_top.lef``                 abstract of the block, with antenna gate and diffusion areas on
+                                  every signal pin
+``sarod_top_<corner>.lib``        timing model in function at ``slow``, ``typ`` and ``fast``
+``sarod_top_shift_<corner>.lib``  timing model in shift and capture, with the arcs of ``scan_en``
+                                  and ``test_mode``
+``sarod_top_<corner>.sdf``        delays of every cell and net of the block and its partitions, at
+                                  ``slow`` and ``fast``
+``sarod_top.v``                   netlist, and ``sarod_top.pg.v`` with supply pins and every cell
+                                  that holds devices
+``sarod_top.spef``                parasitics of the block's own nets at nominal capacitance
+``sarod_top.func.sdc``            constraints in function, and ``sarod_top.shift.sdc`` in scan shift
+``sarod_channel.*``               the same views of the partition
+================================= ====================================================================
+
+The block's timing models and delays are written from flat timing, with the
+partition's netlist and parasitics in each of its four instances, so their
+clock tree paths end at the registers inside the partitions. Each corner reads
+the extraction with its capacitance scaled as sign-off scales it, by 1.12 at
+``slow``, 1.0 at ``typ`` and 0.88 at ``fast``. Apply the same scale if you
+time the block from its netlist and SPEF. Every Liberty view declares ``VDD``
+and ``VSS`` as supply pin groups and relates every signal pin to them.
+
+The two kinds of timing model differ in the test controls. Use the function
+model for function and the shift model for scan.
+
+========================== ================================ ================================================
+Model                      ``scan_en``                      ``test_mode``
+========================== ================================ ================================================
+``sarod_top_<corner>``     held at 0, no arcs               held at 0, no arcs
+``sarod_top_shift_<...>``  setup and hold to ``clk``, for   setup and hold to ``clk``, for its paths to the
+                           its paths to every scan flop     reset bypass and the SRAM selects
+                           and clock gate
+========================== ================================ ================================================
+
+No model has arcs on the pins that the logic ignores or holds at 0
+(``sensor<n>_*_tdata[15:12]``, ``reg_addr[1:0]``, ``merged<n>_tdata[23:20]``).
 
 The partition's views are needed only when you time the block from its
 netlist. The netlist of the block instantiates ``sarod_channel`` four times
@@ -341,20 +373,17 @@ partition register sees ``clk`` 3.452 ns after the pin in the flat model.
 What the views leave out
 ------------------------
 
-- The Liberty views have no power figures. They declare ``VDD`` and ``VSS``
-  as plain inputs without ``pg_pin`` groups.
-- The Liberty views are written from the function constraints alone. They have
-  no arcs for shift, none on ``scan_en`` and ``test_mode``, and none on the
-  pins that the logic ignores or holds at 0 (``sensor<n>_*_tdata[15:12]``,
-  ``reg_addr[1:0]``, ``merged<n>_tdata[23:20]``).
-- The arcs carry neither the port budgets nor the 5% derates, and the setup
-  and hold arcs are single values that do not follow the input slew.
-- Both levels' parasitics come from the kit's single OpenRCX model, which
-  has no slow or fast variant, and are used at every corner. So the slow and
-  fast Liberty views are estimates.
+- The Liberty views have no power figures.
+- The arcs carry neither the port budgets nor the 5% derates. The block's
+  setup and hold arcs are single values for an ideal edge at its inputs and do
+  not follow the input slew, so add the edge that your driver gives.
+- Both levels' parasitics come from the kit's single OpenRCX model at nominal
+  capacitance, scaled by corner as sign-off scales it. So the slow and fast
+  views are estimates.
 - The fast views pair standard cells at 1.32 V and -40 C with SRAMs at 1.32 V
   and -55 C, the kit's nearest SRAM view.
-- The netlists leave out fill and decap cells, which have no signal pins. An
-  LVS run against the GDS must be told to pass them by.
-- There is no SDF, no power intent file and no current or IR view for your
-  own analysis. The supply figures above are the only ones.
+- The netlists without supply pins leave out fill and decap cells, which have
+  no signal pins. The ``.pg.v`` netlists keep every cell that holds devices
+  and leave out only fill cells, which hold none.
+- There is no power intent file and no current or IR view for your own
+  analysis. The supply figures above are the only ones.
