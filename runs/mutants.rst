@@ -9,8 +9,10 @@ described below is left out of the figures that bind there.
 ========= ================================= ========= ========= =====================================================
 Level     Benches                           All       Control   Run
 ========= ================================= ========= ========= =====================================================
-top       ``sarod_tb``, nine runs           28 of 30  14 of 20  ``signoff run signoff/sarod_top.toml --only mutants``,
-                                                                21 December 2026
+top       ``sarod_tb``, ten runs            29 of 30  14 of 20  ``signoff run signoff/sarod_top.toml --only mutants``
+                                                                in CI on a clean clone of commit ``3edb992``,
+                                                                22 December 2026
+top       ``sarod_tb``, nine runs           28 of 30  14 of 20  the same, 21 December 2026
 partition ``sarod_tb`` and the partition    28 of 30  16 of 20  ``signoff run signoff/sarod_channel.toml --only
           bench                                                 mutants``, 21 December 2026
 partition ``sarod_tb`` alone                26 of 30  15 of 20  the same, on a copy of the partition's configuration
@@ -20,9 +22,8 @@ partition ``sarod_tb`` alone                26 of 30  15 of 20  the same, on a c
 
 The top has no extra bench, so its figures are the same either way. Its
 control survivors (93, 98, 100, 103, 107 and 108) are those of the earlier
-draws. The bench has had a tenth run, ``test_mode_stats``, since these
-figures were taken, and the mutants check has not been run with it (see
-"Test mode").
+draws. With the tenth run, ``test_mode_stats`` (see "Test mode"), mutant 16
+is caught and 15 is the only survivor of the 30.
 
 At the partition the bench first caught 25 of 30, because every framing error
 of the ``malformed`` run had landed with the write-behind buffer empty. One
@@ -120,8 +121,8 @@ nine runs passed:
 
 The run failed in the same way on the mutants check's mutated top with
 ``+signoff_mutant=16``, and passed there with no mutant and with mutant
-15. On the unchanged RTL it passes. The mutants check itself was not run after
-the run was added, so the figures above still count 16 as a survivor.
+15. On the unchanged RTL it passes. The mutants check in CI on commit
+``3edb992`` then counted 16 as caught, with 29 of 30 and 14 of 20.
 
 The top's bench had nine runs, which took 18.9 s of simulation together in
 ``signoff run signoff/sarod_top.toml --only lock,design,bench`` on 21 December
