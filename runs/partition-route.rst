@@ -484,3 +484,41 @@ own bench alone toward mutants:
 
 With the top's bench alone the mutants caught are 26 of 30 (86.7%) and 15 of
 20 in control (75%), against 26 and 14 required.
+
+P14: the partition from an empty build
+--------------------------------------
+
+P14 is the partition of ``make -j2 signoff SIGNOFF_ARGS=--record
+TOP_SIGNOFF_JOBS=4`` on a fresh clone of commit ``3edb992`` with an empty
+``build/`` (06:08 to 09:17 for the flow, whole run from 09:17 to about 10:00
+beside the top's build). Its constraints load every input with 0.25 pF, so
+that its ``sg13g2_buf_4`` driver gives the shared input transition of the
+plan's "Partition input transitions", and its views are written per corner
+and mode with that budget and sign-off's scaled parasitics. The route stage
+took five antenna rounds for one clock leaf net into a spare flop
+(``clknet_5_28__leaf_clk_regs`` at ``spare_18_flop/CLK``, 294.6 against 200
+on Metal2), and the partition's ECO cleared it.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 216 s
+   PASS  antenna      1 of 1 items passed, 239 s
+   PASS  lvs          10 of 10 items passed, 2147 s
+   PASS  drc          3 of 3 items passed, 2469 s
+   PASS  mutants      2 of 2 items passed, 2596 s
+   figures: ... power_mw=47.19 period_ns=9.8 setup_slack_ns=0.13017 hold_slack_ns=0.04714 ...
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in the clone, and ``--record`` wrote
+runs/signoff.csv, whose partition rows now hold P14's figures.
+
+========================= ============ ============
+Figure                    P10          P14
+========================= ============ ============
+setup WNS (ns)            +0.121       +0.130
+hold WNS (ns)             +0.057       +0.047
+power (mW)                47.42        47.19
+cell area (um2)           570,371      569,586
+========================= ============ ============
+
+The partition's release run (``--release``) was not run on P14.

@@ -572,6 +572,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 10,783
      - 180,128
+   * - P14
+     - ``sarod_channel``
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit ``3edb992`` with an empty ``build/``: the whole partition flow with the shared input transitions, views per corner and mode, whole run SIGNOFF PASS
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - not counted
+     - 569,586
+   * - T42
+     - ``sarod_top``
+     - the same run, on P14's views: placement, tree, repair and global route reached when recorded; detailed route, ECO and sign-off not finished
+     - -0.83 after the repair stage
+     - -0.83
+     - +0.10
+     - 10,196 (global route), 7,255 (repair stage)
+     - not reached
+     - not counted
+     - not counted
 
 Records:
 

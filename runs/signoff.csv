@@ -1,19 +1,19 @@
 name,figure,value
 sarod_channel,bench_latency_cycles,30
 sarod_channel,bench_pixels_per_cycle,1
-sarod_channel,cell_area_um2,570371
+sarod_channel,cell_area_um2,569586
 sarod_channel,core_area_um2,2.58009e+06
 sarod_channel,die_area_um2,2.63021e+06
 sarod_channel,excepted_endpoints,9456
 sarod_channel,exceptions,7
-sarod_channel,hold_slack_ns,0.056781
+sarod_channel,hold_slack_ns,0.04714
 sarod_channel,max_delays_ns,9.8
 sarod_channel,period_ns,9.8
-sarod_channel,power_mw,47.4205
-sarod_channel,setup_slack_ns,0.120854
+sarod_channel,power_mw,47.1899
+sarod_channel,setup_slack_ns,0.130171
 sarod_channel,synth_cells,24946
-sarod_channel,timed_endpoints,33887
-sarod_channel,wire_length_um,1.35457e+06
+sarod_channel,timed_endpoints,33893
+sarod_channel,wire_length_um,1.34891e+06
 sarod_top,bench_latency_cycles,30
 sarod_top,bench_pixels_per_cycle,1
 sarod_top,cell_area_um2,180128

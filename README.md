@@ -26,8 +26,9 @@ that sign-off uses, the block's views come from flat timing, the abstracts
 carry antenna areas, the supply-pin netlists keep every cell with devices,
 both levels have SDF, and `make view-compare` covers every corner and mode.
 A run of `make -j2 signoff` on a fresh clone of `3edb992` with an empty
-`build/` rebuilt the partition (P14) and had reached the top's routing (T42)
-when this record was written ([runs/runs.rst](runs/runs.rst)). The figures
+`build/` rebuilt the partition and gave `SIGNOFF PASS` for it (P14, setup
++0.130 ns, hold +0.047 ns), and had reached the top's routing (T42) when this
+record was written ([runs/runs.rst](runs/runs.rst)). The figures
 below are release 1.0's unless a row names P14.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
