@@ -112,7 +112,7 @@ views: $(channel_views) $(channel_extra_views)
 
 # Top, placed from the partition's views
 top_results = $(call results,sarod_top)
-$(eval $(call LEVEL,sarod_top,$(call design_files,design.json) flow/sarod_top/synth_canonicalize.tcl,$(channel_views),flow/sarod_top/global_place.tcl flow/sarod_top/pre_resize.tcl flow/sarod_top/post_resize.tcl flow/sarod_top/layer_rc.tcl))
+$(eval $(call LEVEL,sarod_top,$(call design_files,design.json) flow/sarod_top/synth_canonicalize.tcl,$(channel_views),flow/sarod_top/global_place.tcl flow/sarod_top/pre_resize.tcl flow/sarod_top/post_resize.tcl flow/sarod_top/partition_inputs.tcl flow/sarod_top/layer_rc.tcl))
 top-synth: $(top_results)/1_synth.odb
 top-floorplan: $(top_results)/2_floorplan.odb
 top-place: $(top_results)/3_place.odb

@@ -13,7 +13,7 @@ $(top_results)/4_1_cts.odb: $(top_results)/3_place.odb $(call content,$(top_back
 
 # Repair on the parasitics of a global route, with the trunk held, saved as the tree stage's database
 top_route_files = flow/fastroute.tcl flow/sarod_top/route_layers.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/post_route.tcl
-$(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl flow/sarod_top/legalize_repair.tcl $(top_route_files))
+$(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/partition_inputs.tcl $(top_route_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/repair_routed.tcl RUN_LOG_NAME_STEM=4_2_repair
 top-cts: $(top_results)/4_cts.odb
 
@@ -30,7 +30,7 @@ $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
 # spread: far clock sinks moved to near leaves, slew, capacitance, setup and hold repair with the trunk held, the
 # spare groups, and the whole top routed again. Each later round repairs what the wires of the round before show.
 # After two, one SRAM data pin was still 0.9 ps over its slew limit (T39).
-top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
+top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/partition_inputs.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
   flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl flow/top.mk
 TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2
 $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))

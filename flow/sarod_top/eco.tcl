@@ -142,29 +142,9 @@ puts "eco: [llength $freed_cells] corridor repeaters off the partitions freed fo
 
 # Put a buffer beside each partition input whose edge is over the partition's limit, so that the last wire before
 # the pin is short. Repair stops on such a net where it also feeds a held corridor repeater ([ERROR RSZ-3006] on
-# net5540, into u_channel3/cfg_data[4] and corridor_u_channel1_357, on T41's database). The report is read with
-# scan_en and test_mode free, as below.
-sta::redirect_string_begin
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_check_types -max_slew -violators
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set violations [sta::redirect_string_end]
-set pin_buffers 0
-foreach line [split $violations \n] {
-  if {![regexp {^(u_channel\d)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> partition pin_name]} continue
-  set iterm [[$block findInst $partition] findITerm $pin_name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set name partition_input$pin_buffers
-  set pin [get_pins $partition/$pin_name]
-  if {[llength $pin] != 1} { error "eco: no single pin $partition/$pin_name for the report's line '$line'" }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name $name -net_name ${name}_out -location [list $x $y]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match $name* [[$driver getInst] getName]]} { error "eco: no buffer put before $partition/$pin_name" }
-  incr pin_buffers
-}
+# net5540, into u_channel3/cfg_data[4] and corridor_u_channel1_357, on T41's database).
+source $::env(SAROD_ROOT)/flow/sarod_top/partition_inputs.tcl
+set pin_buffers [::buffer_partition_inputs partition_input]
 puts "eco: $pin_buffers buffers put beside partition inputs over their transition limit"
 
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters

@@ -31,6 +31,11 @@ if {[llength $repeaters]} {
 source $::env(SAROD_ROOT)/flow/sarod_top/legalize_repair.tcl
 set masters [::cell_masters]
 
+# Put a buffer beside each partition input over its limit on the global route, ahead of repair, which would buffer
+# such a net along a straight line over the partitions (T42)
+source $::env(SAROD_ROOT)/flow/sarod_top/partition_inputs.tcl
+puts "repair: [::buffer_partition_inputs partition_edge] buffers put beside partition inputs over their transition limit"
+
 # Repair slew, capacitance and fanout, then setup and hold at both corners, on the routed nets' own layers.
 # The trunk's nets are dont_touch and the trees' nets are clock nets, which repair leaves alone. The nets steered
 # over the south partitions are held out of slew and setup repair. No site lies on their line between the row
