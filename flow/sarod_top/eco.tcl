@@ -343,6 +343,8 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # Count the nets that reach a new or moved cell, then drop every net's wires and route the whole top again on
 # its guides. Routed again alone, those nets drew the router into the trees' rule-bound nets, one of which it left
 # open with narrow TopMetal1 (clock_trunk_5_out, T36), with or without the rules.
+# The global route keeps the overflow that the routing stage allowed, as that stage does: without -allow_congestion
+# it stopped T43's first round ([ERROR GRT-0232]), and with it detailed routing ended with no violation.
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -359,7 +361,7 @@ foreach net [$block getNets] {
   incr dropped
 }
 puts "eco: [dict size $nets] nets changed, the wires of all $dropped routed nets dropped"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 
 # Route the changed nets, then repair the antennas that the new routes break. The trunk's nets stay dont_touch
 # unless one of them breaks the ratio, so that antenna repair adds no diode to them (T25). Note that the router still
