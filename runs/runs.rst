@@ -584,11 +584,21 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 569,586
    * - T42
      - ``sarod_top``
-     - the same run, on P14's views: placement, tree, repair and global route reached when recorded; detailed route, ECO and sign-off not finished
-     - -0.83 after the repair stage
-     - -0.83
-     - +0.10
+     - the same run, on P14's views: detailed route with no violation in 1 h 58 min; ended by the session's stop in the first ECO round; placement repair had buffered the nets into partition inputs over the partitions
+     - -3.71 before the first ECO round
+     - -522.80
+     - -0.19
      - 10,196 (global route), 7,255 (repair stage)
+     - not reached
+     - not counted
+     - not counted
+   * - T43
+     - ``sarod_top``
+     - the top from placement in T42's folder, on P14's views, with the flow of ``64100cd`` (nets into partition inputs held out of placement repair, pin buffers at the repair stage) and of ``c03d164`` (ECO's global route allows the routing stage's overflow); stopped in the first ECO round on DRT-0352
+     - -1.09 before the first ECO round
+     - -6.78
+     - -0.13
+     - 1,570 (global route), 2,171 (repair stage)
      - not reached
      - not counted
      - not counted

@@ -27,9 +27,11 @@ carry antenna areas, the supply-pin netlists keep every cell with devices,
 both levels have SDF, and `make view-compare` covers every corner and mode.
 A run of `make -j2 signoff` on a fresh clone of `3edb992` with an empty
 `build/` rebuilt the partition and gave `SIGNOFF PASS` for it (P14, setup
-+0.130 ns, hold +0.047 ns), and had reached the top's routing (T42) when this
-record was written ([runs/runs.rst](runs/runs.rst)). The figures
-below are release 1.0's unless a row names P14.
++0.130 ns, hold +0.047 ns); its top (T42) routed but was far off timing, and
+was ended in its first ECO round. The top's flow has changed since (commits
+`64100cd` and `c03d164`), and its rerun on P14 (T43) stopped in its first ECO
+round ([runs/runs.rst](runs/runs.rst)). The figures below are release 1.0's
+unless a row names P14.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
 
@@ -152,15 +154,23 @@ Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
 items remain open:
 
 - Release 1.1 is not built to sign-off. P14, the partition of the run from an
-  empty `build/`, and T42, its top, are recorded in runs/ as far as they got.
-  The top's release run, `make view-compare` on the new views and the
-  stricter antenna deck on the new GDS have not been run.
-- The top's global route of the run from an empty `build/` is far more
-  congested than T41's (10,196 overflow against 1,589, T42), and so is its
-  repair stage's own global route (7,255, against 1,174 in T35). Placement
-  repair put 534 buffers into 248 nets on 225 slew violations, most of which
-  the partition pins' new transition limit likely brings, but the congestion
-  map has not been read yet.
+  empty `build/`, and T42 and T43, its tops, are recorded in runs/ as far as
+  they got. The top's sign-off on the new flow, its release run,
+  `make view-compare` on the new views and the stricter antenna deck on the
+  new GDS have not been run.
+- The top's ECO stops in its first round on T43 with
+  `[ERROR DRT-0352] Input route guides are congested`, in the detailed route
+  after its first antenna repair, whose incremental global route marks the
+  guides congested. The ECO's antenna loop does not yet allow the routing
+  stage's overflow as its first global route now does (T43).
+- T42's congestion (global route overflow 10,196 against 1,589 in T41) came
+  from placement repair buffering the nets into partition inputs over the
+  partitions. With those nets held out of placement repair and buffered at
+  the pins at the repair stage, T43 overflowed by 1,570, and its first ECO
+  round read -1.09 ns before repair against -1.31 ns in T41's
+  ([runs/top-route.rst](runs/top-route.rst)). T43's repair stage still ended
+  at -0.37 ns at one endpoint, and its own global route overflowed by 2,171
+  (1,174 in T35).
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
   (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
 - The partition has 67% more cells than planned, so the die is
