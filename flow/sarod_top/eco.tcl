@@ -366,6 +366,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Route the changed nets, then repair the antennas that the new routes break. The trunk's nets stay dont_touch
 # unless one of them breaks the ratio, so that antenna repair adds no diode to them (T25). Note that the router still
 # took one trunk net up again in T36 and left it open (clock_trunk_5_out).
+# Antenna repair routes globally again, and keeps the overflow allowed as well: without it, the detailed route after
+# it stopped T43's first round ([ERROR DRT-0352] Input route guides are congested).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -377,7 +379,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     }
   }
   puts "eco: antenna round $round, [llength $freed] dont_touch nets freed for diodes"
-  repair_antennas
+  repair_antennas -allow_congestion
   foreach net $freed { $net setDoNotTouch 1 }
   detailed_route {*}$route_args
 }
