@@ -594,7 +594,7 @@ so. Cells are placed standard cells, area is standard-cell area.
      - not counted
    * - T43
      - ``sarod_top``
-     - the top from placement in T42's folder, on P14's views, with the flow of ``64100cd`` (nets into partition inputs held out of placement repair, pin buffers at the repair stage) and of ``c03d164`` (ECO's global route allows the routing stage's overflow); stopped in the first ECO round on DRT-0352
+     - the top from placement in T42's folder, on P14's views, with the flow of ``64100cd`` (nets into partition inputs held out of placement repair, pin buffers at the repair stage) and of ``c03d164`` (ECO's global route allows the routing stage's overflow) and ``913c43d`` (so does its antenna repair); first ECO round not finished when recorded
      - -1.09 before the first ECO round
      - -6.78
      - -0.13

@@ -29,8 +29,9 @@ A run of `make -j2 signoff` on a fresh clone of `3edb992` with an empty
 `build/` rebuilt the partition and gave `SIGNOFF PASS` for it (P14, setup
 +0.130 ns, hold +0.047 ns); its top (T42) routed but was far off timing, and
 was ended in its first ECO round. The top's flow has changed since (commits
-`64100cd` and `c03d164`), and its rerun on P14 (T43) stopped in its first ECO
-round ([runs/runs.rst](runs/runs.rst)). The figures below are release 1.0's
+`64100cd`, `c03d164` and `913c43d`), and its rerun on P14 (T43) had not
+finished its first ECO round when this was written
+([runs/runs.rst](runs/runs.rst)). The figures below are release 1.0's
 unless a row names P14.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
@@ -158,11 +159,12 @@ items remain open:
   they got. The top's sign-off on the new flow, its release run,
   `make view-compare` on the new views and the stricter antenna deck on the
   new GDS have not been run.
-- The top's ECO stops in its first round on T43 with
-  `[ERROR DRT-0352] Input route guides are congested`, in the detailed route
-  after its first antenna repair, whose incremental global route marks the
-  guides congested. The ECO's antenna loop does not yet allow the routing
-  stage's overflow as its first global route now does (T43).
+- The top's ECO stopped in its first round on T43, first on
+  `[ERROR GRT-0232]` in its global route and then on `[ERROR DRT-0352]` in
+  the detailed route after its antenna repair. Both now keep the routing
+  stage's allowance for overflow (commits `c03d164` and `913c43d`); with
+  them, T43's first round was still routing when this was written, so no
+  ECO round of the new flow has finished yet.
 - T42's congestion (global route overflow 10,196 against 1,589 in T41) came
   from placement repair buffering the nets into partition inputs over the
   partitions. With those nets held out of placement repair and buffered at
