@@ -205,10 +205,12 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - One input transition for each corner, shared by both levels and
        derived in the plan ("Partition input transitions"). The partition
        is constrained with it, its views are written with its earliest and
-       latest edge and carry the latest as ``max_transition``, and the top's
-       ECO puts a buffer beside each partition input over that limit.
+       latest edge and carry the latest as ``max_transition``. The top holds
+       the nets into partition inputs out of placement repair, which had
+       buffered them over the partitions (T42), and its repair stage and ECO
+       put a buffer beside each partition input over that limit (T43).
      - ``make view-compare`` and the top's sign-off run (electrical check at
-       the partition pins), P14 and T42
+       the partition pins), P14 and release 1.1's top, not yet run
    * - H2
      - The views were written from the extraction at nominal capacitance,
        while sign-off and flat timing scale it by 1.12 at the slow corner
@@ -217,7 +219,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - Each corner's views and delays read the extraction with the corner's
        scale, as sign-off scales it. The manifest says so.
      - ``make view-compare``, whose flat reference reads sign-off's own
-       parasitics, P14 and T42
+       parasitics, P14 and release 1.1's top, not yet run
    * - H3
      - The block's view gave 1.838 ns as its earliest clock tree path, the
        partitions' clock pins, against 3.452 ns to the earliest register in
@@ -225,7 +227,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - minor
      - The block's views are written from flat timing of both netlists, so
        their clock tree paths end at the registers.
-     - ``make view-compare``, T42
+     - ``make view-compare``, release 1.1's run, not yet run
    * - H4
      - The views had no arcs on ``scan_en`` and ``test_mode`` and no shift
        mode.
@@ -234,13 +236,13 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        ``test_mode`` free of case analysis and timed from ``clk``, beside
        the function views. The integration notes list which view carries
        which arcs.
-     - ``make handoff`` (views check) and ``make view-compare``, T42
+     - ``make handoff`` (views check) and ``make view-compare``, release 1.1's run, not yet run
    * - H5
      - The Liberty views declared ``VDD`` and ``VSS`` as plain inputs.
      - minor
      - Supply pin groups with voltage maps, and related power and ground pins
        on every signal pin.
-     - ``make handoff`` (views check), T42
+     - ``make handoff`` (views check), release 1.1's run, not yet run
    * - H6
      - Neither abstract carried ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``,
        so the top's antenna check could not see the gates inside a partition.
@@ -251,7 +253,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        pins and 52 violating nets with those diodes removed, so the diodes
        stay.
      - ``flow/partition_diodes.tcl`` on T41, the top's sign-off antenna
-       check, T42
+       check, release 1.1's run, not yet run
    * - H7
      - The kit's antenna deck without its diode credit marked
        ``scan_in[47]`` into ``hold6135`` at 202.6 against 200 on T41's
@@ -259,19 +261,19 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - minor
      - The top's ECO puts a diode beside every gate that an input port
        reaches more than 30 um from the port.
-     - the stricter deck run by hand on T42's filled GDS
+     - the stricter deck run by hand on release 1.1's filled GDS, not yet run
    * - H8
      - The supply-pin netlists left out the decap cells, which hold devices.
      - serious
      - The ``.pg.v`` netlists keep every cell with devices and leave out
        only fill cells, which hold none in the kit's cell netlist.
-     - ``make handoff`` (``flow/check_netlists.py`` on both levels), T42
+     - ``make handoff`` (``flow/check_netlists.py`` on both levels), release 1.1's run, not yet run
    * - H9
      - There was no SDF for gate-level simulation.
      - minor
      - SDF of each level at the slow and fast corners, from the scaled
        parasitics.
-     - ``make handoff`` (views check reads each back), T42
+     - ``make handoff`` (views check reads each back), release 1.1's run, not yet run
    * - H10
      - The records said "from a clean checkout (with ``build/`` kept)",
        while the run had redone only the ECO rounds.
