@@ -43,9 +43,10 @@ bench:
 mutants:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only mutants || exit 1; done
 
-# Full sign-off of every level, then the own checks, carrying on past a failure. With make -j2 the partition's run
-# goes beside the top's build. The top's run reads the partition's report, so it comes last, alone, since the drc
-# check holds most of the memory and T20 ran out of it at -j 6.
+# Full sign-off of every level, then the hand-off views and the own checks, whose view comparison reads the views,
+# carrying on past a failure. With make -j2 the partition's run goes beside the top's build. The top's run reads the
+# partition's report, so it comes last, alone, since the drc check holds most of the memory and T20 ran out of it at
+# -j 6.
 SIGNOFF_ARGS =
 CHANNEL_SIGNOFF_JOBS = 6
 TOP_SIGNOFF_JOBS = 3
@@ -59,6 +60,7 @@ top-signoff: $(top_results)/6_filled.gds channel-signoff
 	signoff run signoff/sarod_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/sarod_top
 signoff: top-signoff
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) checks || status=1; \
 	for level in $(LEVELS); do \
 	  echo "$$level: signoff exit status $$(cat $(SIGNOFF_STATUS)/$$level)"; \

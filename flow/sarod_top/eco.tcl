@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted parasitics with the capacitance of each corner scaled as sign-off scales it
 set spef_path $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
@@ -166,7 +167,11 @@ foreach net [$block getNets] {
     }
   }
 }
-repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# Skip repair_design in the last round, whose new nets no later round would read extracted. Its wire repeaters of
+# T44's third round left a buf_2 driving 729 fF over 2 mm of routed wire, against the Steiner tree that it sized for.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 foreach net $load_held { $net setDoNotTouch 0 }
 puts "eco: [llength $load_held] nets into held cells kept out of repair_design"
 
@@ -187,11 +192,39 @@ foreach line [split $violations \n] {
   set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst eq "NULL"} { error "eco: no instance $inst_name for the report's line '$line'" }
   set net [[$inst findITerm $pin_name] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [dict exists $sized [$net getName]]} continue
+  if {[dict exists $sized $inst_name/$pin_name] || [dict exists $sized [$net getName]]} continue
+  dict set sized $inst_name/$pin_name 1
   dict set sized [$net getName] 1
+  set driver [$net getFirstOutput]
+  set name eco_driver[dict size $sized]
+  while {[$block findInst $name] ne "NULL"} { append name _1 }
+
+  # Buffer a net from an input port at the port. test_mode ran 2 mm to the partitions' pin buffers at 3.1 ns (T44),
+  # since the function constraints hold it constant and repair_design passed it over.
+  if {$driver eq "NULL"} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq "" || [$port getIoType] ne "INPUT" || [$net isDoNotTouch]} {
+      puts "eco: $inst_name/$pin_name stays over its limit on [$net getName], which has no driver to size"
+      continue
+    }
+    set box [$port getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "eco: a buf_16 put behind port [$port getName] for $inst_name/$pin_name"
+    continue
+  }
   set driver_inst [$driver getInst]
   set master [[$driver_inst getMaster] getName]
+
+  # Buffer a net from an SRAM output beside the SRAM's pin, since the macro cannot be sized. Three data outputs of
+  # the ghost SRAM drove about 250 um to their loads at up to 71 fF, over the pin's 64 fF (T44).
+  if {[[$driver_inst getMaster] isBlock] && $master ne "sarod_channel" && ![$net isDoNotTouch]} {
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "eco: a buf_4 put beside [$driver_inst getName]/[[$driver getMTerm] getName] for $inst_name/$pin_name"
+    continue
+  }
   if {[[$driver_inst getMaster] isBlock] || [$driver_inst isDoNotTouch] || [$net isDoNotTouch] || $master eq "sg13g2_buf_16"} {
     puts "eco: $inst_name/$pin_name stays over its limit behind [$driver_inst getName] ($master)"
   } elseif {[string match sg13g2_buf_* $master]} {
@@ -199,9 +232,6 @@ foreach line [split $violations \n] {
     puts "eco: [$driver_inst getName] sized from $master to sg13g2_buf_16 for $inst_name/$pin_name"
   } else {
     lassign [$driver_inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set name eco_driver[dict size $sized]
-    while {[$block findInst $name] ne "NULL"} { append name _1 }
     insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     puts "eco: a buf_16 put behind [$driver_inst getName] ($master) for $inst_name/$pin_name"
@@ -248,11 +278,93 @@ foreach net $held_nets {
 }
 puts "eco: $delayed delay cells at flops behind partition outputs and held repeaters"
 
+# Put delay cells at the flops that the input ports reach, until each has the hold margin against the register that
+# sign-off and the flat timing check take as the reference. This session takes the register nearest the mean arrival
+# of the top's registers over both corners, sign-off the one nearest it at each corner alone, and flat timing the one
+# nearest the mean of every register, most of them in the partitions. At the fast corner sign-off's register was
+# clocked 0.137 ns earlier, and scan_in[54] missed hold by 0.011 ns there where this session read +0.125 ns. Flat
+# timing's register was clocked 0.70 ns before the flop at the slow corner, and the path missed by 0.135 ns (T44).
+proc ::view_latency {corner} {
+  set view [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) *sarod_channel_$corner.lib]
+  if {$view eq ""} { error "eco: no sarod_channel $corner view in [string toupper $corner]_LIB_FILES" }
+  set text [read [set file [open $view]]]
+  close $file
+  set sum 0.0
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} { error "eco: no ${side}_clock_tree_path on clk in $view" }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2.0 * 1e-9}]
+}
+set hold_targets {}
+foreach clock_name {clk reg_clk} {
+  lassign [::clock_arrival::measure $clock_name] name arrivals means
+  set reference $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen $clock_name,*] 0])
+  set reference_times [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $clock_name]
+  dict for {corner mean} $means {
+    set nearest {}
+    dict for {pin times} $arrivals {
+      if {![dict exists $times $corner]} continue
+      set offset [expr {abs([dict get $times $corner] - $mean)}]
+      if {![llength $nearest] || $offset < [lindex $nearest 0]} { set nearest [list $offset [dict get $times $corner]] }
+    }
+    set shift [expr {max(0.0, [dict get $reference_times $corner] - [lindex $nearest 1])}]
+    if {$clock_name eq "clk"} {
+      set flat [::view_latency $corner]
+      foreach index {0 1 2 3} {
+        set flat [expr {$flat + [dict get [::clock_arrival::at_vertex [lindex [[get_pins u_channel$index/clk] vertices] 0] rise 1] clk $corner] / 4.0}]
+      }
+      set shift [expr {max($shift, [dict get $reference_times $corner] - $flat)}]
+    }
+    set shift [sta::time_sta_ui $shift]
+    dict set hold_targets $clock_name $corner [expr {$::env(HOLD_SLACK_MARGIN) + $shift}]
+    puts "eco: $clock_name's input reference at the $corner corner is [format %.3f $shift] ns later than sign-off's or flat timing's"
+  }
+}
+
+# Time the hold of a pin from the input ports at one corner
+proc ::port_hold_slack {pin corner} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] -to $pin] 0]
+  if {$path eq ""} { return "" }
+  return [list [get_property [get_property $path startpoint_clock] full_name] [get_property $path slack]]
+}
+
+# Find the endpoints first, since an inserted cell invalidates the paths found
+set endpoints {}
+foreach corner [dict keys [dict get $hold_targets clk]] {
+  set worst [tcl::mathfunc::max [dict get $hold_targets clk $corner] [dict get $hold_targets reg_clk $corner]]
+  foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $worst] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port] || $pin in $endpoints} continue
+    lappend endpoints $pin
+  }
+}
+set port_delays 0
+foreach pin $endpoints {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+  for {set count 0} {$count < 4} {incr count} {
+    set short 0
+    foreach corner [dict keys [dict get $hold_targets clk]] {
+      set found [::port_hold_slack $pin $corner]
+      if {![llength $found] || ![dict exists $hold_targets [lindex $found 0]]} continue
+      if {[lindex $found 1] < [dict get $hold_targets [lindex $found 0] $corner]} { set short 1 }
+    }
+    if {!$short} break
+    set name hold_port$port_delays
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_out
+    incr port_delays
+  }
+}
+puts "eco: $port_delays delay cells at flops that input ports reach"
+
 # Put a diode beside each gate that an input port's net reaches more than 30 um from the port, unless one stands
 # within 10 um. The port brings no diffusion of its own, and the kit's antenna deck without its diode credit found
 # scan_in[47] into the hold buffer hold6135 at a ratio of 202.6 against 200 (T41), with the net's only diode far away.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set dbu [$block getDbUnitsPerMicron]
 set port_diodes 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -125,7 +125,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | each level's flow up to that stage, partition first |
 | `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
-| `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build) and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
+| `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build), the hand-off views and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
 | `make checks` | the own checks alone, on the latest sign-off runs |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
