@@ -148,6 +148,35 @@ source $::env(SAROD_ROOT)/flow/sarod_top/partition_inputs.tcl
 set pin_buffers [::buffer_partition_inputs partition_input]
 puts "eco: $pin_buffers buffers put beside partition inputs over their transition limit"
 
+# Put a buf_4 beside each SRAM output whose net reaches more than 100 um from the pin, so that the macro drives a short
+# wire. Buffered only when over its 64 fF, a data output of the ghost SRAM came to 64.06 fF in the last round's
+# routes, which no round read (T45).
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "sarod_channel"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach <= 100 * $dbu} continue
+    set name sram_output$sram_buffers
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers buffers put beside SRAM outputs with far loads"
+
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters
 # over the partitions stay dont_touch, and repair leaves the trees' nets alone.
 source $::env(FASTROUTE_TCL)
