@@ -337,38 +337,37 @@ optimism and pessimism of each port group, corner, mode and model, with the
 arc that gives it, to ``build/view-compare/summary.txt``, and every arc to
 ``arcs.txt`` beside it.
 
-The table gives the block view minus flat at the slow corner in function mode,
-on T41 with P10, for a block view that times each partition by the
-partition's view. Each arc counts by its largest table entry. A negative
-figure means the block's view asks for less than flat timing (optimistic for
-setup), a positive one more.
+The block's views are written from flat timing, the way F is, so on T44
+with P15 they equal F in every arc at every corner and in both modes. The
+table gives how far H, the top timed with the partition's views, lies from F
+on the same run, each arc by its worst table entry. Optimism is what an
+integrator would lose by timing the block through the partition's views
+instead of its own.
 
-========================================== ======================= ==========================
-Ports                                      Arc                     Block view minus flat (ns)
-========================================== ======================= ==========================
-``sensor<n>_*``                            setup                   -0.562 to -0.002
-``sensor<n>_*``                            hold                    +0.002 to +0.562
-``scan_in`` on ``clk``                     setup                   -0.206 to 0
-``scan_in`` on ``clk``                     hold                    0 to +0.206
-``scan_out`` on ``clk``                    clock to output         -0.028 to 0
-``rst_n``                                  setup                   -0.049
-``merged<n>_*``, register port,            every arc               0
-``scan_in[48]``, ``scan_out[48]``,
-``reg_rst_n``
-``clk``                                    latest clock tree path  0
-``clk``                                    earliest clock tree     -1.614
-                                           path
-========================================== ======================= ==========================
+=================== ======= ============================ ================================
+Ports               Corner  Worst optimism of H (ns)     Worst pessimism of H (ns)
+=================== ======= ============================ ================================
+``sensor<n>_*``     slow    0                            0.135, hold at ``sensor3_long_tdata[11]``
+``sensor<n>_*``     fast    0                            0.042, the same arc
+``scan_in``,        slow    0                            0.153, hold at ``scan_in[8]``
+``scan_out``
+``scan_in``,        fast    0.020, clock to output at    0.048, hold at ``scan_in[8]``
+``scan_out``                ``scan_out[23]``
+``scan_en``,        slow    0                            0.116, setup at ``scan_en`` (shift)
+``test_mode``
+``rst_n``           slow    0                            0.069, setup
+``clk``             every   0.004, earliest clock tree   0.006
+                            path (typ)
+``merged<n>_*``,    every   0                            0
+register port
+=================== ======= ============================ ================================
 
-The differences lie at ports that feed the partitions' input registers
-directly. The partition's view gives their setup and hold checks as single
-values for a sharp edge, while flat timing charges the first gate inside the
-partition for the slow edge that the top's long input nets bring (1.93 ns at
-``u_channel3/short_tdata[0]`` on T40, whose arcs differ most). At the slow corner,
-add 0.57 ns to the setup requirement of the block's view at the sensor inputs
-and 0.21 ns at the scan inputs. The earliest clock tree path of the view is
-1.838 ns, since it ends at the partition's clock pin, while the earliest
-partition register sees ``clk`` 3.452 ns after the pin in the flat model.
+The pessimism at the partitions' inputs is the input transition budget that
+the partition's views carry whole, while the top delivers less on most pins
+(the plan's "Partition input transitions"). The earliest clock tree path of
+the block's view reaches the partitions' registers: 3.584 ns at the slow corner
+and 1.649 ns at the fast one (1.926 ns and 0.906 ns to ``u_channel0/clk``,
+plus the partition view's 1.658 ns and 0.743 ns).
 
 What the views leave out
 ------------------------

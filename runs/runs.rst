@@ -602,6 +602,66 @@ so. Cells are placed standard cells, area is standard-cell area.
      - not reached
      - not counted
      - not counted
+   * - P15
+     - ``sarod_channel``
+     - release run of ``f4c81b7``: ``make -j2 signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty ``build/``, whole run SIGNOFF PASS; database equal to P14's
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - P15r
+     - ``sarod_channel``
+     - release bars (``--release``) on P15, SIGNOFF PASS, 29 passed
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T44
+     - ``sarod_top``
+     - the same run on P15: three ECO rounds, GDS, whole run SIGNOFF FAIL (slack, electrical); own checks fail flat hold and the view comparison
+     - +0.299
+     - 0.00
+     - -0.011
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,390
+     - 184,232
+   * - T45
+     - ``sarod_top``
+     - T44 from its ECO with ``cfa25a0``'s ECO; whole run stopped in drc after slack passed and electrical failed on one SRAM output (64.06 fF)
+     - met
+     - 0.00
+     - met
+     - 1,570 (global route)
+     - 0 routing; LVS clean; drc not finished
+     - not counted
+     - not counted
+   * - P16
+     - ``sarod_channel``
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``cfa25a0``, moved to ``ce4a963`` before the top's ECO; whole run SIGNOFF PASS; database equal to P15's
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T46
+     - ``sarod_top``
+     - the same run on P16, with ``ce4a963``'s ECO: whole run SIGNOFF PASS
+     - +0.327
+     - 0.00
+     - +0.048
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,400
+     - 184,602
 
 Records:
 
@@ -617,3 +677,5 @@ Records:
   whole sign-off runs, the hold ECO, the density fill and the decap for Activ.
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.
+- ``release-1.1.rst``: the release runs of release 1.1 and the checks between
+  them, P15 to P16 and T44 to T46.

@@ -1,0 +1,215 @@
+Release 1.1 runs (P15, T44 to T46)
+==================================
+
+Each release run is ``make -j2 signoff SIGNOFF_ARGS=--record TOP_SIGNOFF_JOBS=4``
+on a fresh clone of the release commit, with ``build/`` linked to a new, empty
+folder, on the 15-core machine with nothing else of the project's running
+beside it unless the text says so. Times are UTC.
+
+P15 and T44: the release run at ``f4c81b7``
+-------------------------------------------
+
+The run started at 21:30:40 on 2026-12-22 and ended at 00:23:41 with make's
+exit status 2. The partition's flow wrote its views at 22:38, and its sign-off
+run went beside the top's flow, which wrote the filled GDS at 23:37. The top's
+sign-off run took until 00:16, and the own checks until 00:23.
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL sarod_top (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check has nothing to compare in a clone that stands alone. ``signoff
+lock`` in the working checkout gave ``LOCK PASS`` (0 of 2 locked files missing
+or changed), and the committed limits are those files. P15 repeated P14's
+figures exactly (setup +0.130 ns, hold +0.047 ns, 30,034 placed cells,
+52.77% utilization, 0.083% static drop), and T44 repeated T43's flow figures
+up to its ECO: placement repair 260 buffers, worst setup -0.37 ns after the
+repair stage, global route overflow 1,570.
+
+T44's ECO rounds, each read on the extraction of the round before:
+
+====================== ================ ================ ================
+Round                  1                2                3
+====================== ================ ================ ================
+setup before repair    -1.09 ns         +0.14 ns         +0.10 ns
+hold before repair     -0.13 ns         +0.07 ns         +0.04 ns
+nets changed           694              76               24
+====================== ================ ================ ================
+
+Sign-off then failed on these items:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 5 pins over; worst partition_edge07091/A 3.1 ns (at most 2.507), partition_antenna178/A 3.099 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst wire7375/X 729.4 fF (at most 600), u_stats.u_sram_ghost.u_macro/A_DOUT[7] 71.11 fF (at most 64)
+   fail hold/func/fast_1p32V_m40C: -0.011066 ns (at least 0), scan_in[54] to u_stats.luma_word[5]$_DFF_P_/SCD; 1 of 2766 endpoints miss, by 0.01107 ns in all
+
+The same pins failed in ``shift``. The causes, read from T44's final database
+with sign-off's parasitics and its timing reports:
+
+- ``wire7375`` (a ``buf_2``) drove 2 mm of routed wire to ``wire7544``, and
+  ``wire7542`` drove ``A_ADDR[6]`` of the ghost SRAM at 0.632 ns against
+  0.595 ns. The third round's ``repair_design`` had put these three repeaters
+  in on Steiner estimates, and no later round read their nets extracted.
+- ``test_mode`` ran from its port on the south edge to the pin buffers of all
+  four partitions, 2,028 by 1,601 um, with no repeater. The function
+  constraints hold it constant, so ``repair_design`` passed it over, and the
+  ECO's sizing step, which reads the report with ``test_mode`` free, skipped a
+  net without a driving cell.
+- Three data outputs of the ghost SRAM drove about 250 um to their loads at up
+  to 71 fF against the pin's 64 fF. The sizing step left a net driven by a
+  macro as it was, in every round.
+- The ECO times input budgets against the register nearest the mean arrival
+  of the top's registers over both corners of its session
+  (``u_stats.record_luma[86]``). Sign-off, one corner a session, took
+  ``u_stats.ghost_word[5]``, clocked 0.137 ns earlier at the fast corner, so
+  the path from ``scan_in[54]`` read +0.125 ns in the ECO and -0.011 ns at
+  sign-off. The flat timing check, whose mean is that of the partitions'
+  registers, read -0.135 ns on the same path at the slow corner.
+
+Fixes, commit ``cfa25a0``: the third round no longer runs ``repair_design``
+and only sizes drivers and buffers at pins; the sizing step puts a ``buf_16``
+behind an input port and a ``buf_4`` beside an SRAM output; and every round
+puts delay cells at the flops that input ports reach until each has the hold
+margin against the reference register of sign-off at each corner and against
+the partitions' mean arrival that flat timing uses (in T45's first round
+0.59 ns later at the slow corner and 0.23 ns at the fast one). ``make
+signoff`` also writes the hand-off views before the own checks, since the view
+comparison reads them and failed for want of them in this run.
+
+Own checks of the run:
+
+========================= ====== ===================================================
+Check                     Result Figures
+========================= ====== ===================================================
+scan shift                pass   12 partition chains of 397 to 401 flops, 56 top chains
+four-state                pass
+floorplan targets         pass   67 items
+clock tree                pass   4.057 ns insertion, 0.417 ns skew at the slow corner
+flat timing               fail   hold -0.062 ns (func, fast), -0.135 ns (shift, slow), -0.062 ns (shift, fast), all at ``u_stats.luma_word[5]``
+IR of both levels         pass   0.083% + 0.728% = 0.811%, at most 1.6%
+supply tap currents       pass   169.4 mA (VDD), 168.6 mA (VSS) over five taps each
+view comparison           fail   no hand-off views yet (20 items)
+========================= ====== ===================================================
+
+After the run, ``make handoff top_run=T44 channel_run=P15`` (00:33 to 00:36)
+wrote and read back every view, with the supply-pin netlists' instances equal
+to the databases' less the device-free fill cells (11,396 at the top, 30,037
+in the partition), and ``make view-compare`` then passed with 26 items. The
+block's views are written from flat timing and equal it in every arc. The top
+timed with the partition's views (H) lay at most 0.020 ns optimistic
+(``scan_out[23]`` clock to output at the fast corner) and 0.153 ns
+pessimistic (hold at ``scan_in[8]`` at the slow corner) against flat timing.
+
+P15r, the partition's release bars
+----------------------------------
+
+``signoff run signoff/sarod_channel.toml --release -j 6`` with its own
+``--out``, in the same clone on P15, from 22:56 to 23:12, beside the top's
+flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Antenna decks on T44's filled GDS
+---------------------------------
+
+Two copies of the kit's antenna deck were run by hand with KLayout on T44's
+filled GDS, side by side from 23:44, beside the top's sign-off run:
+
+- The copy that the sign-off command's notes give for a hardened block's
+  edge, in which a net's ratio on a layer counts only while no diffusion
+  joins it up to that layer and the diode credit is taken out: 0 markers
+  (23:44 to 00:01).
+- A copy with only the diode credit taken out: 10,419 markers, among them the
+  supply nets, whose straps reach ratios of 7,266 on TopMetal1 through the
+  gates tied to them. This copy was rebuilt for the run, since the one that
+  marked 8 shapes of ``scan_in[47]`` on T41 was not kept, and it cannot be
+  compared with that figure.
+
+T45: T44's routed top with the first ECO fix
+--------------------------------------------
+
+T45 ran ``make top-route`` with commit ``cfa25a0``'s ECO in a copy of T44's
+build folder, from T44's routed database before its ECO (``5_3_fillcell``),
+00:28 to 01:24, then the GDS and the top's sign-off run from 01:30. The run
+was stopped at 01:51 in its drc check, once the items below had been read.
+
+====================== ================ ================ ================
+Round                  1                2                3
+====================== ================ ================ ================
+setup before repair    -1.09 ns         +0.14 ns         +0.53 ns
+hold before repair     -0.13 ns         +0.09 ns         +0.10 ns
+nets changed           705              70               4
+delay cells at flops   5                2                0
+that input ports reach
+====================== ================ ================ ================
+
+The first round put a ``buf_16`` behind ``test_mode`` at its port and a
+``buf_4`` beside ``A_DOUT[2]`` of the ghost SRAM, and the second one beside
+``A_DOUT[1]``. Sign-off then passed slack (39 of 39 items) and lvs, and failed
+electrical on one pin:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_stats.u_sram_ghost.u_macro/A_DOUT[7] 64.06 fF (at most 64)
+
+``A_DOUT[7]`` had been under its limit on the second round's routes, which
+the third round read, and came to 64.06 fF on the third round's own routes.
+Fix, commit ``ce4a963``: every round puts a ``buf_4`` beside each SRAM output
+whose loads lie more than 100 um from the pin, ahead of repair, rather than
+waiting for the extraction to show the pin over its limit (28 outputs on
+T45's final database).
+
+P16 and T46: the run at ``cfa25a0``, moved to ``ce4a963`` before the top's ECO
+--------------------------------------------------------------------------------
+
+This run started as a release run of ``cfa25a0`` at 00:34:06, with T45 and,
+from 01:51, the next release run beside it. Once T45 showed the SRAM output
+over its limit, the clone was moved to ``ce4a963`` at 01:51:11, during the
+top's detailed route and before its ECO, the one stage whose script differs
+between the two commits. So T46 is a check of ``ce4a963``'s flow and not a
+release run of it. The partition wrote its views at 01:40 and signed off at
+01:57, and the top wrote its filled GDS at 02:37 and signed off at 03:14:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sarod_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+P16's database equals P15's and P14's byte for byte (``6_final.odb`` and the
+slow view), and the top's database before its ECO equals T44's, so the runs
+repeat exactly at the flow's fixed thread counts.
+
+====================== ================ ================ ================
+T46's ECO round        1                2                3
+====================== ================ ================ ================
+setup before repair    -1.09 ns         +0.11 ns         +0.25 ns
+hold before repair     -0.13 ns         +0.07 ns         +0.10 ns
+buffers at SRAM        30               0                0
+outputs
+delay cells at flops   5                2                0
+that input ports reach
+nets changed           not kept         72               8
+====================== ================ ================ ================
+
+The first round's log was overwritten when the run's own hand-off step,
+reading the ECO script's new content stamp, began the ECO again at 03:14.
+That step was stopped before it wrote any database, and the hand-off and own
+checks were run again with the routed database held as it was (``make -o``).
+
+======================================== ================ ================
+Sign-off figure                          T44              T46
+======================================== ================ ================
+setup, slow corner                       +0.299 ns        +0.327 ns
+hold, fast corner                        -0.011 ns        +0.048 ns
+slew and capacitance                     9 pins over      met
+placed cells                             11,390           11,400
+static drop                              0.728%           0.728%
+power                                    202.31 mW        202.34 mW
+======================================== ================ ================
+
+The antenna deck of the sign-off command's notes marked nothing on T46's
+filled GDS (KLayout, 02:45 to 03:02).

@@ -19,20 +19,21 @@ had changed, the top's ECO rounds onward. Both levels' release runs
 (P13r) with 30 checks passed and the top's (T41r) with 31, and `make` built
 the hand-off views from T41 and P10 and read them all back.
 
-Release 1.1 is **not yet built to sign-off**. Its changes are on `main` from
-commit `3edb992`: the partition's inputs share one transition budget with the
-top, every timing view is written per corner and mode from the parasitics
-that sign-off uses, the block's views come from flat timing, the abstracts
-carry antenna areas, the supply-pin netlists keep every cell with devices,
-both levels have SDF, and `make view-compare` covers every corner and mode.
-A run of `make -j2 signoff` on a fresh clone of `3edb992` with an empty
-`build/` rebuilt the partition and gave `SIGNOFF PASS` for it (P14, setup
-+0.130 ns, hold +0.047 ns); its top (T42) routed but was far off timing, and
-was ended in its first ECO round. The top's flow has changed since (commits
-`64100cd`, `c03d164` and `913c43d`), and its rerun on P14 (T43) had not
-finished its first ECO round when this was written
-([runs/runs.rst](runs/runs.rst)). The figures below are release 1.0's
-unless a row names P14.
+Release 1.1 is **not yet released**. Its changes are on `main` from commit
+`3edb992`: the partition's inputs share one transition budget with the top,
+every timing view is written per corner and mode from the parasitics that
+sign-off uses, the block's views come from flat timing, the abstracts carry
+antenna areas, the supply-pin netlists keep every cell with devices, both
+levels have SDF, and `make view-compare` covers every corner and mode. The
+release run of `f4c81b7` (a fresh clone, an empty `build/`, `make -j2
+signoff`) gave `SIGNOFF PASS` for the partition (P15, and P15r with the
+release bars) and `SIGNOFF FAIL` for the top (T44, five slew and four
+capacitance pins and one hold endpoint at -0.011 ns). The top's ECO was fixed
+at its causes (commits `cfa25a0` and `ce4a963`), and T46, the top of a run
+moved to `ce4a963` before its ECO, gave `SIGNOFF PASS` (setup +0.327 ns, hold
++0.048 ns). A release run of `ce4a963` itself had not finished when this was
+written ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures below are
+release 1.0's unless a row names a later run.
 
 ![Routed top level, T41](runs/images/sarod_top_routed.png)
 
@@ -154,37 +155,24 @@ Build results go to `build/`, which a clean checkout creates.
 Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
 items remain open:
 
-- Release 1.1 is not built to sign-off. P14, the partition of the run from an
-  empty `build/`, and T42 and T43, its tops, are recorded in runs/ as far as
-  they got. The top's sign-off on the new flow, its release run,
-  `make view-compare` on the new views and the stricter antenna deck on the
-  new GDS have not been run.
-- The top's ECO stopped in its first round on T43, first on
-  `[ERROR GRT-0232]` in its global route and then on `[ERROR DRT-0352]` in
-  the detailed route after its antenna repair. Both now keep the routing
-  stage's allowance for overflow (commits `c03d164` and `913c43d`); with
-  them, T43's first round was still routing when this was written, so no
-  ECO round of the new flow has finished yet.
-- T42's congestion (global route overflow 10,196 against 1,589 in T41) came
-  from placement repair buffering the nets into partition inputs over the
-  partitions. With those nets held out of placement repair and buffered at
-  the pins at the repair stage, T43 overflowed by 1,570, and its first ECO
-  round read -1.09 ns before repair against -1.31 ns in T41's
-  ([runs/top-route.rst](runs/top-route.rst)). T43's repair stage still ended
-  at -0.37 ns at one endpoint, and its own global route overflowed by 2,171
-  (1,174 in T35).
+- Release 1.1's release run of `ce4a963`, its release bars at the top, and
+  its figures in the tables below are not yet recorded. T46 and P16 signed
+  off on that commit's flow, and the partition's release bars passed on P15.
+- T44's repair stage still ends at -0.37 ns at one endpoint, and its own
+  global route overflows by 2,171 (1,174 in T35), which the ECO then repairs.
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
   (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
 - The partition has 67% more cells than planned, so the die is
   4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
 - Top mutant survivor 15 changes only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
-- Sign-off leaves out the kit's extra DRC rules above 10,000 cells. A stricter
-  copy of the kit's antenna deck, without the diode credit, run once by hand
-  on T41's filled GDS, marked one top net, `scan_in[47]` into the delay cell
-  `hold6135`, at a ratio of 202.6 against 200
-  ([runs/top-route.rst](runs/top-route.rst)). The top's ECO now puts a diode
-  beside such gates, which that deck has not yet checked.
+- Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The
+  stricter copy of the kit's antenna deck that the sign-off command's notes
+  give marked nothing on the filled GDS of T44 and of T46. A copy with only
+  the diode credit taken out, rebuilt for T44 since the one that marked
+  `scan_in[47]` on T41 was not kept, marks 10,419 shapes, the supply nets
+  among them, and is not a usable check
+  ([runs/release-1.1.rst](runs/release-1.1.rst)).
 - With the partition's abstract carrying antenna areas, OpenROAD's check of
   T41 finds 52 nets over the ratio once the diodes beside the partition pins
   are taken out, so those diodes stay (`flow/partition_diodes.tcl`).
