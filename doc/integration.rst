@@ -8,10 +8,11 @@ strip along its south edge. Each partition holds three 1024x64 SRAMs. The
 ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
-The figures come from the runs that the runs table names. The block's database
-is run T41 and the partition's is P10, unless a figure names another run. Both
-levels are signed off: the whole sign-off runs of T41 and of the partition
-(P13) gave ``SIGNOFF PASS``.
+The figures come from the runs that the runs table names. The views, the
+timing figures and the comparison with flat timing are from run T46 (the
+block) and P16 (the partition), whose whole sign-off runs both gave
+``SIGNOFF PASS``. The pin table and the current of each supply tap are from
+release 1.0's T41, unless a figure names another run.
 
 Views
 -----
@@ -162,9 +163,9 @@ VSS    north   (1,026.20, 2,916.43)  40.9
 VSS    north   (3,078.60, 2,916.43)  39.5
 ====== ======= ===================== ============
 
-The taps carry 169.2 mA on VDD and 168.3 mA on VSS in all (T41). The static
-drop in the block's grid is 0.77% on VDD and 0.72% on VSS (T41), and 0.86%
-with the drop inside a partition added (0.09%, P13). The block's limit is 1.6%
+The taps carry 169.5 mA on VDD and 168.7 mA on VSS in all (T46). The static
+drop in the block's grid is at most 0.728% (T46), and 0.811% with the drop
+inside a partition added (0.083%, P16). The block's limit is 1.6%
 at the workload's power, so the drop of your grid up to the taps comes on top
 of that.
 
@@ -214,7 +215,7 @@ Port budgets
 The block was built and timed against the budgets below. Each budget counts from the
 clock edge as it reaches a register near the block's mean clock arrival, not
 from the clock pin. At the slow corner the latest partition register sees
-``clk`` 4.022 ns after the pin (own check on T41 with P13). Every input is
+``clk`` 4.068 ns after the pin (own check on T46 with P16). Every input is
 driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
 derated by 5% early and late.
@@ -249,7 +250,7 @@ Scan and test
 
 The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
 ``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
-through every chain of T41 with P13's partitions (1,256 cycles at 40 ns) and
+through every chain of T46 with P16's partitions (1,256 cycles at 40 ns) and
 found every chain intact.
 
 ============ ============ ================ ==========================================
@@ -337,8 +338,8 @@ optimism and pessimism of each port group, corner, mode and model, with the
 arc that gives it, to ``build/view-compare/summary.txt``, and every arc to
 ``arcs.txt`` beside it.
 
-The block's views are written from flat timing, the way F is, so on T44
-with P15 they equal F in every arc at every corner and in both modes. The
+The block's views are written from flat timing, the way F is, so on T46
+with P16 they equal F in every arc at every corner and in both modes. The
 table gives how far H, the top timed with the partition's views, lies from F
 on the same run, each arc by its worst table entry. Optimism is what an
 integrator would lose by timing the block through the partition's views
@@ -347,11 +348,11 @@ instead of its own.
 =================== ======= ============================ ================================
 Ports               Corner  Worst optimism of H (ns)     Worst pessimism of H (ns)
 =================== ======= ============================ ================================
-``sensor<n>_*``     slow    0                            0.135, hold at ``sensor3_long_tdata[11]``
-``sensor<n>_*``     fast    0                            0.042, the same arc
-``scan_in``,        slow    0                            0.153, hold at ``scan_in[8]``
+``sensor<n>_*``     slow    0                            0.138, hold at ``sensor3_long_tlast``
+``sensor<n>_*``     fast    0                            0.045, the same arc
+``scan_in``,        slow    0                            0.154, hold at ``scan_in[8]``
 ``scan_out``
-``scan_in``,        fast    0.020, clock to output at    0.048, hold at ``scan_in[8]``
+``scan_in``,        fast    0.020, clock to output at    0.049, hold at ``scan_in[8]``
 ``scan_out``                ``scan_out[23]``
 ``scan_en``,        slow    0                            0.116, setup at ``scan_en`` (shift)
 ``test_mode``
@@ -365,8 +366,8 @@ register port
 The pessimism at the partitions' inputs is the input transition budget that
 the partition's views carry whole, while the top delivers less on most pins
 (the plan's "Partition input transitions"). The earliest clock tree path of
-the block's view reaches the partitions' registers: 3.584 ns at the slow corner
-and 1.649 ns at the fast one (1.926 ns and 0.906 ns to ``u_channel0/clk``,
+the block's view reaches the partitions' registers: 3.594 ns at the slow corner
+and 1.656 ns at the fast one (1.936 ns and 0.913 ns to ``u_channel0/clk``,
 plus the partition view's 1.658 ns and 0.743 ns).
 
 What the views leave out

@@ -230,7 +230,7 @@ its six extra rule sets found nothing; its density report gave AFil.g and
 TM2.c. The configurations now leave the extra rule sets out, as a release
 over 10,000 cells does, and runs/signoff.csv waits for a run that passes.
 
-The picture ``images/sarod_channel_routed.png`` is of this database.
+The picture ``images/sarod_channel_routed.png`` was of this database here. It now shows P16.
 
 Decap for Activ density (P8)
 ----------------------------

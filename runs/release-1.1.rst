@@ -213,3 +213,30 @@ power                                    202.31 mW        202.34 mW
 
 The antenna deck of the sign-off command's notes marked nothing on T46's
 filled GDS (KLayout, 02:45 to 03:02).
+
+T46's own checks ran from 03:20 to 03:29, after ``make -o
+build/sarod_top/results/ihp-sg13g2/sarod_top/base/5_route.odb handoff
+top_run=T46 channel_run=P16`` (03:17 to 03:20), which wrote every hand-off
+view and read each back:
+
+========================= ====== ===================================================
+Check                     Result Figures
+========================= ====== ===================================================
+scan shift                pass   12 partition chains of 399 to 401 flops, 56 top chains
+four-state                pass
+floorplan targets         pass   partition 52.77%, decap 96.43%, spares 145.1 um; top spares 140.0 um, channels 39.84 and 39.90 um
+clock tree                pass   4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast)
+flat timing               pass   setup +0.327 ns (func), +0.693 ns (shift); hold +0.038 ns (fast), +0.213 ns (slow)
+IR of both levels         pass   0.083% + 0.728% = 0.811%, at most 1.6%
+supply tap currents       pass   169.5 mA (VDD), 168.7 mA (VSS) over five taps each
+view comparison           pass   26 items; block views equal flat timing; H at most 0.020 ns optimistic, 0.154 ns pessimistic
+========================= ====== ===================================================
+
+Flat hold at the fast corner is +0.038 ns against +0.005 ns in T41. The
+hand-off checks read every Liberty view with supply pins on every signal pin,
+both abstracts with antenna areas (the top's 462 pins, 95.92 um2 of gate and
+560.19 um2 of diffusion area in all), the SDF of both levels at the slow and
+fast corners with every arc annotated (713,290 at the top, 165,574 in the
+partition), and the supply-pin netlists with 11,406 and 74,467 instances,
+equal to the databases' less the device-free fill cells. ``make images`` then
+drew both levels' pictures in runs/images from T46 and P16.

@@ -10,84 +10,68 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-Release 1.0, commit `f7bd544`, is **signed off** at both levels. `make -j2
-signoff` gave `SIGNOFF PASS` for the partition `sarod_channel` (P13) and for
-the top `sarod_top` (T41), and every own check under `checks/` passed on them.
-That run kept an earlier `build/`, so `make` redid only the stages whose inputs
-had changed, the top's ECO rounds onward. Both levels' release runs
-(`signoff run --release`) gave `SIGNOFF PASS` on that commit, the partition's
-(P13r) with 30 checks passed and the top's (T41r) with 31, and `make` built
-the hand-off views from T41 and P10 and read them all back.
+Release 1.1 is built from commit `ce4a963`. On that commit's flow the
+partition (P16) and the top (T46) each gave `SIGNOFF PASS` in their whole
+sign-off runs, and all eight own checks under `checks/` passed on them,
+among them the comparison of the hand-off timing views with flat timing at
+every corner and in both modes. The partition's release bars passed on P15
+(29 checks), whose database is the same byte for byte. T46 is a check run, not
+the release run, since its clone was moved to `ce4a963` during the top's
+routing. The release record ([runs/release-1.1.rst](runs/release-1.1.rst))
+gives the release run of `ce4a963` itself and the top's release bars as far
+as they had got. Release 1.0, commit `f7bd544`, signed off at both levels
+(P13, T41) and stays buildable from its commit.
 
-Release 1.1 is **not yet released**. Its changes are on `main` from commit
-`3edb992`: the partition's inputs share one transition budget with the top,
-every timing view is written per corner and mode from the parasitics that
-sign-off uses, the block's views come from flat timing, the abstracts carry
-antenna areas, the supply-pin netlists keep every cell with devices, both
-levels have SDF, and `make view-compare` covers every corner and mode. The
-release run of `f4c81b7` (a fresh clone, an empty `build/`, `make -j2
-signoff`) gave `SIGNOFF PASS` for the partition (P15, and P15r with the
-release bars) and `SIGNOFF FAIL` for the top (T44, five slew and four
-capacitance pins and one hold endpoint at -0.011 ns). The top's ECO was fixed
-at its causes (commits `cfa25a0` and `ce4a963`), and T46, the top of a run
-moved to `ce4a963` before its ECO, gave `SIGNOFF PASS` (setup +0.327 ns, hold
-+0.048 ns). A release run of `ce4a963` itself had not finished when this was
-written ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures below are
-release 1.0's unless a row names a later run.
-
-![Routed top level, T41](runs/images/sarod_top_routed.png)
+![Routed top level, T46](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst). All of them are on the RTL of commit
-`8c89a89`, the frozen RTL. The partition's database is P10's, built from an
-empty `build/` by `make`; P13 is its whole run in `make signoff`. T41 is the
-top, built by `make signoff` at commit `d27f7d9` (three ECO rounds on the
-routed top, whose tree and routes are T35's). "Whole run" is `signoff run` on
-that level with every check; "own check" is a script under `checks/`, run on
-T41 with P13. The release runs T41r and P13r gave the same sign-off figures.
+[runs/runs.rst](runs/runs.rst). All of them are on the frozen RTL of commit
+`8c89a89`. P16 and T46 are both levels built by `make -j2 signoff` from an
+empty `build/`. "Whole run" is `signoff run` on that level with every check;
+"own check" is a script under `checks/`, run on T46 with P16.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.121 ns; top +0.426 ns; flat +0.426 ns in both modes with the flow's cell Liberty (+0.286 ns with the kit's later revision, which the check read before) | P13 whole run, T41 whole run, own check on T41 with P13 |
-| Hold, every corner | no violation | partition +0.057 ns; top +0.068 ns; flat +0.057 ns at the fast corner and +0.248 ns at the slow one with the flow's cell Liberty (+0.005 and +0.191 ns with the kit's later revision) | P13 whole run, T41 whole run, own check on T41 with P13 |
-| Slew, capacitance, fanout | Liberty's limits | partition and top met at every corner in both modes | P13 whole run, T41 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.130 ns; top +0.327 ns; flat +0.327 ns (`func`) and +0.693 ns (`shift`) | P16 whole run, T46 whole run, own check |
+| Hold, every corner | no violation | partition +0.047 ns; top +0.048 ns; flat +0.038 ns at the fast corner and +0.213 ns at the slow one | P16 whole run, T46 whole run, own check |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes | P16 whole run, T46 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,021 placed with repair and spares (sign-off's count) | P13 whole run |
-| Partition utilization | 52% | 52.80% on the routed database | P13 whole run, own check on P13 |
-| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T41 (goals) |
-| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check on T41 |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,034 placed with repair and spares (sign-off's count) | P16 whole run |
+| Partition utilization | 52% | 52.77% on the routed database | P16 whole run, own check |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T46 whole run (goals) |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.022 ns and 0.443 ns at the slow corner, 1.867 ns and 0.232 ns at the fast one | own check on T41 with P13 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.09% (VSS); top 0.77% (VDD) and 0.72% (VSS); 0.86% in all | P13 whole run, T41 whole run, own check on T41 with P13 |
-| Scan chains | at most 500 flops | partition 12 chains of 397 to 401, top 56 ports with its own 8 chains of 91 to 157 | own checks on P13 and T41 |
-| Decap | at least 5% of cell area | 96.38%, for Activ density | own check on P13 |
-| Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.0 um; top 62 groups, farthest cell 140.0 um | own checks on P13 and T41 |
-| Antenna, DRC, LVS | clean | partition clean; top: antenna, routing, LVS and DRC on the filled GDS clean | P13 whole run, T41 whole run |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | T41 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release run counts | P13 whole run, P13r, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P13 whole run, T41 whole run |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.068 ns and 0.417 ns at the slow corner, 1.898 ns and 0.228 ns at the fast one | own check |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.083%; top 0.728%; 0.811% in all | P16 whole run, T46 whole run, own check |
+| Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 91 to 157 | own check |
+| Decap | at least 5% of cell area | 96.43%, for Activ density | own check |
+| Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.1 um; top 70 groups with a scan flop, farthest cell 140.0 um | own check |
+| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P16 whole run, T46 whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T46 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P16 whole run, P15r, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P16 whole run, T46 whole run |
 
 ### Checklist figures
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets; a stricter copy of the kit's deck marks one net, `scan_in[47]`, at 202.6 against 200 | P13 whole run, T41 whole run, the stricter deck on T41 |
-| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.69, 25.85, 39.82, 38.02, 38.35, 39.37, 39.07, 25.94, 25.83% | 36.52, 25.49, 38.62, 38.14, 38.07, 38.13, 38.10, 28.90, 48.09% | the density fill of P10 and T41 |
-| Decap share of standard-cell area | 96.38% | not a target | own check on P13 |
-| Farthest cell from a spare group with a scan flop | 145.0 um | 140.0 um | own checks on P13 and T41 |
-| DRC on the filled GDS | clean | clean | P13 whole run, T41 whole run |
-| LVS on the filled GDS | clean | clean | P13 whole run, T41 whole run |
-| Static drop, VDD and VSS | 0.080% and 0.09% | 0.77% and 0.72% | P13 whole run, T41 whole run; 0.86% in all against 1.6% (own check) |
-| Supply tap currents, VDD and VSS | | 169.2 mA and 168.3 mA over five taps each | own check on T41 |
-| Clock insertion and skew over every partition register | see the top | 4.022 ns and 0.443 ns (slow), 1.867 ns and 0.232 ns (fast) | own check on T41 with P13 |
-| Scan chains | 12 of 397 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P13 and T41 |
-| Utilization | 52.80% | not a target | P13 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T41 |
-| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P13 whole run, T41 |
-| Placed cells against the plan | 30,021 against 18,000 (24,946 synthesized) | 10,783 (5,821 synthesized) against 10,000 | P13 whole run, T41 whole run |
+| Antenna | 0 nets | 0 nets; the stricter deck of the sign-off command's notes marks nothing | P16 and T46 whole runs, that deck by hand on T46 |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.70, 25.85, 39.72, 38.02, 38.37, 39.27, 39.29, 25.94, 25.83% | 36.52, 25.48, 38.62, 38.14, 38.08, 38.11, 38.10, 28.68, 48.09% | the density fill of P16 and T46 |
+| Decap share of standard-cell area | 96.43% | not a target | own check on P16 |
+| Farthest cell from a spare group with a scan flop | 145.1 um | 140.0 um | own checks on P16 and T46 |
+| DRC on the filled GDS | clean | clean | P16 and T46 whole runs |
+| LVS on the filled GDS | clean | clean | P16 and T46 whole runs |
+| Static drop, worst rail | 0.083% | 0.728% | P16 and T46 whole runs; 0.811% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 169.5 mA and 168.7 mA over five taps each | own check on T46 |
+| Clock insertion and skew over every partition register | see the top | 4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast) | own check on T46 with P16 |
+| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P16 and T46 |
+| Utilization | 52.77% | not a target | P16 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T46 |
+| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P16 and T46 whole runs |
+| Placed cells against the plan | 30,034 against 18,000 (24,946 synthesized) | 11,400 (5,821 synthesized) against 10,000 | P16 and T46 whole runs |
 
 ## RTL freeze
 
