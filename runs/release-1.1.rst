@@ -240,3 +240,25 @@ fast corners with every arc annotated (713,290 at the top, 165,574 in the
 partition), and the supply-pin netlists with 11,406 and 74,467 instances,
 equal to the databases' less the device-free fill cells. ``make images`` then
 drew both levels' pictures in runs/images from T46 and P16.
+
+Release bars on P16 and T46
+---------------------------
+
+Both ran in T46's clone, each with its own ``--out``: the partition's
+(``--release -j 4``) from 02:00 to 02:26 beside the top's ECO, and the top's
+(``--release -j 4``) from 03:16 to 03:52, which compared T46's figures with
+the ones that its whole run had just recorded in runs/signoff.csv (the file
+committed with this record):
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sarod_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's mutants check counted the design's own bench alone, as the release
+bars do: 29 of 30, with survivor 15 (the clock gate's test enable inverted),
+and 14 of 20 in control. Mutant 16 of release 1.0 (statistics SRAM always
+selected) is caught. ``make -o build/sarod_top/results/ihp-sg13g2/sarod_top/base/5_route.odb
+top_run=T46 channel_run=P16`` then found the hand-off current, wrote its
+manifest again and read every view back (03:52 to 03:53, 38 items passed,
+none failed).

@@ -16,16 +16,16 @@ sarod_channel,timed_endpoints,33893
 sarod_channel,wire_length_um,1.34891e+06
 sarod_top,bench_latency_cycles,30
 sarod_top,bench_pixels_per_cycle,1
-sarod_top,cell_area_um2,180128
+sarod_top,cell_area_um2,184602
 sarod_top,core_area_um2,1.20565e+07
 sarod_top,die_area_um2,1.21852e+07
-sarod_top,excepted_endpoints,4280
+sarod_top,excepted_endpoints,4290
 sarod_top,exceptions,31
-sarod_top,hold_slack_ns,0.068444
+sarod_top,hold_slack_ns,0.047641
 sarod_top,max_delays_ns,9.8
 sarod_top,period_ns,9.8
-sarod_top,power_mw,201.971
-sarod_top,setup_slack_ns,0.425632
+sarod_top,power_mw,202.337
+sarod_top,setup_slack_ns,0.326631
 sarod_top,synth_cells,5821
-sarod_top,timed_endpoints,8467
-sarod_top,wire_length_um,1.95621e+06
+sarod_top,timed_endpoints,8472
+sarod_top,wire_length_um,1.99293e+06
