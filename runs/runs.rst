@@ -662,6 +662,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,400
      - 184,602
+   * - P16r
+     - ``sarod_channel``
+     - release bars (``--release``) on P16, SIGNOFF PASS, 29 passed
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T46r
+     - ``sarod_top``
+     - release bars (``--release``) on T46, SIGNOFF PASS, 30 passed
+     - +0.327
+     - 0.00
+     - +0.048
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,400
+     - 184,602
 
 Records:
 

@@ -14,12 +14,13 @@ Release 1.1 is built from commit `ce4a963`. On that commit's flow the
 partition (P16) and the top (T46) each gave `SIGNOFF PASS` in their whole
 sign-off runs, and all eight own checks under `checks/` passed on them,
 among them the comparison of the hand-off timing views with flat timing at
-every corner and in both modes. The partition's release bars passed on P15
-(29 checks), whose database is the same byte for byte. T46 is a check run, not
-the release run, since its clone was moved to `ce4a963` during the top's
-routing. The release record ([runs/release-1.1.rst](runs/release-1.1.rst))
-gives the release run of `ce4a963` itself and the top's release bars as far
-as they had got. Release 1.0, commit `f7bd544`, signed off at both levels
+every corner and in both modes. The release bars (`signoff run --release`)
+passed on both, P16r with 29 checks and T46r with 30, and `make` wrote the
+hand-off views from them and read every one back. T46 is not the release run
+itself, since its clone was moved from `cfa25a0` to `ce4a963` during the
+top's routing, before the ECO, the one stage that differs. The release record
+([runs/release-1.1.rst](runs/release-1.1.rst)) gives the release run of
+`ce4a963` from a fresh clone as far as it had got. Release 1.0, commit `f7bd544`, signed off at both levels
 (P13, T41) and stays buildable from its commit.
 
 ![Routed top level, T46](runs/images/sarod_top_routed.png)
@@ -139,9 +140,9 @@ Build results go to `build/`, which a clean checkout creates.
 Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
 items remain open:
 
-- Release 1.1's release run of `ce4a963`, its release bars at the top, and
-  its figures in the tables below are not yet recorded. T46 and P16 signed
-  off on that commit's flow, and the partition's release bars passed on P15.
+- The release run of `ce4a963` from a fresh clone (P17 and T47) had not
+  ended when this was written. The figures in the tables are those of P16
+  and T46, signed off on the same flow.
 - T44's repair stage still ends at -0.37 ns at one endpoint, and its own
   global route overflows by 2,171 (1,174 in T35), which the ECO then repairs.
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
