@@ -262,3 +262,25 @@ selected) is caught. ``make -o build/sarod_top/results/ihp-sg13g2/sarod_top/base
 top_run=T46 channel_run=P16`` then found the hand-off current, wrote its
 manifest again and read every view back (03:52 to 03:53, 38 items passed,
 none failed).
+
+P17 and T47: the release run of ``ce4a963``, stopped
+-----------------------------------------------------
+
+The release run of ``ce4a963`` started at 01:51:19 on a fresh clone with an
+empty ``build/``, beside T45's sign-off run (until 01:51), T46 and its checks.
+The partition wrote its views at 02:59 and signed off at 03:17:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+At 03:17 the command that stopped the hand-off step in T46's clone named its
+processes by a pattern (``make .*signoff``) that matched this run's own make
+as well, and ended it (exit status 143) during the top's first ECO round. So
+release 1.1 has no finished release run of its own commit. What the run had
+made equals T46's byte for byte: the partition's database and views
+(``6_final.odb``, the slow view), the top's routed database before the ECO
+(``5_3_fillcell.odb``) and the database after the first ECO round
+(``5_4_eco.odb``, which that round's process still wrote at 03:27). From
+03:55 the top's ECO was run again in the same folder by ``make``, which is a
+check of the flow and not a release run.
