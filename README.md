@@ -140,9 +140,11 @@ Build results go to `build/`, which a clean checkout creates.
 Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
 items remain open:
 
-- The release run of `ce4a963` from a fresh clone (P17 and T47) had not
-  ended when this was written. The figures in the tables are those of P16
-  and T46, signed off on the same flow.
+- Release 1.1 has no finished release run of its own commit. The run of
+  `ce4a963` from a fresh clone signed off the partition (P17) and was then
+  stopped by mistake in the top's first ECO round, where its databases
+  equalled T46's. The figures in the tables are those of P16 and T46, signed
+  off on the same flow, with their release bars.
 - T44's repair stage still ends at -0.37 ns at one endpoint, and its own
   global route overflows by 2,171 (1,174 in T35), which the ECO then repairs.
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
