@@ -192,7 +192,7 @@ buffers at SRAM        30               0                0
 outputs
 delay cells at flops   5                2                0
 that input ports reach
-nets changed           not kept         72               8
+nets changed           764 (rerun)      72               8
 ====================== ================ ================ ================
 
 The first round's log was overwritten when the run's own hand-off step,
@@ -284,3 +284,8 @@ made equals T46's byte for byte: the partition's database and views
 (``5_4_eco.odb``, which that round's process still wrote at 03:27). From
 03:55 the top's ECO was run again in the same folder by ``make``, which is a
 check of the flow and not a release run.
+That ECO ran from 03:53 to 04:32. Its three rounds changed 764, 72 and 8
+nets, and its final database (``6_final.odb``) equals T46's byte for byte, as
+do its databases after each round. The first round's 764 nets therefore also
+stand for T46's round whose log was lost. The GDS, sign-off run and own checks
+of this folder were not run again.

@@ -142,8 +142,8 @@ items remain open:
 
 - Release 1.1 has no finished release run of its own commit. The run of
   `ce4a963` from a fresh clone signed off the partition (P17) and was then
-  stopped by mistake in the top's first ECO round, where its databases
-  equalled T46's. The figures in the tables are those of P16 and T46, signed
+  stopped by mistake in the top's first ECO round. Its top's ECO, run again
+  in the same folder, gave a final database equal to T46's byte for byte. The figures in the tables are those of P16 and T46, signed
   off on the same flow, with their release bars.
 - T44's repair stage still ends at -0.37 ns at one endpoint, and its own
   global route overflows by 2,171 (1,174 in T35), which the ECO then repairs.
