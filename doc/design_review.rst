@@ -210,7 +210,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        buffered them over the partitions (T42), and its repair stage and ECO
        put a buffer beside each partition input over that limit (T43).
      - ``make view-compare`` and the top's sign-off run (electrical check at
-       the partition pins), T46 with P16
+       the partition pins), T46 with P16 and T48 with P18
    * - H2
      - The views were written from the extraction at nominal capacitance,
        while sign-off and flat timing scale it by 1.12 at the slow corner
@@ -219,7 +219,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - Each corner's views and delays read the extraction with the corner's
        scale, as sign-off scales it. The manifest says so.
      - ``make view-compare``, whose flat reference reads sign-off's own
-       parasitics, T44 with P15 and T46 with P16
+       parasitics, T44 with P15, T46 with P16 and T48 with P18
    * - H3
      - The block's view gave 1.838 ns as its earliest clock tree path, the
        partitions' clock pins, against 3.452 ns to the earliest register in
@@ -227,7 +227,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - minor
      - The block's views are written from flat timing of both netlists, so
        their clock tree paths end at the registers.
-     - ``make view-compare``, T44 with P15 and T46 with P16
+     - ``make view-compare``, T44 with P15, T46 with P16 and T48 with P18
    * - H4
      - The views had no arcs on ``scan_en`` and ``test_mode`` and no shift
        mode.
@@ -236,14 +236,14 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        ``test_mode`` free of case analysis and timed from ``clk``, beside
        the function views. The integration notes list which view carries
        which arcs.
-     - ``make handoff`` (views check) and ``make view-compare``, T44 with P15
-       and T46 with P16
+     - ``make handoff`` (views check) and ``make view-compare``, T44 with P15,
+       T46 with P16 and T48 with P18
    * - H5
      - The Liberty views declared ``VDD`` and ``VSS`` as plain inputs.
      - minor
      - Supply pin groups with voltage maps, and related power and ground pins
        on every signal pin.
-     - ``make handoff`` (views check), T44 with P15 and T46 with P16
+     - ``make handoff`` (views check), T44 with P15, T46 with P16 and T48 with P18
    * - H6
      - Neither abstract carried ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``,
        so the top's antenna check could not see the gates inside a partition.
@@ -254,7 +254,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        pins and 52 violating nets with those diodes removed, so the diodes
        stay.
      - ``flow/partition_diodes.tcl`` on T41, the top's sign-off antenna
-       check, T46
+       check, T46 and T48
    * - H7
      - The kit's antenna deck without its diode credit marked
        ``scan_in[47]`` into ``hold6135`` at 202.6 against 200 on T41's
@@ -263,28 +263,28 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The top's ECO puts a diode beside every gate that an input port
        reaches more than 30 um from the port.
      - the stricter deck of the sign-off command's notes, run by hand on the
-       filled GDS of T44 and T46, no marker
+       filled GDS of T44, T46 and T48, no marker
    * - H8
      - The supply-pin netlists left out the decap cells, which hold devices.
      - serious
      - The ``.pg.v`` netlists keep every cell with devices and leave out
        only fill cells, which hold none in the kit's cell netlist.
      - ``make handoff`` (``flow/check_netlists.py`` on both levels), T44 with
-       P15 and T46 with P16
+       P15, T46 with P16 and T48 with P18
    * - H9
      - There was no SDF for gate-level simulation.
      - minor
      - SDF of each level at the slow and fast corners, from the scaled
        parasitics.
-     - ``make handoff`` (views check reads each back), T44 with P15 and T46
-       with P16
+     - ``make handoff`` (views check reads each back), T44 with P15, T46
+       with P16 and T48 with P18
    * - H10
      - The records said "from a clean checkout (with ``build/`` kept)",
        while the run had redone only the ECO rounds.
      - minor
      - Release runs start from a fresh clone with an empty ``build/``, and
        the records say so.
-     - the release record
+     - the release record (P18 and T48, the release run of release 1.1)
    * - H11
      - Mutant 16 (statistics SRAM always selected) survived, since the
        interface page gave no content for the statistics memories across a

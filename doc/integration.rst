@@ -11,7 +11,8 @@ guide gives what you need to place the block, feed its supply and time it.
 The figures come from the runs that the runs table names. The views, the
 timing figures and the comparison with flat timing are from run T46 (the
 block) and P16 (the partition), whose whole sign-off runs both gave
-``SIGNOFF PASS``. The pin table and the current of each supply tap are from
+``SIGNOFF PASS``. The release run, T48 with P18, built databases equal to
+theirs byte for byte and gave the same figures. The pin table and the current of each supply tap are from
 release 1.0's T41, unless a figure names another run.
 
 Views

@@ -1,5 +1,5 @@
-Release 1.1 runs (P15, T44 to T46)
-==================================
+Release 1.1 runs (P15 to P18, T44 to T48)
+=========================================
 
 Each release run is ``make -j2 signoff SIGNOFF_ARGS=--record TOP_SIGNOFF_JOBS=4``
 on a fresh clone of the release commit, with ``build/`` linked to a new, empty
@@ -289,3 +289,102 @@ nets, and its final database (``6_final.odb``) equals T46's byte for byte, as
 do its databases after each round. The first round's 764 nets therefore also
 stand for T46's round whose log was lost. The GDS, sign-off run and own checks
 of this folder were not run again.
+
+P18 and T48: the release run of ``1a2e66b``
+--------------------------------------------
+
+Commit ``1a2e66b`` differs from ``ce4a963`` only in documents, so its flow is
+the one that T46 checked. The release run started at 04:53:13 on 2026-12-23
+on a fresh clone with an empty ``build/`` (a new folder under /var/cache),
+with nothing else of the project's running beside it, and ended at 07:59:40
+with make's exit status 0, 3 h 06 min in all. The partition wrote its final
+database at 06:01 and signed off at 06:24. The top wrote its routed database
+before the ECO at 06:22, its final database after three ECO rounds at 06:59
+and its filled GDS at 07:07, and signed off at 07:48. The hand-off ended at
+07:50 and the own checks at 07:59. Both sign-off runs used signoff 1.6d.
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sarod_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   sarod_channel: signoff exit status 0
+   sarod_top: signoff exit status 0
+
+The lock check has nothing to compare in a clone that stands alone, as in P15.
+The figures that the run recorded in the clone's runs/signoff.csv equal those
+that T46's run recorded, which are the committed file. P18's final database
+equals P17's (and so P16's), and T48's databases before the ECO, after its
+first round and at the end (``5_3_fillcell.odb``, ``5_4_eco.odb``,
+``6_final.odb``) equal those of T46 and T47 byte for byte. The ECO rounds
+changed 764, 72 and 8 nets and put 5, 2 and 0 delay cells at flops that input
+ports reach, as in T47. A comparison of T48's filled GDS with T46's,
+record by record and outside ``make``, finds the same elements in each of the
+294 structures (1,531,306 in all). The files differ only in their creation
+times and in the order in which the elements of ``sarod_top`` and
+``sarod_channel`` are written.
+
+======================================== ================ ================
+Sign-off figure                          P18              T48
+======================================== ================ ================
+setup, slow corner                       +0.130 ns        +0.327 ns
+hold, fast corner                        +0.047 ns        +0.048 ns
+slew, capacitance, fanout                met              met
+placed cells                             30,034           11,400
+static drop                              0.083%           0.728%
+power                                    47.19 mW         202.34 mW
+======================================== ================ ================
+
+Own checks of the run, all on T48 with P18:
+
+========================= ====== ===================================================
+Check                     Result Figures
+========================= ====== ===================================================
+scan shift                pass   12 partition chains of 399 to 401 flops, 56 top chains
+four-state                pass
+floorplan targets         pass   partition 52.77%, decap 96.43%, spares 145.1 um; top spares 140.0 um, channels 39.84 and 39.90 um
+clock tree                pass   4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast)
+flat timing               pass   setup +0.327 ns (func), +0.693 ns (shift); hold +0.038 ns (fast), +0.213 ns (slow)
+IR of both levels         pass   0.083% + 0.728% = 0.811%, at most 1.6%
+supply tap currents       pass   169.5 mA (VDD), 168.7 mA (VSS) over five taps each
+view comparison           pass   26 items; block views equal flat timing; H at most 0.020 ns optimistic, 0.154 ns pessimistic
+========================= ====== ===================================================
+
+The hand-off step before the own checks wrote every view and read each back
+(36 items passed, none failed), with the supply-pin netlists' 11,406 and
+74,467 instances equal to the databases' less the device-free fill cells.
+Flat hold at the fast corner stays at +0.038 ns, against +0.005 ns in T41.
+The top timed with the partition's views still reads ``scan_out[23]`` clock
+to output 0.020 ns optimistic at the fast corner, on the comparison's limit.
+
+The antenna deck of the sign-off command's notes marked nothing on T48's
+filled GDS (KLayout with 6 threads, 08:06 to 08:22, 31 rule categories,
+0 markers).
+
+Release bars on P18 and T48
+---------------------------
+
+Both ran in the release run's clone, each with its own ``--out``: the
+partition's (``--release -j 4``) from 06:24 to 06:49 beside the top's flow,
+and the top's (``--release -j 4``) from 07:48 to 08:25 beside the hand-off
+and own checks. The top's record check compared T48's figures with those that
+its whole run had just written to runs/signoff.csv and passed 17 of 17.
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sarod_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The mutants checks counted the design's own bench alone, as the release bars
+do: 29 of 30 and 14 of 20 in control at the top, with survivor 15 (the clock
+gate's test enable inverted), and 26 of 30 and 15 of 20 in the partition,
+with survivors 1, 6, 9 and 17, as in P15r and P16r. ``make top_run=T48
+channel_run=P18`` then found the hand-off current, wrote its manifest again
+with both run names and read every view back (08:28 to 08:29): the views
+check passed 36 items and the two netlist checks passed, none failed. ``make
+images`` drew pictures from T48 and P18 equal byte for byte to the committed
+ones from T46 and P16.
+
+So release 1.1 has a finished release run of its own flow: both levels at
+``SIGNOFF PASS`` from an empty ``build/``, every own check passing, the
+release bars passing at both levels, and the views written and read back.
+Nothing in it failed.

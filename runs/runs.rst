@@ -682,6 +682,66 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,400
      - 184,602
+   * - P17
+     - ``sarod_channel``
+     - release run of ``ce4a963`` on a fresh clone, whole run SIGNOFF PASS; the run was stopped in the top's first ECO round; database equal to P16's
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T47
+     - ``sarod_top``
+     - the ECO of P17's stopped run, run again in its folder by ``make``: final database equal to T46's; no GDS or sign-off run
+     - not read
+     - not read
+     - not read
+     - 1,570 (global route of the database it started from)
+     - not read
+     - not counted
+     - not counted
+   * - P18
+     - ``sarod_channel``
+     - release run of ``1a2e66b``: ``make -j2 signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty ``build/``, whole run SIGNOFF PASS; database equal to P16's
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T48
+     - ``sarod_top``
+     - the same run on P18: three ECO rounds, GDS, whole run SIGNOFF PASS, eight own checks pass; database equal to T46's
+     - +0.327
+     - 0.00
+     - +0.048
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,400
+     - 184,602
+   * - P18r
+     - ``sarod_channel``
+     - release bars (``--release``) on P18, SIGNOFF PASS, 29 passed
+     - +0.130
+     - 0.00
+     - +0.047
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - 569,586
+   * - T48r
+     - ``sarod_top``
+     - release bars (``--release``) on T48, SIGNOFF PASS, 30 passed
+     - +0.327
+     - 0.00
+     - +0.048
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,400
+     - 184,602
 
 Records:
 
@@ -698,4 +758,4 @@ Records:
 - ``partition-checks.rst``: the own checks on the routed partition of P5.
 - ``mutants.rst``: the mutant survivors of both levels.
 - ``release-1.1.rst``: the release runs of release 1.1 and the checks between
-  them, P15 to P16 and T44 to T46.
+  them, P15 to P18 and T44 to T48.

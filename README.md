@@ -10,69 +10,74 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-Release 1.1 is built from commit `ce4a963`. On that commit's flow the
-partition (P16) and the top (T46) each gave `SIGNOFF PASS` in their whole
-sign-off runs, and all eight own checks under `checks/` passed on them,
-among them the comparison of the hand-off timing views with flat timing at
-every corner and in both modes. The release bars (`signoff run --release`)
-passed on both, P16r with 29 checks and T46r with 30, and `make` wrote the
-hand-off views from them and read every one back. T46 is not the release run
-itself, since its clone was moved from `cfa25a0` to `ce4a963` during the
-top's routing, before the ECO, the one stage that differs. The release record
-([runs/release-1.1.rst](runs/release-1.1.rst)) gives the release run of
-`ce4a963` from a fresh clone as far as it had got. Release 1.0, commit `f7bd544`, signed off at both levels
-(P13, T41) and stays buildable from its commit.
+Release 1.1 is built from commit `1a2e66b`, and the commits after it change
+only documents. Its release run, `make -j2 signoff` on a
+fresh clone with an empty `build/`, took 3 h 06 min and gave `SIGNOFF PASS`
+for the partition (P18, 28 checks) and the top (T48, 29 checks), and all
+eight own checks under `checks/` passed on them, among them the comparison
+of the hand-off timing views with flat timing at every corner and in both
+modes. The release bars (`signoff run --release`) then passed on both, P18r
+with 29 checks and T48r with 30, and `make` wrote the hand-off views from them
+and read every one back. Release 1.1 makes every hand-off view agree with the
+signed-off layout: the partition's input transitions are derived in the plan
+and held by the top, each corner's views read that corner's scaled
+parasitics, the views carry both modes, the clock tree paths to the
+registers, supply pins and antenna areas, the supply-pin netlists keep every
+cell with devices, and SDF is written for both levels. The record is
+[runs/release-1.1.rst](runs/release-1.1.rst). Release 1.0, commit `f7bd544`,
+signed off at both levels (P13, T41) and stays buildable from its commit.
 
-![Routed top level, T46](runs/images/sarod_top_routed.png)
+![Routed top level, T48](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). All of them are on the frozen RTL of commit
-`8c89a89`. P16 and T46 are both levels built by `make -j2 signoff` from an
-empty `build/`. "Whole run" is `signoff run` on that level with every check;
-"own check" is a script under `checks/`, run on T46 with P16.
+`8c89a89`. P18 and T48 are both levels of the release run, built by
+`make -j2 signoff` from an empty `build/`. "Whole run" is `signoff run` on
+that level with every check; "own check" is a script under `checks/`, run on
+T48 with P18.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.130 ns; top +0.327 ns; flat +0.327 ns (`func`) and +0.693 ns (`shift`) | P16 whole run, T46 whole run, own check |
-| Hold, every corner | no violation | partition +0.047 ns; top +0.048 ns; flat +0.038 ns at the fast corner and +0.213 ns at the slow one | P16 whole run, T46 whole run, own check |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes | P16 whole run, T46 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.130 ns; top +0.327 ns; flat +0.327 ns (`func`) and +0.693 ns (`shift`) | P18 whole run, T48 whole run, own check |
+| Hold, every corner | no violation | partition +0.047 ns; top +0.048 ns; flat +0.038 ns at the fast corner and +0.213 ns at the slow one | P18 whole run, T48 whole run, own check |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes | P18 whole run, T48 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,034 placed with repair and spares (sign-off's count) | P16 whole run |
-| Partition utilization | 52% | 52.77% on the routed database | P16 whole run, own check |
-| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T46 whole run (goals) |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,946 synthesized, 30,034 placed with repair and spares (sign-off's count) | P18 whole run |
+| Partition utilization | 52% | 52.77% on the routed database | P18 whole run, own check |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,104.80 x 2,968.52 um, 12,185,181 um2 | T48 whole run (goals) |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
 | Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.068 ns and 0.417 ns at the slow corner, 1.898 ns and 0.228 ns at the fast one | own check |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.083%; top 0.728%; 0.811% in all | P16 whole run, T46 whole run, own check |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.083%; top 0.728%; 0.811% in all | P18 whole run, T48 whole run, own check |
 | Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 91 to 157 | own check |
 | Decap | at least 5% of cell area | 96.43%, for Activ density | own check |
 | Spare cells | every cell within 150 um | partition 64 groups with a scan flop, farthest cell 145.1 um; top 70 groups with a scan flop, farthest cell 140.0 um | own check |
-| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P16 whole run, T46 whole run |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T46 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P16 whole run, P15r, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P16 whole run, T46 whole run |
+| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P18 whole run, T48 whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T48 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P18 whole run, P18r, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P18 whole run, T48 whole run |
 
 ### Checklist figures
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets; the stricter deck of the sign-off command's notes marks nothing | P16 and T46 whole runs, that deck by hand on T46 |
-| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.70, 25.85, 39.72, 38.02, 38.37, 39.27, 39.29, 25.94, 25.83% | 36.52, 25.48, 38.62, 38.14, 38.08, 38.11, 38.10, 28.68, 48.09% | the density fill of P16 and T46 |
-| Decap share of standard-cell area | 96.43% | not a target | own check on P16 |
-| Farthest cell from a spare group with a scan flop | 145.1 um | 140.0 um | own checks on P16 and T46 |
-| DRC on the filled GDS | clean | clean | P16 and T46 whole runs |
-| LVS on the filled GDS | clean | clean | P16 and T46 whole runs |
-| Static drop, worst rail | 0.083% | 0.728% | P16 and T46 whole runs; 0.811% in all against 1.6% (own check) |
-| Supply tap currents, VDD and VSS | | 169.5 mA and 168.7 mA over five taps each | own check on T46 |
-| Clock insertion and skew over every partition register | see the top | 4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast) | own check on T46 with P16 |
-| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P16 and T46 |
-| Utilization | 52.77% | not a target | P16 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T46 |
-| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P16 and T46 whole runs |
-| Placed cells against the plan | 30,034 against 18,000 (24,946 synthesized) | 11,400 (5,821 synthesized) against 10,000 | P16 and T46 whole runs |
+| Antenna | 0 nets | 0 nets; the stricter deck of the sign-off command's notes marks nothing | P18 and T48 whole runs, that deck by hand on T48 |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.70, 25.85, 39.72, 38.02, 38.37, 39.27, 39.29, 25.94, 25.83% | 36.52, 25.48, 38.62, 38.14, 38.08, 38.11, 38.10, 28.68, 48.09% | the density fill of P18 and T48 |
+| Decap share of standard-cell area | 96.43% | not a target | own check on P18 |
+| Farthest cell from a spare group with a scan flop | 145.1 um | 140.0 um | own checks on P18 and T48 |
+| DRC on the filled GDS | clean | clean | P18 and T48 whole runs |
+| LVS on the filled GDS | clean | clean | P18 and T48 whole runs |
+| Static drop, worst rail | 0.083% | 0.728% | P18 and T48 whole runs; 0.811% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 169.5 mA and 168.7 mA over five taps each | own check on T48 |
+| Clock insertion and skew over every partition register | see the top | 4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast) | own check on T48 with P18 |
+| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 91 to 157 flops | own checks on P18 and T48 |
+| Utilization | 52.77% | not a target | P18 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T48 |
+| Die outline against its goal | 1,982.40 x 1,326.78 um, 2,630,209 um2, goal 2,630,209 | 4,104.80 x 2,968.52 um, 12,185,181 um2, goal 12,185,181 | P18 and T48 whole runs |
+| Placed cells against the plan | 30,034 against 18,000 (24,946 synthesized) | 11,400 (5,821 synthesized) against 10,000 | P18 and T48 whole runs |
 
 ## RTL freeze
 
@@ -140,13 +145,9 @@ Build results go to `build/`, which a clean checkout creates.
 Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
 items remain open:
 
-- Release 1.1 has no finished release run of its own commit. The run of
-  `ce4a963` from a fresh clone signed off the partition (P17) and was then
-  stopped by mistake in the top's first ECO round. Its top's ECO, run again
-  in the same folder, gave a final database equal to T46's byte for byte. The figures in the tables are those of P16 and T46, signed
-  off on the same flow, with their release bars.
-- T44's repair stage still ends at -0.37 ns at one endpoint, and its own
-  global route overflows by 2,171 (1,174 in T35), which the ECO then repairs.
+- The top's repair stage still ends at -0.37 ns at one endpoint, and its own
+  global route overflows by 2,171 (T48, as in T44; 1,174 in T35), which the
+  ECO then repairs.
 - The partition's clock insertion is about 2.3 ns against its 2.0 ns share
   (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
 - The partition has 67% more cells than planned, so the die is
@@ -155,7 +156,7 @@ items remain open:
   ([runs/mutants.rst](runs/mutants.rst)).
 - Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The
   stricter copy of the kit's antenna deck that the sign-off command's notes
-  give marked nothing on the filled GDS of T44 and of T46. A copy with only
+  give marked nothing on the filled GDS of T44, T46 and T48. A copy with only
   the diode credit taken out, rebuilt for T44 since the one that marked
   `scan_in[47]` on T41 was not kept, marks 10,419 shapes, the supply nets
   among them, and is not a usable check
