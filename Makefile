@@ -26,6 +26,7 @@ include checks/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Quick checks run on every landing
 test:

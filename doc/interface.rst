@@ -7,6 +7,10 @@ the ports of the top level (``sarod_top``) and of the channel partition
 (``sarod_channel``), and the register map. The processing itself is defined in
 the plan (Sarod-HDR plan, sections "Pixel processing" and "Statistics").
 
+The page describes release 1.2. Release 1.2 differs from release 1.1 only in
+the copy-done interrupt, ``IRQ`` and ``IRQ_EN`` bits 11:8 (see "Copy-done
+interrupt"). Every port, other register, field and timing is the same in both.
+
 Top-level ports
 ---------------
 
@@ -155,6 +159,7 @@ Register map
 ------------
 
 Registers are 32 bits wide at byte addresses. Fields not listed read zero.
+Write them as 0, because a later release may give them a function.
 
 =========== ============= ====== ===============================================================
 Address     Name          Access Fields
@@ -163,8 +168,9 @@ Address     Name          Access Fields
 0x0004      ``ENABLE``    RW     3:0 channel enable, applied without shadowing (reset 0)
 0x0008      ``HOLD``      RW     3:0 hold channel n's pending set (reset 0)
 0x000C      ``STATUS``    RO     3:0 statistics ready, 7:4 frame active, 11:8 copy busy
-0x0010      ``IRQ``       RW1C   3:0 statistics ready event, 7:4 framing error event
-0x0014      ``IRQ_EN``    RW     7:0 enables for ``IRQ`` (reset 0)
+0x0010      ``IRQ``       RW1C   3:0 statistics ready event, 7:4 framing error event, 11:8 copy
+                                 done event (reset 0)
+0x0014      ``IRQ_EN``    RW     11:0 enables for ``IRQ`` (reset 0)
 0x20n+0x20  ``RATIO``     RW     8:0 exposure ratio in 1/16 steps (reset 16, which is 1x)
 0x20n+0x24  ``HEIGHT``    RW     10:0 frame height in rows (reset 1498)
 0x20n+0x28  ``GHOST0``    RW     ghost table entries 0 to 3, entry i in bits 8i+7:8i
@@ -183,11 +189,13 @@ cleared, 8).
 
 ``STATUS`` bit 4+n is 1 from channel n's frame-start event to its frame-end
 event or framing error. Bit 8+n is 1 while a shadow copy of channel n is queued or running.
-``IRQ`` bit n is set when channel n's statistics become ready, and bit 4+n on
-channel n's framing error. Writing 1 clears a bit; a set in the same cycle
-wins. ``reg_irq`` is 1 while any bit of ``IRQ`` and ``IRQ_EN`` are both 1. It
-follows the core through a two-flop synchronizer, so it lags by up to three
-``reg_clk`` cycles.
+``IRQ`` bit n is set when channel n's statistics become ready, bit 4+n on
+channel n's framing error, and bit 8+n when a shadow copy of channel n ends.
+Writing 1 clears a bit, and a set in the same cycle wins. ``reg_irq`` is 1
+while any bit of ``IRQ`` and the same bit of ``IRQ_EN`` are both 1. It is
+registered in ``clk`` from the values that ``IRQ`` and ``IRQ_EN`` take at the
+end of the cycle, and follows the core through a two-flop synchronizer, so it
+lags by up to three ``reg_clk`` cycles.
 
 Configuration shadowing
 -----------------------
@@ -225,6 +233,57 @@ Statistics read while zone records are added      Records and reads share the SR
 Write and read of ``IRQ`` in the cycle an event   The event's bit is set, and a write of 1 to it in that
 sets a bit                                        cycle does not clear it.
 ================================================= ===========================================================
+
+Copy-done interrupt
+-------------------
+
+A driver that changes channel n's configuration sets ``HOLD`` bit n, writes
+the pending set, and clears the bit. The next frame start of channel n then
+queues a copy, and ``IRQ`` bit 8+n tells the driver that the copy has ended,
+so that it knows which frame took the new set.
+
+``IRQ`` bit 8+n is set in the ``clk`` cycle in which a shadow copy of channel
+n ends, that is, after its last word (``GHOST3``) has gone to the partition.
+It is the cycle in which ``STATUS`` bit 8+n falls, so a read in that cycle
+or later sees ``STATUS`` bit 8+n at 0 and ``IRQ`` bit 8+n at 1. A frame start
+that the channel's ``HOLD`` bit holds back starts no copy and sets no bit.
+``IRQ_EN`` bit 8+n enables the bit into ``reg_irq``. Both bits reset to 0
+with ``rst_n`` and keep their values through ``reg_rst_n``.
+
+================================================= ===========================================================
+Case                                              Outcome
+================================================= ===========================================================
+Copy of channel n ends in the cycle of a write of The bit is set. The write clears the other bits that it
+1 to ``IRQ`` bit 8+n                              names, and ``reg_irq`` follows.
+Four frame starts in one cycle                    The copies run in the order 0, 1, 2, 3, six cycles apart,
+                                                  so bits 8 to 11 are set in that order, the last within 28
+                                                  cycles of the frame starts.
+``rst_n`` asserted during a copy                  The copy stops and the active set returns to its reset
+                                                  values with the rest of the core. ``IRQ`` and ``IRQ_EN``
+                                                  read 0, and no copy-done bit is set for the stopped copy.
+``reg_rst_n`` asserted alone while bit 8+n and    ``IRQ`` and ``IRQ_EN`` keep their values. ``reg_irq`` is low
+its enable are 1                                  during the reset and returns to 1 within three ``reg_clk``
+                                                  cycles of the release.
+Write to ``IRQ_EN`` in the cycle in which a copy  The bit is set. ``reg_irq`` follows the newly written
+of channel n ends                                 enable, so a write that sets bit 8+n raises ``reg_irq`` from
+                                                  that cycle and a write that clears it keeps the bit out.
+Frame start held by ``HOLD``                      No copy and no copy-done bit. Bits set earlier stay.
+================================================= ===========================================================
+
+Software written for release 1.1
+--------------------------------
+
+Release 1.1's page listed ``IRQ_EN`` bits 7:0 and said only that fields not
+listed read zero. A driver for release 1.1 that writes ``IRQ_EN`` as
+0xFFFFFFFF and clears only bits 7:0 of ``IRQ`` in its handler runs correctly
+on release 1.1, because bits 11:8 do not exist there. On release 1.2 the same
+driver sees ``reg_irq`` rise at the end of the first shadow copy and stay high,
+because bit 8+n stays set and enabled. To avoid this, write every field that
+the register map does not list as 0, and write ``IRQ_EN`` with only the bits
+that the handler clears.
+
+To tell the two releases apart, write ``IRQ_EN`` with bit 8 at 1 and read it
+back. Bit 8 reads 1 only in release 1.2. Restore ``IRQ_EN`` afterwards.
 
 Channel enable
 --------------

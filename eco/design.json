@@ -1,0 +1,96 @@
+{
+  "top": "sarod_top",
+  "files": [
+    "build/eco/src/rtl/common/sarod_sync.sv",
+    "build/eco/src/rtl/common/sarod_reset_sync.sv",
+    "build/eco/src/rtl/common/sarod_clock_gate.sv",
+    "build/eco/src/rtl/common/sarod_sram_1024x64.sv",
+    "build/eco/src/rtl/common/sarod_sram_256x32.sv",
+    "build/eco/src/rtl/channel/sarod_input.sv",
+    "build/eco/src/rtl/channel/sarod_window.sv",
+    "build/eco/src/rtl/channel/sarod_sad.sv",
+    "build/eco/src/rtl/channel/sarod_interp.sv",
+    "build/eco/src/rtl/channel/sarod_merge.sv",
+    "build/eco/src/rtl/channel/sarod_zone.sv",
+    "build/eco/src/rtl/channel/sarod_config.sv",
+    "build/eco/src/rtl/channel/sarod_channel.sv",
+    "build/eco/src/rtl/top/sarod_regport.sv",
+    "build/eco/src/rtl/top/sarod_regfile.sv",
+    "build/eco/src/rtl/top/sarod_shadow.sv",
+    "build/eco/src/rtl/top/sarod_stats.sv",
+    "build/eco/src/rtl/top/sarod_spine.sv",
+    "build/eco/src/rtl/top/sarod_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.8,
+      "target_ns": 9.8
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sarod_tb",
+    "files": [
+      "build/eco/src/tb/sarod_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=frame_edges",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=config",
+      "+test=stats",
+      "+test=malformed",
+      "+test=enable",
+      "+test=test_mode",
+      "+test=test_mode_stats",
+      "+test=copy_done",
+      "+test=driver_r11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/sarod_model.py",
+  "macros": [
+    "sarod_channel",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sarod_top/config.mk",
+    "sdc": [
+      "constraints/sarod_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 30
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
