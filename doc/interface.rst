@@ -242,11 +242,14 @@ the pending set, and clears the bit. The next frame start of channel n then
 queues a copy, and ``IRQ`` bit 8+n tells the driver that the copy has ended,
 so that it knows which frame took the new set.
 
-``IRQ`` bit 8+n is set in the ``clk`` cycle in which a shadow copy of channel
-n ends, that is, after its last word (``GHOST3``) has gone to the partition.
-It is the cycle in which ``STATUS`` bit 8+n falls, so a read in that cycle
-or later sees ``STATUS`` bit 8+n at 0 and ``IRQ`` bit 8+n at 1. A frame start
-that the channel's ``HOLD`` bit holds back starts no copy and sets no bit.
+A shadow copy of channel n ends in the ``clk`` cycle in which it sends its
+last word (``GHOST3``) to the partition. ``IRQ`` bit 8+n is set at the end of
+that cycle, on the same clock edge at which ``STATUS`` bit 8+n falls, so a read
+that sees ``STATUS`` bit 8+n at 0 after a copy also sees ``IRQ`` bit 8+n at 1,
+unless software has cleared it since. As for bits 7:0, the event counts in the
+cycle in which the copy ends, and a write of 1 to bit 8+n in that same cycle
+does not clear it. A frame start that the channel's ``HOLD`` bit holds back
+starts no copy and sets no bit.
 ``IRQ_EN`` bit 8+n enables the bit into ``reg_irq``. Both bits reset to 0
 with ``rst_n`` and keep their values through ``reg_rst_n``.
 
@@ -264,9 +267,10 @@ Four frame starts in one cycle                    The copies run in the order 0,
 ``reg_rst_n`` asserted alone while bit 8+n and    ``IRQ`` and ``IRQ_EN`` keep their values. ``reg_irq`` is low
 its enable are 1                                  during the reset and returns to 1 within three ``reg_clk``
                                                   cycles of the release.
-Write to ``IRQ_EN`` in the cycle in which a copy  The bit is set. ``reg_irq`` follows the newly written
-of channel n ends                                 enable, so a write that sets bit 8+n raises ``reg_irq`` from
-                                                  that cycle and a write that clears it keeps the bit out.
+Write to ``IRQ_EN`` in the cycle in which a copy  The bit is set. The interrupt level takes the newly
+of channel n ends                                 written enable, so a write that sets bit 8+n raises
+                                                  ``reg_irq`` within three ``reg_clk`` cycles and a write
+                                                  that clears it keeps the bit out of ``reg_irq``.
 Frame start held by ``HOLD``                      No copy and no copy-done bit. Bits set earlier stay.
 ================================================= ===========================================================
 

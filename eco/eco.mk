@@ -4,14 +4,15 @@ ECO = build/eco
 ECO_SOURCES = $(ECO)/src
 eco_patches = eco/rtl.patch eco/model.patch eco/tb.patch
 eco_patched_trees = rtl model tb
+eco_copied_trees = tests
 
 .PHONY: eco-sources eco-model-test
 
 # Apply the patches to a copy of the RTL, the reference model and the bench. An empty patch changes nothing.
-$(ECO_SOURCES)/applied: $(call content,$(eco_patches) $(shell git ls-files $(eco_patched_trees)))
+$(ECO_SOURCES)/applied: $(call content,$(eco_patches) $(shell git ls-files $(eco_patched_trees) $(eco_copied_trees)))
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r $(eco_patched_trees) $(ECO_SOURCES)/
+	cp -r $(eco_patched_trees) $(eco_copied_trees) $(ECO_SOURCES)/
 	for patch in $(eco_patches); do \
 	  if [ -s $$patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; fi; \
 	done

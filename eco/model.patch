@@ -110,9 +110,9 @@ diff -ruN a/model/sarod_model.py b/model/sarod_model.py
 +
 +
 +def copy_done_events(frames):
-+    # The copy's last word goes in copy_end, and STATUS bit 8+n falls in the next cycle,
-+    # where a waiting pending-set write also goes through. The bit is set in that cycle.
-+    return [(frame.copy_end + 1, copy_done_bit(frame.channel)) for frame in frames if frame.copied]
++    # The copy ends in copy_end, the cycle of its last word, and the bit is set at the end of it
++    # with STATUS bit 8+n falling, so a pending-set write that waited goes through one cycle later
++    return [(frame.copy_end, copy_done_bit(frame.channel)) for frame in frames if frame.copied]
 +
 +
 +@dataclass(frozen=True)
@@ -241,10 +241,10 @@ diff -ruN a/model/test_sarod_model.py b/model/test_sarod_model.py
 +        print("\nchecking the copy-done cycle against the copy's last word", flush=True)
 +        frames, trace = self.model.run([(100, 2)], [self.ratio_write(102, 2, 40)], until=120)
 +        self.assertEqual(frames[0].copy_end, 106)
-+        self.assertEqual(self.first_set(trace, model.copy_done_bit(2)), 107)
-+        self.assertEqual(trace[107].irq, model.copy_done_bit(2))
++        self.assertEqual(self.first_set(trace, model.copy_done_bit(2)), 106)
++        self.assertEqual(trace[106].irq, model.copy_done_bit(2))
 +
-+        # The waiting write goes through when STATUS bit 10 falls, in the cycle of the set
++        # The waiting write goes through in the cycle after the set, once STATUS bit 10 has fallen
 +        self.assertEqual(self.model.loader.pending[2][0], 40)
 +        loader = model.ShadowLoader()
 +        frames, done = loader.run([(100, 2)], [self.ratio_write(102, 2, 40)])
@@ -252,32 +252,32 @@ diff -ruN a/model/test_sarod_model.py b/model/test_sarod_model.py
 +
 +    def test_copy_done_with_irq_write(self):
 +        print("\nchecking a copy end in the cycle of a write of 1 to its bit", flush=True)
-+        writes = [self.enable_write(10, 0x101), self.irq_write(107, 0x101)]
++        writes = [self.enable_write(10, 0x101), self.irq_write(106, 0x101)]
 +        events = [(20, model.stats_ready_bit(0))]
 +        frames, trace = self.model.run([(100, 0)], writes, events, until=120)
 +        self.assertEqual(frames[0].copy_end, 106)
-+        self.assertEqual(trace[106].irq, 0x001)
-+        self.assertEqual(trace[107].irq, 0x100)
-+        self.assertTrue(trace[107].level)
++        self.assertEqual(trace[105].irq, 0x001)
++        self.assertEqual(trace[106].irq, 0x100)
++        self.assertTrue(trace[106].level)
 +        self.assertEqual(trace[120].irq, 0x100)
 +
 +        # a write one cycle later clears it
 +        frames, trace = model.InterruptModel().run([(100, 0)], [self.enable_write(10, 0x100),
-+                                                                 self.irq_write(108, 0x100)], until=120)
-+        self.assertTrue(trace[107].level)
-+        self.assertEqual(trace[108].irq, 0)
-+        self.assertFalse(trace[108].level)
++                                                                 self.irq_write(107, 0x100)], until=120)
++        self.assertTrue(trace[106].level)
++        self.assertEqual(trace[107].irq, 0)
++        self.assertFalse(trace[107].level)
 +
 +    def test_four_frame_starts(self):
 +        print("\nchecking the copy-done order of four frame starts", flush=True)
 +        frames, trace = self.model.run([(100, n) for n in (2, 0, 3, 1)], [self.enable_write(10, 0xF00)],
 +                                       until=140)
 +        sets = [self.first_set(trace, model.copy_done_bit(n)) for n in range(4)]
-+        self.assertEqual(sets, [107, 113, 119, 125])
++        self.assertEqual(sets, [106, 112, 118, 124])
 +        self.assertLessEqual(sets[-1] - 100, 28)
-+        self.assertEqual(trace[118].irq, 0x300)
-+        self.assertEqual(trace[125].irq, 0xF00)
-+        self.assertEqual([cycle for cycle in range(140) if trace[cycle].level][0], 107)
++        self.assertEqual(trace[117].irq, 0x300)
++        self.assertEqual(trace[124].irq, 0xF00)
++        self.assertEqual([cycle for cycle in range(140) if trace[cycle].level][0], 106)
 +
 +    def test_core_reset_during_copy(self):
 +        print("\nchecking rst_n during a copy", flush=True)
@@ -310,23 +310,23 @@ diff -ruN a/model/test_sarod_model.py b/model/test_sarod_model.py
 +        output = model.reg_irq([state.level for state in trace], 100)
 +        rise = output.index(True)
 +
-+        # The core level of cycle 107 is registered at 108 clk periods and passes three reg_clk flops
-+        registered = 108 * model.CLK_PERIOD_PS
++        # The core level of cycle 106 is registered at 107 clk periods and passes three reg_clk flops
++        registered = 107 * model.CLK_PERIOD_PS
 +        self.assertLessEqual((rise - 3) * model.REG_CLK_PERIOD_PS, registered)
 +        self.assertGreater((rise - 2) * model.REG_CLK_PERIOD_PS, registered)
 +        self.assertLessEqual(rise * model.REG_CLK_PERIOD_PS - registered, 3 * model.REG_CLK_PERIOD_PS)
 +
 +    def test_enable_write_with_copy_done(self):
 +        print("\nchecking an IRQ_EN write in the cycle of a copy end", flush=True)
-+        frames, trace = self.model.run([(100, 1)], [self.enable_write(107, 0x200)], until=120)
-+        self.assertEqual(trace[107].irq, 0x200)
-+        self.assertFalse(trace[106].level)
-+        self.assertTrue(trace[107].level)
++        frames, trace = self.model.run([(100, 1)], [self.enable_write(106, 0x200)], until=120)
++        self.assertEqual(trace[106].irq, 0x200)
++        self.assertFalse(trace[105].level)
++        self.assertTrue(trace[106].level)
 +
 +        # A write that clears the enable keeps the bit out
 +        frames, trace = model.InterruptModel().run([(100, 1)], [self.enable_write(10, 0x200),
-+                                                                 self.enable_write(107, 0x000)], until=120)
-+        self.assertEqual(trace[107].irq, 0x200)
++                                                                 self.enable_write(106, 0x000)], until=120)
++        self.assertEqual(trace[106].irq, 0x200)
 +        self.assertFalse(any(state.level for state in trace))
 +
 +    def test_held_frame_start(self):
@@ -336,7 +336,7 @@ diff -ruN a/model/test_sarod_model.py b/model/test_sarod_model.py
 +        self.assertEqual([frame.copied for frame in frames], [True, False])
 +        self.assertEqual(trace[40100].irq, 0x100)
 +        self.assertTrue(trace[40100].level)
-+        self.assertEqual([cycle for cycle in range(1, 40101) if trace[cycle].irq != trace[cycle - 1].irq], [107])
++        self.assertEqual([cycle for cycle in range(1, 40101) if trace[cycle].irq != trace[cycle - 1].irq], [106])
 +
 +        # no bit at all when only the held frame start comes
 +        frames, trace = model.InterruptModel().run([(40000, 0)], writes, until=40100)
@@ -349,14 +349,14 @@ diff -ruN a/model/test_sarod_model.py b/model/test_sarod_model.py
 +        frames, trace = self.model.run([(100, 0)], [self.enable_write(10, 0xFFFFFFFF)] + handler, events,
 +                                       until=30100)
 +        self.assertFalse(trace[60].level)
-+        self.assertEqual(self.first_set(trace, model.copy_done_bit(0)), 107)
-+        self.assertTrue(all(state.level for state in trace[107:]))
++        self.assertEqual(self.first_set(trace, model.copy_done_bit(0)), 106)
++        self.assertTrue(all(state.level for state in trace[106:]))
 +        self.assertEqual(trace[30100].irq, 0x100)
 +
 +        # with IRQ_EN written as bits 7:0 only, the handler's clears drop the level
 +        frames, trace = model.InterruptModel().run([(100, 0)], [self.enable_write(10, 0xFF)] + handler, events,
 +                                                   until=30100)
-+        self.assertFalse(trace[107].level)
++        self.assertFalse(trace[106].level)
 +        self.assertFalse(trace[30100].level)
 +
 +    def test_release_check(self):

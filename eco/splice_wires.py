@@ -1,0 +1,124 @@
+# Splice the ECO's routed nets into the patched database
+
+import sys
+
+import odb
+from openroad import Design, Tech
+
+if len(sys.argv) != 5:
+    sys.exit("usage: openroad -python splice_wires.py PATCHED.odb ROUTED_SCRATCH.odb CHANGED_NETS.txt OUT.odb")
+patched_path, routed_path, changed_path, out_path = sys.argv[1:]
+changed = [line.strip() for line in open(changed_path) if line.strip() and not line.startswith("#")]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(patched_path)
+block = design.getBlock()
+routed_db = odb.dbDatabase.create()
+odb.read_db(routed_db, routed_path)
+routed = routed_db.getChip().getBlock()
+print(f"splice: {len(changed)} nets from {routed_path} into {patched_path}")
+
+
+# Find the same terminal in the patched block
+def same_iterm(iterm):
+    inst = block.findInst(iterm.getInst().getName())
+    found = inst.findITerm(iterm.getMTerm().getName()) if inst else None
+    if found is None:
+        sys.exit(f"splice: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} is not in the patched block")
+    return found
+
+
+def same_bterm(bterm):
+    found = block.findBTerm(bterm.getName())
+    if found is None:
+        sys.exit(f"splice: port {bterm.getName()} is not in the patched block")
+    return found
+
+
+def same_layer(layer):
+    return tech.getDB().getTech().findLayer(layer.getName())
+
+
+def same_via(decoder):
+    via = decoder.getTechVia()
+    if via is not None:
+        return "tech", tech.getDB().getTech().findVia(via.getName())
+    via = decoder.getVia()
+    found = block.findVia(via.getName())
+    if found is None:
+        sys.exit(f"splice: generated via {via.getName()} is not in the patched block")
+    return "block", found
+
+
+# Copy one net's wire, opcode by opcode, with its terminals and junctions mapped to the patched block
+def copy_wire(source_net, target_net):
+    if target_net.getWire() is not None:
+        sys.exit(f"splice: {target_net.getName()} still has wiring in the patched block")
+    source = source_net.getWire()
+    if source is None:
+        sys.exit(f"splice: {source_net.getName()} was not routed")
+    target = odb.dbWire_create(target_net)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(target)
+    junctions = {}
+    last = None
+    count = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            layer = same_layer(decoder.getLayer())
+            last = encoder.newPath(layer, decoder.getWireType(), decoder.getRule()) if decoder.getRule() else encoder.newPath(layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            layer = same_layer(decoder.getLayer())
+            junction = junctions[decoder.getJunctionValue()]
+            last = encoder.newPath(junction, decoder.getWireType(), decoder.getRule()) if decoder.getRule() else encoder.newPath(junction, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.SHORT:
+            junction = junctions[decoder.getJunctionValue()]
+            last = encoder.newPathShort(junction, same_layer(decoder.getLayer()), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            junction = junctions[decoder.getJunctionValue()]
+            last = encoder.newPathVirtualWire(junction, same_layer(decoder.getLayer()), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            last = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            last = encoder.addPoint(x, y, extension)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            kind, via = same_via(decoder)
+            last = encoder.addTechVia(via) if kind == "tech" else encoder.addVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = decoder.getRect()
+            last = encoder.addRect(x1, y1, x2, y2)
+        elif opcode == odb.dbWireDecoder.ITERM:
+            encoder.addITerm(same_iterm(decoder.getITerm()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(same_bterm(decoder.getBTerm()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            pass
+        else:
+            sys.exit(f"splice: opcode {opcode} of {source_net.getName()} is not handled")
+        if opcode not in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
+            junctions[decoder.getJunctionId()] = last
+            count += 1
+    encoder.end()
+    return count
+
+
+total = 0
+for name in changed:
+    source_net = routed.findNet(name)
+    target_net = block.findNet(name)
+    if source_net is None or target_net is None:
+        sys.exit(f"splice: net {name} is missing in {'the routed scratch' if source_net is None else 'the patched block'}")
+    total += copy_wire(source_net, target_net)
+    print(f"splice: {name}, {source_net.getWire().getLength() / block.getDbUnitsPerMicron():.1f} um")
+print(f"splice: {len(changed)} nets, {total} wire elements copied")
+
+design.writeDb(out_path)
+print(f"splice: wrote {out_path}")
