@@ -22,3 +22,4 @@ eco-sources: $(ECO_SOURCES)/applied
 eco-model-test: eco-sources
 	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
 
+include eco/masks.mk
