@@ -240,6 +240,8 @@ def run_compare(arguments, kit):
     eco = load(arguments.eco, kit)
 
     # Judge every layer of either side
+    print(f"base: {arguments.base}")
+    print(f"eco: {arguments.eco}")
     passed = 0
     failed = 0
     print(f"{'layer':>5} {'type':>4} {'name':<10} {'purpose':<9} {'base shapes/refs':>20} {'eco shapes/refs':>20}  result")
