@@ -21,6 +21,7 @@ MARGIN_TOLERANCE = 1.0
 SCAN_FLOPS = "sg13g2_sdfrbpq_"
 FILL = "sg13g2_fill_"
 DECAP = "sg13g2_decap_"
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 TRANSPARENT = ("sg13g2_buf_", "sg13g2_dlygate")
 PARTITION = "sarod_channel"
 CHAINS = {"sarod_channel": (12, 0), "sarod_top": (8, 48)}
@@ -128,9 +129,43 @@ def check_area(level):
     item("decap", share >= DECAP_SHARE, f"{decap_detail}, at least {DECAP_SHARE:.0f}%")
 
 
-# Spares close together form a group, and only groups with a scan flop count
+# Whether a net reaches a pin other than a scan input or scan output, behind buffers and delay cells
+def functional(net, depth=0):
+    if net is None or depth > 50:
+        return False
+    if any(term.getIoType() == "OUTPUT" and not term.getName().startswith("scan_out") for term in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if (master.startswith(SCAN_FLOPS) and pin == "SCD") or (inst.getMaster().isBlock() and pin.startswith("scan_in")):
+            continue
+        if master.startswith(TRANSPARENT):
+            outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+            if len(outputs) == 1 and not functional(outputs[0].getNet(), depth + 1):
+                continue
+        return True
+    return False
+
+
+# A spare that an ECO has taken has a function: its output reaches a pin other than a scan input. Tie cells only
+# hold the spares' inputs.
+def taken(inst, pattern):
+    if inst.getMaster().getName().startswith(TIES):
+        return False
+    return any(iterm.isOutputSignal() and functional(iterm.getNet()) for iterm in inst.getITerms())
+
+
+# Spares close together form a group, and only groups with an unused scan flop count
 def check_spares(pattern):
-    spares = [inst for inst in cells if pattern.search(inst.getName())]
+    used = [inst for inst in cells if pattern.search(inst.getName()) and taken(inst, pattern)]
+    used_names = {inst.getName() for inst in used}
+    spares = [inst for inst in cells if pattern.search(inst.getName()) and inst.getName() not in used_names]
+    if used:
+        print(f"spares taken by an ECO: {len(used)} cells, judged as logic: {', '.join(sorted(used_names))}")
     group_of = {}
     groups = []
     for inst in sorted(spares, key=lambda inst: centre(inst)):
@@ -147,7 +182,7 @@ def check_spares(pattern):
         group_of[inst.getName()] = joined
     anchors = [centre(inst) for inst in spares if inst.getMaster().getName().startswith(SCAN_FLOPS)]
     flopped = {group_of[inst.getName()] for inst in spares if inst.getMaster().getName().startswith(SCAN_FLOPS)}
-    print(f"spares matching '{pattern.pattern}': {len(spares)} cells in {len(groups)} groups, {len(flopped)} with a scan flop")
+    print(f"unused spares matching '{pattern.pattern}': {len(spares)} cells in {len(groups)} groups, {len(flopped)} with a scan flop")
     if not anchors:
         item("spare reach", False, f"no spare group with a scan flop matches '{pattern.pattern}'")
         return
@@ -174,7 +209,7 @@ def check_spares(pattern):
          f"{len(far)} beyond {SPARE_REACH:.0f} um" + (f", first {far[:3]}" if far else ""))
 
 
-def check_chains(level, pattern):
+def check_chains(level, pattern, lengths):
     own, through = CHAINS[level]
     starts = sorted((term.getName() for term in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", term.getName())),
                     key=lambda name: int(re.search(r"\d+", name).group()))
@@ -189,13 +224,20 @@ def check_chains(level, pattern):
             continue
         note = f", over the plan's {PLANNED_CHAIN_LIMIT}" if flops > PLANNED_CHAIN_LIMIT else ""
         ok = end == f"scan_out[{index}]" and flops <= CHAIN_LIMIT and (flops > 0 or passed_pins)
+        if int(index) in lengths:
+            note += f", planned {lengths[int(index)]}"
+            ok = ok and flops == lengths[int(index)]
         item(f"chain {index}", ok, f"{port} to {end}{route}, {flops} flops of {level} (limit {CHAIN_LIMIT}{note})")
-    scan = [inst.getName() for inst in cells if inst.getMaster().getName().startswith(SCAN_FLOPS) and not pattern.search(inst.getName())]
+    unknown = sorted(set(lengths) - {int(re.search(r"\d+", port).group()) for port in starts})
+    if unknown:
+        item("chain lengths", False, f"planned lengths for chains that do not exist: {unknown}")
+    scan = [inst.getName() for inst in cells if inst.getMaster().getName().startswith(SCAN_FLOPS)
+            and (not pattern.search(inst.getName()) or taken(inst, pattern))]
     plain = [inst.getName() for inst in cells if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith(SCAN_FLOPS)
              and inst.getMaster().getName() != "sg13g2_slgcp_1" and not pattern.search(inst.getName())]
     missed = [name for name in scan if name not in visited]
     spares = len(visited) - (len(scan) - len(missed))
-    item("flops on chains", not missed and not plain, f"{len(scan) - len(missed)} of {len(scan)} scan flops outside the spares on a chain, "
+    item("flops on chains", not missed and not plain, f"{len(scan) - len(missed)} of {len(scan)} scan flops outside the unused spares on a chain, "
          f"{len(missed)} missed, {spares} spare flops on the chains too, {len(plain)} other flops"
          + (f", first {(missed + plain)[:3]}" if missed or plain else ""))
 
@@ -226,6 +268,7 @@ def check_top():
 parser = argparse.ArgumentParser(description="Floorplan, decap, spare and scan targets of a routed database.")
 parser.add_argument("database", nargs="?", default="build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb")
 parser.add_argument("--spares", default="^spare_", help="regular expression that spare instance names match")
+parser.add_argument("--chain-lengths", help="file of planned chain lengths, a line 'CHAIN FLOPS' each")
 args = parser.parse_args()
 print(f"reading {args.database}, spares named like '{args.spares}'")
 if not os.path.isfile(args.database):
@@ -249,9 +292,17 @@ try:
     signal = sum(1 for net in block.getNets() if net.getSigType() == "SIGNAL")
     item("routed", wired > 0.9 * signal, f"{wired} of {signal} signal nets have wires")
     spares = re.compile(args.spares)
+    lengths = {}
+    if args.chain_lengths:
+        for line in open(args.chain_lengths):
+            fields = line.split("#")[0].split()
+            if fields:
+                chain, flops = fields
+                lengths[int(chain)] = int(flops)
+        print(f"planned chain lengths from {args.chain_lengths}: {len(lengths)} chains")
     check_area(level)
     check_spares(spares)
-    check_chains(level, spares)
+    check_chains(level, spares, lengths)
     if level == "sarod_top":
         check_top()
 except Exception as error:

@@ -24,3 +24,42 @@ eco-model-test: eco-sources
 	python3 -m unittest discover -s $(ECO_SOURCES)/model -v
 
 include eco/masks.mk
+
+# Layout of the ECO, from release 1.1's final top database. The patch connects placed spare cells, every other net
+# keeps its wiring as special wiring while the changed nets are routed on Metal1 to Metal4 alone, and their wiring
+# is spliced into the patched database, so that only connections and the lower metal change.
+ECO_BACKEND = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk FLOW_VARIANT=eco
+eco_results = build/sarod_top/results/ihp-sg13g2/sarod_top/eco
+ECO_SETTINGS = ECO_BASE=$(CURDIR)/$(top_results)/6_final.odb ECO_PATCH=$(CURDIR)/eco/irq_patch.tcl ECO_MAX_FANOUT=8 \
+  ECO_FROZEN_LAYERS="Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2" ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal4
+eco_layout_files = eco/irq_patch.tcl eco/apply_patch.tcl eco/hold_nets.py eco/route_changed.tcl eco/splice_wires.py
+
+.PHONY: eco-patch eco-route eco-final eco-fill
+$(eco_results)/5_1_patch.odb: $(top_results)/6_final.odb $(call content,eco/irq_patch.tcl eco/apply_patch.tcl)
+	mkdir -p $(eco_results)
+	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/eco/apply_patch.tcl RUN_LOG_NAME_STEM=5_1_patch $(ECO_SETTINGS)
+eco-patch: $(eco_results)/5_1_patch.odb
+
+# Hold every other net, route the changed ones in a scratch design read from DEF, and splice their wiring back
+$(eco_results)/6_1_fill.odb: $(eco_results)/5_1_patch.odb $(call content,eco/hold_nets.py eco/route_changed.tcl eco/splice_wires.py)
+	openroad -no_splash -threads 1 -python -exit eco/hold_nets.py $< $(eco_results)/changed_nets.txt $(eco_results)/5_2_held.def
+	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_3_route $(ECO_SETTINGS) \
+	  ECO_HELD_DEF=$(CURDIR)/$(eco_results)/5_2_held.def ECO_ROUTED_ODB=$(CURDIR)/$(eco_results)/5_3_routed.odb
+	openroad -no_splash -threads 1 -python -exit eco/splice_wires.py $< $(eco_results)/5_3_routed.odb \
+	  $(eco_results)/changed_nets.txt $@
+	cp $(top_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(top_results)/6_final.sdc $(eco_results)/5_route.sdc
+eco-route: $(eco_results)/6_1_fill.odb
+
+# Final report with extraction, and the GDS with the partitions and SRAMs merged
+$(eco_results)/6_final.odb: $(eco_results)/6_1_fill.odb
+	$(ECO_BACKEND) do-6_final.sdc do-6_report
+$(eco_results)/6_final.gds: $(eco_results)/6_final.odb $(partition_gds)
+	$(ECO_BACKEND) do-gds
+eco-final: $(eco_results)/6_final.gds
+
+# Density fill of the top on the layers that the ECO changes, with release 1.1's fill kept on the others
+$(eco_results)/6_filled.gds: $(eco_results)/6_final.gds $(top_results)/6_filled.gds $(call content,flow/density_fill.py)
+	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=top -rd partitions=sarod_channel \
+	  -rd layers=Metal1,Metal2,Metal3,Metal4 -rd keep_fill_from=$(top_results)/6_filled.gds
+eco-fill: $(eco_results)/6_filled.gds

@@ -3,21 +3,25 @@
 import sys
 
 import odb
-from openroad import Design, Tech
 
 if len(sys.argv) != 5:
     sys.exit("usage: openroad -python splice_wires.py PATCHED.odb ROUTED_SCRATCH.odb CHANGED_NETS.txt OUT.odb")
 patched_path, routed_path, changed_path, out_path = sys.argv[1:]
 changed = [line.strip() for line in open(changed_path) if line.strip() and not line.startswith("#")]
 
-tech = Tech()
-design = Design(tech)
-design.readDb(patched_path)
-block = design.getBlock()
+patched_db = odb.dbDatabase.create()
+odb.read_db(patched_db, patched_path)
+block = patched_db.getChip().getBlock()
+tech = patched_db.getTech()
 routed_db = odb.dbDatabase.create()
 odb.read_db(routed_db, routed_path)
 routed = routed_db.getChip().getBlock()
 print(f"splice: {len(changed)} nets from {routed_path} into {patched_path}")
+
+
+# Opcode of a patch rectangle in the wire encoding, below the flag bits
+RECT_OPCODE = 14
+RECT_MASK = 0x1F
 
 
 # Find the same terminal in the patched block
@@ -37,13 +41,13 @@ def same_bterm(bterm):
 
 
 def same_layer(layer):
-    return tech.getDB().getTech().findLayer(layer.getName())
+    return tech.findLayer(layer.getName())
 
 
 def same_via(decoder):
     via = decoder.getTechVia()
     if via is not None:
-        return "tech", tech.getDB().getTech().findVia(via.getName())
+        return "tech", tech.findVia(via.getName())
     via = decoder.getVia()
     found = block.findVia(via.getName())
     if found is None:
@@ -63,6 +67,7 @@ def copy_wire(source_net, target_net):
     decoder.begin(source)
     encoder = odb.dbWireEncoder()
     encoder.begin(target)
+    rects = iter([index for index in range(source.length()) if source.getOpcode(index) & RECT_MASK == RECT_OPCODE])
     junctions = {}
     last = None
     count = 0
@@ -72,11 +77,11 @@ def copy_wire(source_net, target_net):
             break
         if opcode == odb.dbWireDecoder.PATH:
             layer = same_layer(decoder.getLayer())
-            last = encoder.newPath(layer, decoder.getWireType(), decoder.getRule()) if decoder.getRule() else encoder.newPath(layer, decoder.getWireType())
+            last = encoder.newPath(layer, decoder.getWireType())
         elif opcode == odb.dbWireDecoder.JUNCTION:
             layer = same_layer(decoder.getLayer())
             junction = junctions[decoder.getJunctionValue()]
-            last = encoder.newPath(junction, decoder.getWireType(), decoder.getRule()) if decoder.getRule() else encoder.newPath(junction, decoder.getWireType())
+            last = encoder.newPath(junction, decoder.getWireType())
         elif opcode == odb.dbWireDecoder.SHORT:
             junction = junctions[decoder.getJunctionValue()]
             last = encoder.newPathShort(junction, same_layer(decoder.getLayer()), decoder.getWireType())
@@ -93,14 +98,15 @@ def copy_wire(source_net, target_net):
             kind, via = same_via(decoder)
             last = encoder.addTechVia(via) if kind == "tech" else encoder.addVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            x1, y1, x2, y2 = decoder.getRect()
-            last = encoder.addRect(x1, y1, x2, y2)
+            # The decoder's rectangle has no Python binding, so read the four deltas from the encoding itself
+            index = next(rects)
+            last = encoder.addRect(*(source.getData(index + offset) for offset in range(4)))
         elif opcode == odb.dbWireDecoder.ITERM:
             encoder.addITerm(same_iterm(decoder.getITerm()))
         elif opcode == odb.dbWireDecoder.BTERM:
             encoder.addBTerm(same_bterm(decoder.getBTerm()))
         elif opcode == odb.dbWireDecoder.RULE:
-            pass
+            sys.exit(f"splice: {source_net.getName()} has a non-default rule, which the splice does not carry")
         else:
             sys.exit(f"splice: opcode {opcode} of {source_net.getName()} is not handled")
         if opcode not in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
@@ -120,5 +126,5 @@ for name in changed:
     print(f"splice: {name}, {source_net.getWire().getLength() / block.getDbUnitsPerMicron():.1f} um")
 print(f"splice: {len(changed)} nets, {total} wire elements copied")
 
-design.writeDb(out_path)
+odb.write_db(patched_db, out_path)
 print(f"splice: wrote {out_path}")

@@ -365,11 +365,34 @@ if cap:
 MARGIN = 0.03
 
 refill = set(argument("refill", "").split(",")) - {""}
+
+# A metal-only ECO fills only the layers that it changed, and keeps the other layers' fill of the earlier GDS
+only = set(argument("layers", "").split(",")) - {""}
+kept_from = argument("keep_fill_from", "")
+if only - {spec["name"] for spec in specs}:
+    raise RuntimeError(f"density_fill: no fill rules for {', '.join(sorted(only - {spec['name'] for spec in specs}))}")
+if kept_from:
+    earlier_layout = pya.Layout()
+    earlier_layout.read(kept_from)
+    earlier_top = earlier_layout.cell(top.name)
+    if earlier_top is None:
+        raise RuntimeError(f"density_fill: {kept_from} has no cell {top.name}")
+    for spec in specs:
+        if spec["name"] in only:
+            continue
+        pair = gds_layers[f"{spec['name']}.filler"]
+        source = earlier_layout.find_layer(*pair)
+        if source is not None:
+            top.shapes(layer_index(f"{spec['name']}.filler")).insert(earlier_top.shapes(source))
+            print(f"density_fill: {spec['name']} keeps {earlier_top.shapes(source).size()} fill shapes of {kept_from}")
+
 report = []
 capped = 0
 for spec in specs:
     layer_started = time.time()
     name = spec["name"]
+    if only and name not in only:
+        continue
     minimum, maximum = spec["density"]
 
     # Remove earlier fill from the top cell and the fill cells
