@@ -557,3 +557,167 @@ utilization, the 40 um channels, the 245 um south strip and the margins above.
 It is 4,104.80 x 2,968.52 um, or 12,185,181 um2. The top's outline is written
 by its floorplan step from the partition abstract, so a change of the
 partition outline moves it.
+
+Release 1.2 metal-only ECO
+--------------------------
+
+Release 1.2 adds the copy-done interrupt (``IRQ`` and ``IRQ_EN`` bits 11:8,
+see the interface page, section "Copy-done interrupt") to release 1.1's
+routed top without new base masks. The frozen RTL and release 1.1's scripts
+stay as they are, so ``make`` still rebuilds release 1.1's databases. The RTL,
+model and bench changes are patches in ``eco/`` that ``make eco-sources``
+applies to a copy under ``build/eco/src``. The layout change is a script on
+release 1.1's final top database that connects spare cells that are already
+placed. No cell is added, moved, resized or removed. Only connections, Metal1
+to Metal4 and Via1 to Via3 change.
+
+Function in gates
+~~~~~~~~~~~~~~~~~
+
+The patch is written by hand on the named nets of the routed netlist. For bit
+8+n (channel n) it reuses these nets of release 1.1:
+
+================================ ====================================================================
+Net                              Meaning
+================================ ====================================================================
+``copy_busy[n]``                 ``STATUS`` bit 8+n, the busy flag of channel n's copy
+``_0010_`` to ``_0013_``         the D input of ``copy_busy[n]``, so that busy and not next busy is
+                                 the copy's end
+``access_wdata[8+n]``            write data, held by the register port
+``_2641_``, ``_2645_``           the terms whose nand2 ``_2646_`` is the inverted ``IRQ`` write
+                                 (``_2646_`` already drives eight loads, so the patch decodes again)
+``_2670_``                       the inverted ``IRQ_EN`` write select
+``_2645_``, ``_2668_``           the read selects of ``IRQ`` and ``IRQ_EN``
+``net5419``                      the inverted load enable of ``read_hold``
+``access_addr[2]``               register address bit 2, which tells ``IRQ`` from ``IRQ_EN``
+``_0000_``                       the D input of the interrupt level ``u_regfile.irq``
+``_0953_`` to ``_0956_``         the D inputs of ``read_hold[8]`` to ``read_hold[11]``
+================================ ====================================================================
+
+With these, each bit is built as follows, where a gate that the patch uses as
+a nand2 keeps its third input tied low, and the nand2 that makes the next
+state has both inputs on one net:
+
+- copy done: ``inv_2`` of ``copy_busy[n]``, then ``nor2`` with the D input of
+  ``copy_busy[n]``
+- pending next state: ``o21ai_1`` of write data and the ``IRQ`` write (the bit
+  is kept unless cleared), ``a21oi_1`` with the pending bit and copy done, and
+  a ``nand2_1`` as inverter into the pending flop
+- enable next state: ``mux2_1`` of write data and the enable bit, selected by
+  the ``IRQ_EN`` write
+- read: ``mux2_1`` of the pending and enable bits by address bit 2 near the
+  register file, and ``mux2_1`` into ``read_hold[8+n]`` of that and the old D
+  input, selected by a completed read of ``IRQ`` or ``IRQ_EN`` (``nor2`` of the
+  load enable and ``nor2`` of the two read selects)
+- interrupt level: each pending and enable next state pair through a nand, the
+  four combined by two nands and a ``nor2``, and a nand with the inverted old
+  D input of ``u_regfile.irq``
+
+The read multiplexer gives the old D input wherever a read of ``IRQ`` or
+``IRQ_EN`` is not completing, and release 1.1 reads bits 11:8 of both
+registers as 0, so the read path equals the patched RTL's.
+
+Gates and spare groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top spare group holds one ``sg13g2_sdfrbpq_1`` and one each of
+``nand2_1``, ``nor2_1``, ``inv_2``, ``buf_2``, ``mux2_1``, ``a21oi_1`` and
+``o21ai_1``, with every input tied low. The patch needs 8 flops and 12
+``mux2_1``, so it needs 12 groups at least, and it takes 14 so that each gate
+stands near its signals. It uses 45 gates and 11 buffers:
+
+=========== ===== ====== ===== ======= ====== ======== ======== ========
+Master      flop  mux2   inv_2 nand2   nor2   a21oi    o21ai    buf_2
+=========== ===== ====== ===== ======= ====== ======== ======== ========
+used        8     12     6     7       7      6        7        11
+available   14    14     14    14      14     14       14       14
+=========== ===== ====== ===== ======= ====== ======== ======== ========
+
+=========== ================= ================================================================
+Group       Place (um)        Role
+=========== ================= ================================================================
+spare_29    2005.7, 183.3     pending bit 8 with its logic and read select, clock branch
+spare_30    1997.5, 224.9     pending bit 9, the same
+spare_67    2067.6, 175.8     pending bit 10, the same
+spare_65    1751.8, 221.1     pending bit 11, the same
+spare_20    1159.4, 202.2     enable bit 8, clock branch for bits 8 and 9
+spare_19    1102.8, 104.0     enable bit 9, scan return buffer
+spare_24    1544.4, 107.7     enable bit 10, ``IRQ_EN`` write select buffer
+spare_26    1734.0, 202.2     enable bit 11 with its clock branch, ``IRQ`` write decode, one
+                              interrupt term
+spare_22    1333.2, 81.3      ``read_hold[8]`` multiplexer, read load select
+spare_64    1246.8, 119.1     ``read_hold[9]`` multiplexer
+spare_23    1427.3, 153.1     ``read_hold[10]`` multiplexer
+spare_27    1534.8, 54.8      ``read_hold[11]`` multiplexer, clock branch for bit 10's enable
+spare_38    2279.8, 175.8     interrupt terms, reset branch
+spare_41    2317.7, 202.2     interrupt terms, ``IRQ`` write, read select, address bit 2 buffer
+=========== ================= ================================================================
+
+The ``IRQ`` registers lie at x 1,880 to 2,100 um, y 170 to 220 um, and
+``read_hold`` at x 1,200 to 1,580 um, y 25 to 85 um, so the read multiplexers
+take the groups beside ``read_hold``. The longest new nets are the enable next
+states of bits 8 and 9 (1,391 and 1,246 um, from the west groups to the
+interrupt terms at ``spare_38`` and ``spare_41``), address bit 2 (1,240 um)
+and the scan return (1,118 um), from the ECO's route (E1, see the run
+records).
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every leaf of the top's tree near the groups drives eight flops, the fanout
+limit. Each new flop is therefore clocked through the group's ``buf_2`` from
+the tree level above the leaves (``clknet_5_*``), which drives four leaf
+buffers, so that its arrival matches the leaf's. The flops reset from
+branches of the synchronized core reset with room (``net5813``, ``net5817``,
+``net5868``, ``net5880``, ``net5823``) and, for bits 10 and 11 of the pending
+register, through a ``buf_2`` on ``net5818``. Their scan enables come from
+``scan_en`` branches with room.
+
+============================================== ============== =============
+Net gaining loads                              Loads before   Loads after
+============================================== ============== =============
+``clknet_5_16__leaf_clock_top_regs``           4              6
+``clknet_5_30``, ``_5_18``, ``_5_25``, ``_5_12``, ``_5_7``  4  5
+``net5813``                                    6              8
+``net5817``, ``net5818``, ``net5880``          7              8
+``net5823``, ``net5868``                       6              7
+``access_wdata[8]``, ``access_wdata[10]``      6              8
+``_2645_``                                     6              8
+``_2670_``                                     5              7
+``net5419``                                    7              8
+``net6893``                                    4              7
+============================================== ============== =============
+
+The new flops join the chain of ``scan_in[49]`` between
+``u_regfile.irq_pending[0]`` and ``u_regfile.irq_enable[3]``, in the order of
+pending bits 10, 8, 9, 11 and enable bits 11, 10, 8, 9, and a ``buf_2``
+drives the return to ``irq_enable[3]``. The chain grows from 156 to 164 flops,
+and the file ``eco/scan_chains.txt`` gives every chain's planned length for
+the floorplan check.
+
+Timing
+~~~~~~
+
+Every new path starts and ends in ``clk`` and has at most six gates and about
+1.4 mm of wire, which is well inside the 9.8 ns period. The read path into
+``read_hold`` adds one ``mux2_1`` to a path that was timed at the slow corner
+with margin, and ``read_hold`` reaches ``reg_clk`` only through the qualified
+crossing of release 1.1. Hold is the risk: the new flops are clocked from one
+level above the leaves through a ``buf_2``, within about 0.1 ns of the leaf
+registers they talk to, and the shortest new path (pending flop to its own
+next state) passes three gates. The run records give the measured figures.
+
+Masks
+~~~~~
+
+The change is held to Metal1 to Metal4 and Via1 to Via3. Every net that the
+patch does not touch keeps its wiring as special wiring in a scratch design
+read from DEF, the changed nets are routed on Metal1 to Metal4 alone, and
+their wiring is spliced into the patched database. Eighteen nets that the
+patch taps (six clock tree nets, ``copy_busy[3:0]``, two write data bits,
+address bit 2, two decode terms and three reset nets) already run on Metal5
+or above, so their wiring is kept and the router only extends it. Metal fill
+is redone only on Metal1 to Metal4, and the other layers keep release 1.1's
+fill. ``make eco-masks`` compares every layer and datatype of release 1.1's
+filled GDS with the ECO's, and ``make eco-base-check`` holds the rebuilt
+release 1.1 GDS to the committed digest ``eco/base_layers.txt``.

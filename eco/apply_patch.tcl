@@ -20,9 +20,13 @@ proc eco_connect {inst_name pin_name net_name} {
     if {![string match eco_* $net_name]} { error "eco patch: no net $net_name, and new nets are named eco_*" }
     set net [odb::dbNet_create $block $net_name]
   }
+  # Spare groups and their ties are held from repair, which a patch by hand does not need
+  $inst setDoNotTouch 0
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     if {[$old getName] eq $net_name} { error "eco patch: $inst_name/$pin_name is already on $net_name" }
+    if {[$old isDoNotTouch]} { $old setDoNotTouch 0 }
     $iterm disconnect
     dict set changed [$old getName] 1
   }
@@ -45,7 +49,6 @@ foreach inst_name [dict keys $taken] {
     }
   }
 }
-set old_layers {}
 foreach net_name [lsort [dict keys $changed]] {
   set net [$block findNet $net_name]
   set loads 0
@@ -55,30 +58,15 @@ foreach net_name [lsort [dict keys $changed]] {
   }
   set drivers [expr {$drivers + [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]} }]]}]
   set loads [expr {$loads + [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]} }]]}]
-  set layers {}
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        foreach box [$via getBoxes] { dict set layers [[$box getTechLayer] getName] 1 }
-      } else {
-        dict set layers [[$shape getTechLayer] getName] 1
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  set upper [lmap layer [dict keys $layers] { expr {$layer in $::env(ECO_FROZEN_LAYERS) ? $layer : [continue]} }]
   set status ok
   if {$drivers != 1 && $loads > 0} { set status "$drivers drivers"; incr problems }
   if {$loads > $::env(ECO_MAX_FANOUT)} { set status "fanout $loads over $::env(ECO_MAX_FANOUT)"; incr problems }
-  if {[llength $upper]} { set status "old wiring on [join $upper {, }]"; incr problems }
-  puts [format "eco patch: %-40s %d loads, old wiring on %s, %s" $net_name $loads [join [lsort [dict keys $layers]] {, }] $status]
+  puts [format "eco patch: %-40s %d loads, %s" $net_name $loads $status]
 }
 puts "eco patch: [dict size $taken] cells take part, [dict size $changed] nets rerouted, $problems problems"
 if {$problems} { error "eco patch: $problems problems, see above" }
 
-# Save the patched netlist with the changed nets unrouted, and their names
+# Save the patched netlist and the names of the nets to reroute
 write_db $::env(RESULTS_DIR)/5_1_patch.odb
 set file [open $::env(RESULTS_DIR)/changed_nets.txt w]
 puts $file "# nets that the ECO reroutes"

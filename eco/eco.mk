@@ -30,23 +30,31 @@ include eco/masks.mk
 # is spliced into the patched database, so that only connections and the lower metal change.
 ECO_BACKEND = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/backend.mk FLOW_VARIANT=eco
 eco_results = build/sarod_top/results/ihp-sg13g2/sarod_top/eco
+ECO_FROZEN_LAYERS = Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 ECO_SETTINGS = ECO_BASE=$(CURDIR)/$(top_results)/6_final.odb ECO_PATCH=$(CURDIR)/eco/irq_patch.tcl ECO_MAX_FANOUT=8 \
-  ECO_FROZEN_LAYERS="Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2" ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal4
+  ECO_BOTTOM_LAYER=Metal1 ECO_TOP_LAYER=Metal4
 eco_layout_files = eco/irq_patch.tcl eco/apply_patch.tcl eco/hold_nets.py eco/route_changed.tcl eco/splice_wires.py
 
 .PHONY: eco-patch eco-route eco-final eco-fill
-$(eco_results)/5_1_patch.odb: $(top_results)/6_final.odb $(call content,eco/irq_patch.tcl eco/apply_patch.tcl)
+$(eco_results)/5_1_patch.odb: $(top_results)/6_final.odb $(top_results)/6_filled.gds $(call content,eco/irq_patch.tcl eco/apply_patch.tcl eco/base_layers.txt)
+	$(MAKE) --no-print-directory eco-base-check
 	mkdir -p $(eco_results)
 	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/eco/apply_patch.tcl RUN_LOG_NAME_STEM=5_1_patch $(ECO_SETTINGS)
 eco-patch: $(eco_results)/5_1_patch.odb
 
-# Hold every other net, route the changed ones in a scratch design read from DEF, and splice their wiring back
+# Hold every other net, route the changed ones in a scratch design read from DEF, and splice their wiring back.
+# Eighteen nets that the patch taps (clock branches, copy_busy, write data, decodes) run on Metal5 too. Their old
+# wiring is held as it stands, and the router connects them again on Metal1 to Metal4 beside it (E2). Kept as
+# ordinary wiring instead, the router rerouted them and took 47 Metal5 shapes away (E1).
+export ECO_UPPER_NETS = duplicate
 $(eco_results)/6_1_fill.odb: $(eco_results)/5_1_patch.odb $(call content,eco/hold_nets.py eco/route_changed.tcl eco/splice_wires.py)
-	openroad -no_splash -threads 1 -python -exit eco/hold_nets.py $< $(eco_results)/changed_nets.txt $(eco_results)/5_2_held.def
+	openroad -no_splash -threads 1 -python -exit eco/hold_nets.py $< $(eco_results)/changed_nets.txt $(eco_results)/5_2_held.def \
+	  "$(ECO_FROZEN_LAYERS)"
 	$(ECO_BACKEND) run RUN_SCRIPT=$(CURDIR)/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_3_route $(ECO_SETTINGS) \
-	  ECO_HELD_DEF=$(CURDIR)/$(eco_results)/5_2_held.def ECO_ROUTED_ODB=$(CURDIR)/$(eco_results)/5_3_routed.odb
+	  ECO_HELD_DEF=$(CURDIR)/$(eco_results)/5_2_held.def ECO_ROUTED_ODB=$(CURDIR)/$(eco_results)/5_3_routed.odb \
+	  ECO_DUPLICATED=$(CURDIR)/$(eco_results)/5_2_held.duplicated.txt
 	openroad -no_splash -threads 1 -python -exit eco/splice_wires.py $< $(eco_results)/5_3_routed.odb \
-	  $(eco_results)/changed_nets.txt $@
+	  $(eco_results)/changed_nets.txt $(eco_results)/5_2_held.duplicated.txt $@
 	cp $(top_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
 	cp $(top_results)/6_final.sdc $(eco_results)/5_route.sdc
 eco-route: $(eco_results)/6_1_fill.odb
@@ -63,3 +71,11 @@ $(eco_results)/6_filled.gds: $(eco_results)/6_final.gds $(top_results)/6_filled.
 	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=top -rd partitions=sarod_channel \
 	  -rd layers=Metal1,Metal2,Metal3,Metal4 -rd keep_fill_from=$(top_results)/6_filled.gds
 eco-fill: $(eco_results)/6_filled.gds
+
+# Synthesis of the patched RTL with the top's own settings, for the equivalence proof of the patched layout
+ECO_SYNTH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sarod_top/config.mk FLOW_VARIANT=eco
+$(eco_results)/1_2_yosys.v: $(ECO_SOURCES)/applied $(channel_views) $(call content,eco/design.json constraints/sarod_top.func.sdc \
+  flow/common.mk flow/sarod_top/config.mk flow/sarod_top/synth_canonicalize.tcl)
+	$(ECO_SYNTH) VERILOG_FILES="$(addprefix $(CURDIR)/,$(call design_files,eco/design.json))" $(CURDIR)/$@
+.PHONY: eco-synth
+eco-synth: $(eco_results)/1_2_yosys.v

@@ -5,6 +5,17 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 read_def $::env(ECO_HELD_DEF)
 set block [ord::get_db_block]
+
+# Route the nets whose old wiring is held again as ordinary nets, so that their held wiring stays as it is and
+# their new wiring connects every pin below it
+set file [open $::env(ECO_DUPLICATED)]
+foreach name [split [read $file] "\n"] {
+  if {$name eq "" || [string match "#*" $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco route: no net $name" }
+  $net clearSpecial
+}
+close $file
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} { incr routed }

@@ -4,10 +4,11 @@ import sys
 
 import odb
 
-if len(sys.argv) != 5:
-    sys.exit("usage: openroad -python splice_wires.py PATCHED.odb ROUTED_SCRATCH.odb CHANGED_NETS.txt OUT.odb")
-patched_path, routed_path, changed_path, out_path = sys.argv[1:]
+if len(sys.argv) != 6:
+    sys.exit("usage: openroad -python splice_wires.py PATCHED.odb ROUTED_SCRATCH.odb CHANGED_NETS.txt DUPLICATED_NETS.txt OUT.odb")
+patched_path, routed_path, changed_path, duplicated_path, out_path = sys.argv[1:]
 changed = [line.strip() for line in open(changed_path) if line.strip() and not line.startswith("#")]
+duplicated = {line.strip() for line in open(duplicated_path) if line.strip() and not line.startswith("#")}
 
 patched_db = odb.dbDatabase.create()
 odb.read_db(patched_db, patched_path)
@@ -58,8 +59,11 @@ def same_via(decoder):
 # Copy one net's wire, opcode by opcode, with its terminals and junctions mapped to the patched block
 def copy_wire(source_net, target_net):
     if target_net.getWire() is not None:
-        sys.exit(f"splice: {target_net.getName()} still has wiring in the patched block")
+        odb.dbWire_destroy(target_net.getWire())
     source = source_net.getWire()
+    if source is None and not any(iterm.isInputSignal() for iterm in target_net.getITerms()):
+        print(f"splice: {target_net.getName()} has no load left and stays unwired")
+        return 0
     if source is None:
         sys.exit(f"splice: {source_net.getName()} was not routed")
     target = odb.dbWire_create(target_net)
@@ -122,8 +126,18 @@ for name in changed:
     target_net = block.findNet(name)
     if source_net is None or target_net is None:
         sys.exit(f"splice: net {name} is missing in {'the routed scratch' if source_net is None else 'the patched block'}")
-    total += copy_wire(source_net, target_net)
-    print(f"splice: {name}, {source_net.getWire().getLength() / block.getDbUnitsPerMicron():.1f} um")
+    if name in duplicated:
+        # keep the old wiring and add the new, through a net of its own that lends its wire
+        holder = odb.dbNet_create(block, "eco_splice_holder")
+        copied = copy_wire(source_net, holder)
+        target_net.getWire().append(holder.getWire())
+        odb.dbWire_destroy(holder.getWire())
+        odb.dbNet_destroy(holder)
+    else:
+        copied = copy_wire(source_net, target_net)
+    total += copied
+    if copied:
+        print(f"splice: {name}, {source_net.getWire().getLength() / block.getDbUnitsPerMicron():.1f} um")
 print(f"splice: {len(changed)} nets, {total} wire elements copied")
 
 odb.write_db(patched_db, out_path)
