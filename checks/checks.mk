@@ -6,6 +6,8 @@ CHECKS_TOP_OUT ?= build/signoff/sarod_top
 CHECKS_CHANNEL_DATABASE ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb
 CHECKS_TOP_DATABASE ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb
 CHECKS_SPARES ?= ^spare_
+CHECKS_CHAIN_LENGTHS ?=
+CHECKS_ECO_FLOPS ?=
 CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents view-compare
 
 .PHONY: checks $(CHECKS)
@@ -32,13 +34,13 @@ four-state:
 
 floorplan-targets:
 	status=0; \
-	for database in $(CHECKS_CHANNEL_DATABASE) $(CHECKS_TOP_DATABASE); do \
-	  openroad -no_splash -threads 1 -python -exit checks/floorplan_targets.py $$database --spares '$(CHECKS_SPARES)' || status=1; \
-	done; \
+	openroad -no_splash -threads 1 -python -exit checks/floorplan_targets.py $(CHECKS_CHANNEL_DATABASE) --spares '$(CHECKS_SPARES)' || status=1; \
+	openroad -no_splash -threads 1 -python -exit checks/floorplan_targets.py $(CHECKS_TOP_DATABASE) --spares '$(CHECKS_SPARES)' \
+	  $(if $(CHECKS_CHAIN_LENGTHS),--chain-lengths $(CHECKS_CHAIN_LENGTHS)) || status=1; \
 	exit $$status
 
 clock-tree:
-	TOP_OUT=$(CHECKS_TOP_OUT) CHANNEL_OUT=$(CHECKS_CHANNEL_OUT) WORK=$(CHECKS_OUT)/clock_tree \
+	TOP_OUT=$(CHECKS_TOP_OUT) CHANNEL_OUT=$(CHECKS_CHANNEL_OUT) WORK=$(CHECKS_OUT)/clock_tree CLOCK_TREE_ECO_FLOPS='$(CHECKS_ECO_FLOPS)' \
 	  sta -no_splash -threads 1 -exit checks/clock_tree.tcl
 
 flat-timing:

@@ -81,6 +81,45 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
         [format "%.3f ns at %s, at most %.1f" $latest $latest_pin $insertion_limit]
     item "skew/$corner" [expr {$latest - $earliest <= $skew_limit}] \
         [format "%.3f ns from %s at %.3f to %s at %.3f, at most %.1f" [expr {$latest - $earliest}] $earliest_pin $earliest $latest_pin $latest $skew_limit]
+
+    # Split each partition's insertion into the top's trunk to its clock pin and its own tree
+    foreach partition $partitions {
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $partition/clk]] -filter "direction == output"]
+        set trunk [get_property $driver arrival_max_rise]
+        set sorted [lsort -real -index 0 [dict get $latencies $partition]]
+        puts [format "trunk %-12s clock pin driver %.3f ns, tree within the partition %.3f ns to its latest register" \
+                  $partition $trunk [expr {[lindex $sorted end 0] - $trunk}]]
+    }
+    puts [format "margin %.3f ns under %.1f" [expr {$insertion_limit - $latest}] $insertion_limit]
+
+    # Report the insertion of flops that an ECO added and their skew to the registers they talk to
+    foreach name [setting CLOCK_TREE_ECO_FLOPS ""] {
+        set cells [get_cells -quiet $name]
+        if {![llength $cells]} {
+            item "eco flop $name/$corner" 0 "no such cell in the top netlist"
+            continue
+        }
+        set clock_pin [get_pins $name/CLK]
+        set arrival [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+        set worst 0.0
+        set worst_pin ""
+        set peers [concat [get_fanout -from [get_pins $name/Q] -endpoints_only -flat] \
+                       [get_fanin -to [get_pins $name/D] -startpoints_only -flat]]
+        foreach peer $peers {
+            if {[catch {get_cells -of_objects $peer} cell] || ![llength $cell]} continue
+            set peer_clock [get_pins -quiet [get_full_name $cell]/CLK]
+            if {![llength $peer_clock] || [get_full_name $cell] eq $name} continue
+
+            # leave out the register port's reg_clk registers, which talk to the core through synchronizers
+            if {[string match *reg_clk* [get_full_name [get_nets -of_objects $peer_clock]]]} continue
+            set other [expr {([get_property $peer_clock arrival_min_rise] + [get_property $peer_clock arrival_max_rise]) / 2.0}]
+            if {abs($other - $arrival) > abs($worst)} {
+                set worst [expr {$other - $arrival}]
+                set worst_pin [get_full_name $peer_clock]
+            }
+        }
+        puts [format "eco flop %s: insertion %.3f ns, largest skew to a register it talks to %+.3f ns at %s" $name $arrival $worst $worst_pin]
+    }
     puts "latencies in [file join $work $corner.latency.tsv]"
     puts "session complete"
     finish
@@ -106,7 +145,7 @@ foreach corner $corners {
     foreach line [split $output "\n"] {
         if {[regexp {^(PASS|FAIL)  ([^:]+): (.*)$} $line -> verdict name detail]} {
             item $name [expr {$verdict eq "PASS"}] $detail
-        } elseif {[regexp {^(partition|u_channel\d) } $line]} {
+        } elseif {[regexp {^(partition|u_channel\d|trunk|margin|eco flop) } $line]} {
             puts "  $line"
         }
     }

@@ -7,6 +7,9 @@ through it. A second reading of the plan against the requirements added the
 cases R1 to R4, and a reading of the partition's port loads and the top's
 placement of its own logic, when both changed after RTL freeze, added R5 to R8.
 A reading of release 1.0's hand-off views against its layout added H1 to H11.
+A reading of the release 1.2 ECO's plan, with the statement of work and the
+interface change alone, added C1 to C10, and a reading of release 1.1's
+records added V1 to V3.
 Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it.
 Bench runs are the ``+test=`` runs of the top-level testbench.
@@ -294,3 +297,85 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        ``test_mode_stats`` run checks it at the ports. It failed with the
        mutant applied by hand.
      - ``test_mode_stats`` run
+   * - C1
+     - The read select of the patch took the offset decodes ``_2645_`` and
+       ``_2668_``, which leave out the global register decode, so every
+       completed read with address bits 4:2 at 100 or 101 loaded
+       ``read_hold[11:8]`` from the new bits. Reading ``GHOST2`` at 0x0030
+       after channel 0's first copy returned 0x10203140, not 0x10203040, and
+       the gate-level workload run of E1 read wrong statistics words.
+     - serious
+     - The select is the global decode (``_2610_`` and ``_2609_``, whose nor2
+       ``_2634_`` already drives eight loads) with either offset, in
+       ``spare_26`` and ``spare_24``.
+     - equivalence of E3 with the patched RTL's synthesis, and the top's
+       bench on E3's netlist (sign-off run E3)
+   * - C2
+     - No choice of eight spare flops keeps every cell within 150 um of a
+       group with an unused flop. Of the 17 south groups at most seven can
+       go. E3's choice leaves the farthest cell 387.5 um from one, and
+       ``spare_19`` or ``spare_24`` alone breaks the rule.
+     - serious
+     - A metal-only change cannot add cells, so the reach is a listed miss
+       of release 1.2, with this figure, in the sign-off pending list.
+     - the floorplan check on E3 (own check)
+   * - C3
+     - E1, which kept the old wiring of the 18 tapped nets that run on
+       Metal5 and let the router extend it, removed Metal5, Via4, TopVia1 and
+       TopMetal1 shapes (Metal5 36,004 to 35,958), and ended with five DRC
+       markers, one a Metal1 short to VDD.
+     - serious
+     - E2 and E3 hold that wiring as it stands and route the nets again
+       below Metal5 beside it.
+     - ``make eco-masks`` on E2 and E3
+   * - C4
+     - The plan said the router only extends the tapped nets, while E2 and
+       E3 wire each of them twice, six top clock nets among them, whose added
+       load on the tree was not measured.
+     - serious
+     - The plan says what is built. The clock check reports insertion and
+       skew over the partitions' registers and the new flops on E3.
+     - clock tree check on E3 (own check)
+   * - C5
+     - A driver for release 1.1 that writes ``IRQ_EN`` as 0xFFFFFFFF, which
+       release 1.1's page allowed, sees ``reg_irq`` stay high after the first
+       copy on release 1.2.
+     - serious
+     - Accepted as the change's own definition, which puts the enables in
+       ``IRQ_EN`` bits 11:8. The interface page and the integration notes
+       give the case, the rule for fields not listed and the release check.
+     - ``driver_r11`` bench run
+   * - C6
+     - The bench patch was empty when the ECO's description listed the
+       ``copy_done`` and ``driver_r11`` runs, so both aborted.
+     - serious
+     - The bench patch adds both runs, written from the interface page.
+     - ``copy_done`` and ``driver_r11`` runs in CI
+   * - C7
+     - The plan named the chain of ``scan_in[49]``, but the new flops join
+       the chain of ``scan_in[53]``, and the planned lengths file did not
+       exist.
+     - minor
+     - The plan names chain 53 (156 to 164 flops), and ``eco/scan_chains.txt``
+       holds every chain's length for the floorplan check.
+     - the floorplan check on E3 (own check)
+   * - C8
+     - The plan said the shortest new path passes three gates, while the
+       scan data path has none and the enable path one.
+     - minor
+     - The plan gives the real shortest paths and takes hold from the run.
+     - hold at the fast corner in sign-off run E3
+   * - C9
+     - The loads table left out ten nets that gain loads (``net6787`` reaches
+       eight).
+     - minor
+     - The table lists every net that gains loads.
+     - the patch script's own count, which fails above eight
+   * - C10
+     - The plan listed ``_0953_`` to ``_0956_`` as ``read_hold[8]`` to
+       ``[11]``, the reverse order, and the release check of the interface
+       page raises ``reg_irq`` briefly when ``IRQ`` bit 8 is already set.
+     - minor
+     - The plan gives the order as the netlist has it, and the page tells
+       you to mask the interrupt or clear bit 8 first.
+     - reading of the plan and the page

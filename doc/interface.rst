@@ -287,7 +287,9 @@ the register map does not list as 0, and write ``IRQ_EN`` with only the bits
 that the handler clears.
 
 To tell the two releases apart, write ``IRQ_EN`` with bit 8 at 1 and read it
-back. Bit 8 reads 1 only in release 1.2. Restore ``IRQ_EN`` afterwards.
+back. Bit 8 reads 1 only in release 1.2. Restore ``IRQ_EN`` afterwards. The
+probe enables bit 8 for a moment, so clear ``IRQ`` bit 8 first, or ignore
+``reg_irq`` while you probe.
 
 Channel enable
 --------------

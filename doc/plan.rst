@@ -587,11 +587,13 @@ Net                              Meaning
 ``_2641_``, ``_2645_``           the terms whose nand2 ``_2646_`` is the inverted ``IRQ`` write
                                  (``_2646_`` already drives eight loads, so the patch decodes again)
 ``_2670_``                       the inverted ``IRQ_EN`` write select
-``_2645_``, ``_2668_``           the read selects of ``IRQ`` and ``IRQ_EN``
+``_2645_``, ``_2668_``           address bits 4:2 at 100 and 101, the offsets of ``IRQ`` and ``IRQ_EN``
+``_2610_``, ``_2609_``           the two halves of the global register decode (address bits 15:5 at 0),
+                                 whose nor2 ``_2634_`` already drives eight loads
 ``net5419``                      the inverted load enable of ``read_hold``
 ``access_addr[2]``               register address bit 2, which tells ``IRQ`` from ``IRQ_EN``
 ``_0000_``                       the D input of the interrupt level ``u_regfile.irq``
-``_0953_`` to ``_0956_``         the D inputs of ``read_hold[8]`` to ``read_hold[11]``
+``_0956_`` to ``_0953_``         the D inputs of ``read_hold[8]`` to ``read_hold[11]``
 ================================ ====================================================================
 
 With these, each bit is built as follows, where a gate that the patch uses as
@@ -607,8 +609,10 @@ state has both inputs on one net:
   the ``IRQ_EN`` write
 - read: ``mux2_1`` of the pending and enable bits by address bit 2 near the
   register file, and ``mux2_1`` into ``read_hold[8+n]`` of that and the old D
-  input, selected by a completed read of ``IRQ`` or ``IRQ_EN`` (``nor2`` of the
-  load enable and ``nor2`` of the two read selects)
+  input, selected by a completed read of ``IRQ`` or ``IRQ_EN``: the global
+  decode and either offset (``a21oi_1`` as nand of the decode halves,
+  ``nor2`` of the offsets, ``nor2`` and ``inv_2``), and ``nor2`` with the
+  inverted load enable
 - interrupt level: each pending and enable next state pair through a nand, the
   four combined by two nands and a ``nor2``, and a nand with the inverted old
   D input of ``u_regfile.irq``
@@ -624,12 +628,12 @@ A top spare group holds one ``sg13g2_sdfrbpq_1`` and one each of
 ``nand2_1``, ``nor2_1``, ``inv_2``, ``buf_2``, ``mux2_1``, ``a21oi_1`` and
 ``o21ai_1``, with every input tied low. The patch needs 8 flops and 12
 ``mux2_1``, so it needs 12 groups at least, and it takes 14 so that each gate
-stands near its signals. It uses 45 gates and 11 buffers:
+stands near its signals. It uses 48 gates and 11 buffers:
 
 =========== ===== ====== ===== ======= ====== ======== ======== ========
 Master      flop  mux2   inv_2 nand2   nor2   a21oi    o21ai    buf_2
 =========== ===== ====== ===== ======= ====== ======== ======== ========
-used        8     12     6     7       7      6        7        11
+used        8     12     7     7       8      7        7        11
 available   14    14     14    14      14     14       14       14
 =========== ===== ====== ===== ======= ====== ======== ======== ========
 
@@ -642,15 +646,15 @@ spare_67    2067.6, 175.8     pending bit 10, the same
 spare_65    1751.8, 221.1     pending bit 11, the same
 spare_20    1159.4, 202.2     enable bit 8, clock branch for bits 8 and 9
 spare_19    1102.8, 104.0     enable bit 9, scan return buffer
-spare_24    1544.4, 107.7     enable bit 10, ``IRQ_EN`` write select buffer
-spare_26    1734.0, 202.2     enable bit 11 with its clock branch, ``IRQ`` write decode, one
-                              interrupt term
+spare_24    1544.4, 107.7     enable bit 10, ``IRQ_EN`` write select buffer, read select inverter
+spare_26    1734.0, 202.2     enable bit 11 with its clock branch, ``IRQ`` write decode,
+                              global decode and read select, one interrupt term
 spare_22    1333.2, 81.3      ``read_hold[8]`` multiplexer, read load select
 spare_64    1246.8, 119.1     ``read_hold[9]`` multiplexer
 spare_23    1427.3, 153.1     ``read_hold[10]`` multiplexer
 spare_27    1534.8, 54.8      ``read_hold[11]`` multiplexer, clock branch for bit 10's enable
 spare_38    2279.8, 175.8     interrupt terms, reset branch
-spare_41    2317.7, 202.2     interrupt terms, ``IRQ`` write, read select, address bit 2 buffer
+spare_41    2317.7, 202.2     interrupt terms, offset select, address bit 2 buffer
 =========== ================= ================================================================
 
 The ``IRQ`` registers lie at x 1,880 to 2,100 um, y 170 to 220 um, and
@@ -673,22 +677,35 @@ branches of the synchronized core reset with room (``net5813``, ``net5817``,
 register, through a ``buf_2`` on ``net5818``. Their scan enables come from
 ``scan_en`` branches with room.
 
-============================================== ============== =============
-Net gaining loads                              Loads before   Loads after
-============================================== ============== =============
-``clknet_5_16__leaf_clock_top_regs``           4              6
-``clknet_5_30``, ``_5_18``, ``_5_25``, ``_5_12``, ``_5_7``  4  5
-``net5813``                                    6              8
-``net5817``, ``net5818``, ``net5880``          7              8
-``net5823``, ``net5868``                       6              7
-``access_wdata[8]``, ``access_wdata[10]``      6              8
-``_2645_``                                     6              8
-``_2670_``                                     5              7
-``net5419``                                    7              8
-``net6893``                                    4              7
-============================================== ============== =============
+=============================================== ============== =============
+Net gaining loads                               Loads before   Loads after
+=============================================== ============== =============
+``clknet_5_16__leaf_clock_top_regs``            4              6
+``clknet_5_30``, ``_5_18``, ``_5_25``,          4              5
+``_5_12`` and ``_5_7`` (``*__leaf_clock_top_regs``)
+``net5813``                                     6              8
+``net5817``, ``net5818``, ``net5880``           7              8
+``net5823``, ``net5868``                        6              7
+``net6787`` (``scan_en``)                       7              8
+``net6893`` (``scan_en``)                       4              7
+``net6889`` (``scan_en``)                       4              6
+``net6803`` (``scan_en``)                       5              6
+``net6854`` (``scan_en``)                       6              7
+``access_wdata[8]``, ``access_wdata[10]``       6              8
+``access_wdata[9]``, ``access_wdata[11]``       2              4
+``access_addr[2]``                              6              7
+``copy_busy[0]``                                4              5
+``copy_busy[1]`` to ``copy_busy[3]``            3              4
+``_2641_``                                      4              5
+``_2645_``                                      6              8
+``_2668_``                                      1              2
+``_2609_``                                      2              3
+``_2610_``                                      1              2
+``_2670_``                                      5              7
+``net5419``                                     7              8
+=============================================== ============== =============
 
-The new flops join the chain of ``scan_in[49]`` between
+The new flops join the chain of ``scan_in[53]`` between
 ``u_regfile.irq_pending[0]`` and ``u_regfile.irq_enable[3]``, in the order of
 pending bits 10, 8, 9, 11 and enable bits 11, 10, 8, 9, and a ``buf_2``
 drives the return to ``irq_enable[3]``. The chain grows from 156 to 164 flops,
@@ -698,14 +715,18 @@ the floorplan check.
 Timing
 ~~~~~~
 
-Every new path starts and ends in ``clk`` and has at most six gates and about
-1.4 mm of wire, which is well inside the 9.8 ns period. The read path into
+Every new path starts and ends in ``clk`` and has at most eight gates, but
+the groups stand up to 1.2 mm apart, and the first route (E1) read setup at
+-3.5 ns from ``access_addr[2]`` to the interrupt level, through the ``IRQ``
+write decode, the pending next state and the interrupt terms, with slews up to
+2.97 ns on its 1.1 to 1.4 mm nets, so the run records give the figures of the
+route that stands. The read path into
 ``read_hold`` adds one ``mux2_1`` to a path that was timed at the slow corner
 with margin, and ``read_hold`` reaches ``reg_clk`` only through the qualified
 crossing of release 1.1. Hold is the risk: the new flops are clocked from one
 level above the leaves through a ``buf_2``, within about 0.1 ns of the leaf
-registers they talk to, and the shortest new path (pending flop to its own
-next state) passes three gates. The run records give the measured figures.
+registers they talk to. The shortest new paths are the scan data paths, with
+no gate, and the enable bits, through one ``mux2_1``.
 
 Masks
 ~~~~~
@@ -716,7 +737,10 @@ read from DEF, the changed nets are routed on Metal1 to Metal4 alone, and
 their wiring is spliced into the patched database. Eighteen nets that the
 patch taps (six clock tree nets, ``copy_busy[3:0]``, two write data bits,
 address bit 2, two decode terms and three reset nets) already run on Metal5
-or above, so their wiring is kept and the router only extends it. Metal fill
+or above. Their old wiring is held as it stands, and the router connects each
+of them again, every pin, on Metal1 to Metal4 beside it, so that each is wired
+twice (E2 and E3). Left as ordinary wiring for the router to extend, they were
+rerouted and lost Metal5 shapes (E1). Metal fill
 is redone only on Metal1 to Metal4, and the other layers keep release 1.1's
 fill. ``make eco-masks`` compares every layer and datatype of release 1.1's
 filled GDS with the ECO's, and ``make eco-base-check`` holds the rebuilt

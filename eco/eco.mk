@@ -79,3 +79,10 @@ $(eco_results)/1_2_yosys.v: $(ECO_SOURCES)/applied $(channel_views) $(call conte
 	$(ECO_SYNTH) VERILOG_FILES="$(addprefix $(CURDIR)/,$(call design_files,eco/design.json))" $(CURDIR)/$@
 .PHONY: eco-synth
 eco-synth: $(eco_results)/1_2_yosys.v
+
+# Own checks on the ECO's top with the partition, from the ECO's sign-off run
+ECO_FLOPS = spare_29_flop spare_30_flop spare_67_flop spare_65_flop spare_20_flop spare_19_flop spare_24_flop spare_26_flop
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory checks CHECKS_OUT=build/checks-eco CHECKS_TOP_OUT=build/signoff/sarod_top_eco \
+	  CHECKS_TOP_DATABASE=$(eco_results)/6_final.odb CHECKS_CHAIN_LENGTHS=eco/scan_chains.txt CHECKS_ECO_FLOPS="$(ECO_FLOPS)"

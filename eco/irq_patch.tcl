@@ -57,8 +57,8 @@ foreach {n pending enable read busy_next wdata} {
 eco_connect spare_26_o21ai_1 A1 _2641_
 eco_connect spare_26_o21ai_1 B1 _2645_
 eco_connect spare_26_o21ai_1 Y eco_irq_write_n
-eco_connect spare_41_inv_2 A eco_irq_write_n
-eco_connect spare_41_inv_2 Y eco_irq_write
+eco_connect spare_26_inv_2 A eco_irq_write_n
+eco_connect spare_26_inv_2 Y eco_irq_write
 
 # Carry the IRQ_EN write select west, and address bit 2 to the four read selects
 eco_connect spare_24_buf_2 A _2670_
@@ -66,12 +66,22 @@ eco_connect spare_24_buf_2 X eco_enable_write_n
 eco_connect spare_41_buf_2 A {access_addr\[2\]}
 eco_connect spare_41_buf_2 X eco_access_addr2
 
-# Load read_hold from the new bits on a completed read of IRQ or IRQ_EN
+# Load read_hold from the new bits on a completed read of IRQ or IRQ_EN. The offset selects _2645_ and _2668_ leave
+# out the global register decode, which is _2610_ and _2609_ (the nor2 _2634_ of their inverses already drives
+# eight loads), so the read select is the global decode with either offset; B1 of the a21oi stays low.
 eco_connect spare_41_nor2_1 A _2645_
 eco_connect spare_41_nor2_1 B _2668_
 eco_connect spare_41_nor2_1 Y eco_irq_select_n
+eco_connect spare_26_a21oi_1 A1 _2610_
+eco_connect spare_26_a21oi_1 A2 _2609_
+eco_connect spare_26_a21oi_1 Y eco_global_hit_n
+eco_connect spare_26_nor2_1 A eco_global_hit_n
+eco_connect spare_26_nor2_1 B eco_irq_select_n
+eco_connect spare_26_nor2_1 Y eco_irq_read_select
+eco_connect spare_24_inv_2 A eco_irq_read_select
+eco_connect spare_24_inv_2 Y eco_irq_read_select_n
 eco_connect spare_22_nor2_1 A net5419
-eco_connect spare_22_nor2_1 B eco_irq_select_n
+eco_connect spare_22_nor2_1 B eco_irq_read_select_n
 eco_connect spare_22_nor2_1 Y eco_irq_read_load
 
 # Add the four new terms to the core interrupt level; A2 of the o21ai and B1 of the a21oi cells stay low
