@@ -379,3 +379,34 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The plan gives the order as the netlist has it, and the page tells
        you to mask the interrupt or clear bit 8 first.
      - reading of the plan and the page
+   * - V1
+     - The top timed with the partition's views reads clock to
+       ``scan_out[23]`` 0.020 ns optimistic at the fast corner, on the view
+       comparison's limit (T48 with P18, again in T49 with P19).
+     - minor
+     - The cause is the partition's fast view, written with a 0.05 ns edge at
+       ``clk`` against the 0.020 ns that the top delivers (11.8 ps), and its
+       clock pin capacitance lumped without wire resistance (6.5 ps). The
+       integration notes give the cause and a correction of 0.020 ns. Views
+       written with a 0.02 ns fast edge read 0.008 ns in an ``sta`` rebuild;
+       release 1.1's views stay, since a change rebuilds the top.
+     - the view comparison of T49 with P19, and the rebuild in ``sta``
+   * - V2
+     - H7's row cites the stricter deck of the sign-off command's notes, not
+       the copy without diode credit that marked ``scan_in[47]`` on T41; the
+       copy rebuilt for release 1.1 marked 10,419 shapes and its signal nets
+       were not listed.
+     - minor
+     - The deck without diode credit is run on T49's filled GDS and its
+       markers on signal nets are listed in the release 1.2 record; H7 says
+       which deck shows what.
+     - the release 1.2 record (T49)
+   * - V3
+     - The partition's clock insertion was given as about 2.3 ns against its
+       2.0 ns share, from the trunk's 1.75 ns estimate.
+     - minor
+     - Measured on T49 with P19, the trunk takes 2.08 to 2.14 ns (share 2.2)
+       and the partition tree 1.92 to 1.93 ns (share 2.0) at the slow corner,
+       with 1.03 ns left under 5.1 ns, and 0.97 to 1.03, 0.86 to 0.88 and 3.20
+       ns at the fast corner. The plan's clock tree section gives the table.
+     - the clock check (own check) on T49 with P19

@@ -371,6 +371,36 @@ the block's view reaches the partitions' registers: 3.594 ns at the slow corner
 and 1.656 ns at the fast one (1.936 ns and 0.913 ns to ``u_channel0/clk``,
 plus the partition view's 1.658 ns and 0.743 ns).
 
+The 0.020 ns optimism at ``scan_out[23]`` (0.0198 ns, on the comparison's
+limit, again in the rebuild of release 1.1 at commit ``f2ed964``, T49 with
+P19) comes from the partition's fast view. Its clock arcs have no transition
+axis, and it was written with the latest fast edge of the partition's input
+transition budget, 0.05 ns, at its ``clk`` pin, while the edge that the top's
+clock pin buffer ``clock_pin1`` delivers is 0.020 ns. That makes the
+partition's own tree 11.8 ps slower in the view than in flat timing. The view
+also gives the clock pin its whole tree's capacitance, 0.0982 pF, without the
+wire resistance that shields part of it, which slows ``clock_pin1`` by 6.5
+ps. The path is ``u_channel1/stat_luma[23]`` through ``scan_out_buffer_11``
+to ``u_channel1/scan_out[11]``, then three top buffers to ``scan_out[23]``.
+The output load (0.047 pF flat, 0.049 pF lumped) sits inside the view's
+table, near its second index, and adds 2.3 ps. Every one of the 112
+``scan_out`` arcs through a partition carries 9.5 to 19.8 ps of the same
+optimism at the fast corner. Written with a 0.02 ns edge at ``clk`` for the
+fast corner, the views bring the arc to 0.008 ns and every comparison passes
+(an ``sta`` rebuild of the views, not a change of the flow). Release 1.1's
+views are kept as they are, since they feed the top's synthesis and timing and
+a change would rebuild the top and its base masks. When you time the top
+through the partition's views at the fast corner, allow 0.020 ns on clock to
+``scan_out``.
+
+======================= ============= ==================================================
+View arc                Correction    Cause
+======================= ============= ==================================================
+clock to ``scan_out``   +0.020 ns,    partition view written with a 0.05 ns clock edge
+through a partition,    fast corner   at ``clk`` against 0.020 ns in the top, and its
+hierarchical timing                   clock pin capacitance lumped
+======================= ============= ==================================================
+
 What the views leave out
 ------------------------
 

@@ -341,6 +341,23 @@ clock pins lie within 0.15 ns of each other. Inside a partition the tree keeps
 the kit's fanout limit of 8, and the SRAM clock pins are not clocked later
 than their read registers.
 
+The clock check measures both parts on the signed-off layout (T49 with P19,
+the rebuild of release 1.1). The trunk is the arrival at the buffer that drives
+each partition's clock pin, and the partition tree is the rest of the way to
+its latest register.
+
+=================== ============== ============== ============== ==============
+Part                Budget         Slow corner    Fast corner    Within budget
+=================== ============== ============== ============== ==============
+top trunk           2.2 ns         2.076 to       0.970 to       yes
+                                   2.136 ns       1.025 ns
+partition tree      2.0 ns         1.920 to       0.864 to       yes
+                                   1.933 ns       0.875 ns
+insertion, latest   5.1 ns         4.068 ns       1.898 ns       yes
+register
+margin              0.9 ns         1.032 ns       3.202 ns       yes
+=================== ============== ============== ============== ==============
+
 Test
 ----
 

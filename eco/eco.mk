@@ -86,3 +86,9 @@ ECO_FLOPS = spare_29_flop spare_30_flop spare_67_flop spare_65_flop spare_20_flo
 eco-checks:
 	$(MAKE) --no-print-directory checks CHECKS_OUT=build/checks-eco CHECKS_TOP_OUT=build/signoff/sarod_top_eco \
 	  CHECKS_TOP_DATABASE=$(eco_results)/6_final.odb CHECKS_CHAIN_LENGTHS=eco/scan_chains.txt CHECKS_ECO_FLOPS="$(ECO_FLOPS)"
+
+# Sign-off of the ECO's top, after release 1.1's, since the drc check holds most of the memory
+.PHONY: eco-signoff
+eco-signoff: $(eco_results)/6_filled.gds $(eco_results)/1_2_yosys.v top-signoff
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/sarod_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/sarod_top_eco

@@ -744,6 +744,36 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 184,602
 
 Records:
+   * - P19
+     - ``sarod_channel``
+     - release 1.1 rebuilt from a fresh clone of ``f2ed964`` as the ECO's base: whole run SIGNOFF PASS; figures equal P18's
+     - +0.130
+     - 0.00
+     - +0.047
+     - as P18
+     - 0 routing; LVS clean; KLayout clean
+     - 30,034
+     - as P18
+   * - T49
+     - ``sarod_top``
+     - the same run on P19: whole run SIGNOFF PASS, eight own checks pass; its filled GDS gives ``eco/base_layers.txt``
+     - +0.327
+     - 0.00
+     - +0.048
+     - 1,570 (global route)
+     - 0 routing; LVS clean; KLayout clean
+     - 11,400
+     - 184,602
+   * - E1
+     - ``sarod_top_eco``
+     - copy-done ECO on T49, tapped nets left for the router to extend: 5 router violations, Via4, Metal5, TopVia1 and TopMetal1 changed; sign-off stopped after 20 min
+     - -3.499
+     - -8.64
+     - not read
+     - none (ECO route of 137 nets)
+     - 5 routing
+     - 11,400
+     - 184,602
 
 - ``search-width.rst``: P1 and P2, which set ``SEARCH_COLS`` and gave every
   partition flop a reset.
@@ -759,3 +789,5 @@ Records:
 - ``mutants.rst``: the mutant survivors of both levels.
 - ``release-1.1.rst``: the release runs of release 1.1 and the checks between
   them, P15 to P18 and T44 to T48.
+- ``release-1.2.rst``: release 1.1 rebuilt as the ECO's base (P19, T49) and
+  the ECO's routes and sign-off runs (E1 to E3).
