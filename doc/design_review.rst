@@ -266,7 +266,10 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The top's ECO puts a diode beside every gate that an input port
        reaches more than 30 um from the port.
      - the stricter deck of the sign-off command's notes, run by hand on the
-       filled GDS of T44, T46 and T48, no marker
+       filled GDS of T44, T46 and T48, no marker. The copy without diode
+       credit, which marked ``scan_in[47]`` on T41, marks 10,292 shapes on
+       T49, every marked top cell on TopMetal2, which only the supply reaches,
+       so it names no signal net (release 1.2 record)
    * - H8
      - The supply-pin netlists left out the decap cells, which hold devices.
      - serious
@@ -397,9 +400,11 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        copy rebuilt for release 1.1 marked 10,419 shapes and its signal nets
        were not listed.
      - minor
-     - The deck without diode credit is run on T49's filled GDS and its
-       markers on signal nets are listed in the release 1.2 record; H7 says
-       which deck shows what.
+     - The deck without diode credit ran on T49's filled GDS: 10,292
+       markers, 7,964 of them in 1,019 top logic cells, each of which has a
+       marker on TopMetal2, a layer that only the supply reaches at the top.
+       Its markers therefore measure supply-net ratios and name no signal
+       net. H7 now says which deck shows what. A per-net list was not made.
      - the release 1.2 record (T49)
    * - V3
      - The partition's clock insertion was given as about 2.3 ns against its

@@ -26,9 +26,10 @@ foreach {n pending enable read busy_next wdata} {
   eco_connect spare_${pending}_a21oi_1 A2 eco_irq_keep$bit
   eco_connect spare_${pending}_a21oi_1 B1 eco_copy_done$n
   eco_connect spare_${pending}_a21oi_1 Y eco_irq_pending_next_n$bit
-  eco_connect spare_${pending}_nand2_1 A eco_irq_pending_next_n$bit
-  eco_connect spare_${pending}_nand2_1 B eco_irq_pending_next_n$bit
-  eco_connect spare_${pending}_nand2_1 Y eco_irq_pending_next$bit
+  set inverter [expr {$n == 1 ? {spare_41_inv_2 A Y} : [list spare_${pending}_nand2_1 {A B} Y]}]
+  lassign $inverter inverter_cell inverter_inputs inverter_output
+  foreach input $inverter_inputs { eco_connect $inverter_cell $input eco_irq_pending_next_n$bit }
+  eco_connect $inverter_cell $inverter_output eco_irq_pending_next$bit
   eco_connect spare_${pending}_flop D eco_irq_pending_next$bit
   eco_connect spare_${pending}_flop Q eco_irq_pending$bit
 
@@ -37,8 +38,9 @@ foreach {n pending enable read busy_next wdata} {
   eco_connect spare_${enable}_mux2_1 A1 eco_irq_enable$bit
   eco_connect spare_${enable}_mux2_1 S [expr {$n == 3 ? "_2670_" : "eco_enable_write_n"}]
   eco_connect spare_${enable}_mux2_1 X eco_irq_enable_next$bit
-  eco_connect spare_${enable}_flop D eco_irq_enable_next$bit
-  eco_connect spare_${enable}_flop Q eco_irq_enable$bit
+  set enable_flop [expr {$n == 1 ? "spare_64_flop" : "spare_${enable}_flop"}]
+  eco_connect $enable_flop D eco_irq_enable_next$bit
+  eco_connect $enable_flop Q eco_irq_enable$bit
 
   # select the pending or enable bit by address bit 2, and load it into read_hold on a read of either register
   eco_connect spare_${pending}_mux2_1 A0 eco_irq_pending$bit
@@ -120,7 +122,7 @@ foreach {group parent flops} {
   67 clknet_5_16__leaf_clock_top_regs {67}
   65 clknet_5_18__leaf_clock_top_regs {65}
   26 clknet_5_25__leaf_clock_top_regs {26}
-  20 clknet_5_12__leaf_clock_top_regs {20 19}
+  20 clknet_5_12__leaf_clock_top_regs {20 64}
   27 clknet_5_7__leaf_clock_top_regs {24}
 } {
   eco_connect spare_${group}_buf_2 A $parent
@@ -131,7 +133,7 @@ foreach {group parent flops} {
 # Reset each new flop from a branch of the synchronized core reset with room
 eco_connect spare_38_buf_2 A net5818
 eco_connect spare_38_buf_2 X eco_core_reset
-foreach {flop net} {29 net5813 30 net5813 67 eco_core_reset 65 eco_core_reset 20 net5880 19 net5868 24 net5823 26 net5817} {
+foreach {flop net} {29 net5813 30 net5813 67 eco_core_reset 65 eco_core_reset 20 net5880 64 net5834 24 net5823 26 net5817} {
   eco_connect spare_${flop}_flop RESET_B $net
 }
 
@@ -144,7 +146,7 @@ foreach {flop scan_enable scan_in} {
   26 net6889 eco_irq_pending11
   24 net6854 eco_irq_enable11
   20 net6803 eco_irq_enable10
-  19 net6787 eco_irq_enable8
+  64 net6787 eco_irq_enable8
 } {
   eco_connect spare_${flop}_flop SCE $scan_enable
   eco_connect spare_${flop}_flop SCD $scan_in

@@ -41,6 +41,14 @@ def same_bterm(bterm):
     return found
 
 
+def same_rule(rule):
+    name = rule.getNonDefaultRule().getName()
+    target = block.findNonDefaultRule(name) or tech.findNonDefaultRule(name)
+    if target is None:
+        sys.exit(f"splice: non-default rule {name} is not in the patched block")
+    return target.getLayerRule(tech.findLayer(rule.getLayer().getName()))
+
+
 def same_layer(layer):
     return tech.findLayer(layer.getName())
 
@@ -56,21 +64,54 @@ def same_via(decoder):
     return "block", found
 
 
-# Copy one net's wire, opcode by opcode, with its terminals and junctions mapped to the patched block
-def copy_wire(source_net, target_net):
-    if target_net.getWire() is not None:
-        odb.dbWire_destroy(target_net.getWire())
+# Copy one net's wire, opcode by opcode, with its terminals and junctions mapped to the patched block. A net
+# whose old wiring is kept gets it encoded again first, so that both lie in one wire with their own junctions.
+def copy_wire(source_net, target_net, keep_old=False):
+    old = target_net.getWire()
     source = source_net.getWire()
     if source is None and not any(iterm.isInputSignal() for iterm in target_net.getITerms()):
+        if old is not None and not keep_old:
+            odb.dbWire_destroy(old)
         print(f"splice: {target_net.getName()} has no load left and stays unwired")
         return 0
     if source is None:
         sys.exit(f"splice: {source_net.getName()} was not routed")
+    holder = None
+    if keep_old and old is not None:
+        holder = odb.dbNet_create(block, "eco_splice_holder")
+        kept = odb.dbWire_create(holder)
+        encode(old, kept, lambda iterm: iterm, lambda bterm: bterm, lambda layer: layer, lambda decoder: same_block_via(decoder))
+        odb.dbWire_destroy(old)
+    elif old is not None:
+        odb.dbWire_destroy(old)
     target = odb.dbWire_create(target_net)
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source)
     encoder = odb.dbWireEncoder()
     encoder.begin(target)
+    count = 0
+    if holder is not None:
+        count += encode_into(holder.getWire(), encoder, lambda iterm: iterm, lambda bterm: bterm, lambda layer: layer, same_block_via)
+        odb.dbWire_destroy(holder.getWire())
+        odb.dbNet_destroy(holder)
+    count += encode_into(source, encoder, same_iterm, same_bterm, same_layer, same_via, same_rule)
+    encoder.end()
+    return count
+
+
+def same_block_via(decoder):
+    via = decoder.getTechVia()
+    return ("tech", via) if via is not None else ("block", decoder.getVia())
+
+
+def encode(source, target, map_iterm, map_bterm, map_layer, map_via):
+    encoder = odb.dbWireEncoder()
+    encoder.begin(target)
+    encode_into(source, encoder, map_iterm, map_bterm, map_layer, map_via)
+    encoder.end()
+
+
+def encode_into(source, encoder, map_iterm, map_bterm, map_layer, map_via, map_rule=lambda rule: rule):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
     rects = iter([index for index in range(source.length()) if source.getOpcode(index) & RECT_MASK == RECT_OPCODE])
     junctions = {}
     last = None
@@ -79,19 +120,25 @@ def copy_wire(source_net, target_net):
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
-        if opcode == odb.dbWireDecoder.PATH:
-            layer = same_layer(decoder.getLayer())
-            last = encoder.newPath(layer, decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.JUNCTION:
-            layer = same_layer(decoder.getLayer())
-            junction = junctions[decoder.getJunctionValue()]
-            last = encoder.newPath(junction, decoder.getWireType())
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            # carry a path's non-default rule, which the decoder gives as the next opcode
+            start = map_layer(decoder.getLayer()) if opcode == odb.dbWireDecoder.PATH else junctions[decoder.getJunctionValue()]
+            wire_type = decoder.getWireType()
+            junction_id = decoder.getJunctionId()
+            if decoder.peek() == odb.dbWireDecoder.RULE:
+                decoder.next()
+                last = encoder.newPath(start, wire_type, map_rule(decoder.getRule()))
+            else:
+                last = encoder.newPath(start, wire_type)
+            junctions[junction_id] = last
+            count += 1
+            continue
         elif opcode == odb.dbWireDecoder.SHORT:
             junction = junctions[decoder.getJunctionValue()]
-            last = encoder.newPathShort(junction, same_layer(decoder.getLayer()), decoder.getWireType())
+            last = encoder.newPathShort(junction, map_layer(decoder.getLayer()), decoder.getWireType())
         elif opcode == odb.dbWireDecoder.VWIRE:
             junction = junctions[decoder.getJunctionValue()]
-            last = encoder.newPathVirtualWire(junction, same_layer(decoder.getLayer()), decoder.getWireType())
+            last = encoder.newPathVirtualWire(junction, map_layer(decoder.getLayer()), decoder.getWireType())
         elif opcode == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
             last = encoder.addPoint(x, y)
@@ -99,24 +146,23 @@ def copy_wire(source_net, target_net):
             x, y, extension = decoder.getPoint_ext()
             last = encoder.addPoint(x, y, extension)
         elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            kind, via = same_via(decoder)
+            kind, via = map_via(decoder)
             last = encoder.addTechVia(via) if kind == "tech" else encoder.addVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
             # The decoder's rectangle has no Python binding, so read the four deltas from the encoding itself
             index = next(rects)
             last = encoder.addRect(*(source.getData(index + offset) for offset in range(4)))
         elif opcode == odb.dbWireDecoder.ITERM:
-            encoder.addITerm(same_iterm(decoder.getITerm()))
+            encoder.addITerm(map_iterm(decoder.getITerm()))
         elif opcode == odb.dbWireDecoder.BTERM:
-            encoder.addBTerm(same_bterm(decoder.getBTerm()))
+            encoder.addBTerm(map_bterm(decoder.getBTerm()))
         elif opcode == odb.dbWireDecoder.RULE:
-            sys.exit(f"splice: {source_net.getName()} has a non-default rule, which the splice does not carry")
+            sys.exit("splice: a non-default rule is not carried")
         else:
-            sys.exit(f"splice: opcode {opcode} of {source_net.getName()} is not handled")
+            sys.exit(f"splice: opcode {opcode} is not handled")
         if opcode not in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
             junctions[decoder.getJunctionId()] = last
             count += 1
-    encoder.end()
     return count
 
 
@@ -126,15 +172,7 @@ for name in changed:
     target_net = block.findNet(name)
     if source_net is None or target_net is None:
         sys.exit(f"splice: net {name} is missing in {'the routed scratch' if source_net is None else 'the patched block'}")
-    if name in duplicated:
-        # keep the old wiring and add the new, through a net of its own that lends its wire
-        holder = odb.dbNet_create(block, "eco_splice_holder")
-        copied = copy_wire(source_net, holder)
-        target_net.getWire().append(holder.getWire())
-        odb.dbWire_destroy(holder.getWire())
-        odb.dbNet_destroy(holder)
-    else:
-        copied = copy_wire(source_net, target_net)
+    copied = copy_wire(source_net, target_net, keep_old=name in duplicated)
     total += copied
     if copied:
         print(f"splice: {name}, {source_net.getWire().getLength() / block.getDbUnitsPerMicron():.1f} um")

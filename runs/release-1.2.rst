@@ -80,3 +80,96 @@ The last one is a fault of the patch, found at the same time by the review of
 the plan (C1): the read select left out the global register decode. E3 has
 the fix. The run had also started before the bench patch was merged, so the
 RTL runs of ``copy_done`` and ``driver_r11`` were not in it.
+
+E2: the tapped nets held and wired again below Metal5
+-----------------------------------------------------
+
+E2 held the old wiring of the 18 tapped nets as special wiring of their own,
+and let the router connect each of them again, every pin, on Metal1 to
+Metal4 beside it. The splice added the new wiring to the old. The route took
+36 minutes and ended with 3 violations (a Metal1 short between VDD and
+``eco_irq_pending_next9`` at the output of ``spare_30_nand2_1``, Metal1
+spacing at ``spare_19_flop``'s output, and Metal2 spacing between
+``copy_busy[1]`` and ``_1815_``). The mask comparison passed:
+
+.. code-block:: text
+
+   hierarchy                                 163/217529           163/217529  equal
+   47 passed, 0 failed
+
+Only Metal1 to Metal4, Via1 to Via3 and their fill differ. E2 carried E1's
+read select fault, so no sign-off run was made on it.
+
+E3: the read select fixed
+-------------------------
+
+E3 is ``make eco-patch eco-route eco-final eco-fill`` at commit ``adf36e4``,
+with the read select of C1 in the design review fixed: 73 cells, 142 nets,
+19 of them tapped nets on Metal5 (``_2609_`` joins the 18). The base check
+passed first (47 of 47). The route ended with E2's three violations, and the
+mask comparison again passed 47 of 47. Its whole run, from 19:23:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       11 of 11 items passed
+   PASS  crossings    11 of 11 items passed
+   FAIL  antenna      0 of 1 items passed
+   FAIL  parasitics   0 of 3 items passed
+   FAIL  slack        37 of 39 items passed
+   FAIL  electrical   11 of 19 items passed
+   FAIL  routing      4 of 16 items passed
+   FAIL  lvs          10 of 11 items passed
+
+The layout is proved equal to the patched RTL's synthesis, and no cell was
+added, removed or moved, and no layer of the frozen list changed. The
+failures, from the run's items:
+
+.. code-block:: text
+
+   fail nets: 7 nets break an antenna rule: access_wdata[10] on Metal3 at spare_67_o21ai_1/A1 (ratio 265.31), copy_busy[1] on Metal3 at _8661_/A1 (ratio 408.59), ...
+   fail slow_1p08V_125C: 8 of 10522 loaded nets have no or partial parasitics (unrouted or open?): _2609_, _2645_, access_wdata\[10\], clknet_5_25__leaf_clock_top_regs, net5823 and 3 more
+   fail setup/func/slow_1p08V_125C: -4.7114 ns, u_regport.access_addr[2]$_DFFE_PP_/Q to u_regfile.irq$_DFF_PN0_/D; 595 of 2798 endpoints miss, by 504 ns in all
+   fail slew/func/slow_1p08V_125C: 16 pins over; worst _6277_/A 3.602 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_regport.access_addr[2]$_DFFE_PP_/Q 564.4 fF (at most 300)
+   fail shorts: 35 shorts: VDD to eco_irq_pending_next9 on Metal1 at 2022.690 231.420 um, access_wdata[8] to clknet_5_12__leaf_clock_top_regs on Metal3 ...
+
+The router's scratch design had only three violations, so the 35 shorts come
+from the splice. It added the new wiring of each twice-wired net to its old
+wire with ``dbWire::append``, whose junction references then pointed into the
+old wiring, so branches started at the wrong points. The splice now encodes
+the old wiring and the new one again into one wire (E4). The twice-wired
+nets also carry both wires' capacitance, which gives the setup and slew
+figures above together with the 1.1 to 1.4 mm nets between the groups.
+
+E3's whole run read a copy of the bench made before the bench patch was
+merged, so its ``bench`` and ``gatesim`` items ran release 1.1's bench on the
+patched design and failed on the new bits (for example ``IRQ_EN width: reads
+0x00000fff, expected 0x000000ff``). They judge nothing of release 1.2. The
+patched bench on the patched RTL passed in CI (``copy_done`` and
+``driver_r11`` among its 12 runs, mutants and coverage over their bars).
+
+The antenna deck without diode credit on T49
+--------------------------------------------
+
+The kit's antenna deck with only the diode credit taken out (its
+``has_diode`` set to 0, nothing else changed) ran on T49's filled GDS in 17
+min 51 s and marked 10,292 shapes, against 10,419 on T44's:
+
+============================================ =========
+Where the marker lies                        Markers
+============================================ =========
+top logic cells (1,019 cells)                7,964
+inside the partitions                        2,131
+inside the ghost statistics SRAM             124
+top decap and fill cells                     73
+============================================ =========
+
+By layer: TopMetal1 3,252, TopMetal2 3,252, Metal5 2,357, Metal4 934, Metal3
+470, Metal2 27. Every one of the 1,019 top cells with a marker has one on
+TopMetal2, a layer that at the top carries only the supply, so the deck
+measures the markers' gates against supply-net ratios, and its markers cannot
+be read as signal nets. No signal net could be listed from this copy. The
+stricter deck of the sign-off command's notes, which counts a net's ratio only
+while no diffusion joins it, marked nothing on T48 and is the one that shows
+signal-net antennas at the partitions' edges.

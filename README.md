@@ -10,22 +10,28 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-Release 1.1 is built from commit `1a2e66b`, and the commits after it change
-only documents. Its release run, `make -j2 signoff` on a
-fresh clone with an empty `build/`, took 3 h 06 min and gave `SIGNOFF PASS`
-for the partition (P18, 28 checks) and the top (T48, 29 checks), and all
-eight own checks under `checks/` passed on them, among them the comparison
-of the hand-off timing views with flat timing at every corner and in both
-modes. The release bars (`signoff run --release`) then passed on both, P18r
-with 29 checks and T48r with 30, and `make` wrote the hand-off views from them
-and read every one back. Release 1.1 makes every hand-off view agree with the
-signed-off layout: the partition's input transitions are derived in the plan
-and held by the top, each corner's views read that corner's scaled
-parasitics, the views carry both modes, the clock tree paths to the
-registers, supply pins and antenna areas, the supply-pin netlists keep every
-cell with devices, and SDF is written for both levels. The record is
-[runs/release-1.1.rst](runs/release-1.1.rst). Release 1.0, commit `f7bd544`,
-signed off at both levels (P13, T41) and stays buildable from its commit.
+Release 1.1, commit `1a2e66b`, is the signed-off release. Its release run,
+`make -j2 signoff TOP_SIGNOFF_JOBS=4` on a fresh clone with an empty
+`build/`, gave `SIGNOFF PASS` for the partition (P18) and the top (T48), and
+every own check under `checks/` passed. A rebuild of release 1.1's flow on a
+fresh clone of `f2ed964` (P19, T49, 3 h 02 min) gave the same figures and
+`SIGNOFF PASS` at both levels. The record is
+[runs/release-1.1.rst](runs/release-1.1.rst).
+
+Release 1.2 is in progress and is not signed off. It adds one interrupt per
+channel for the end of a configuration shadow copy, `IRQ` and `IRQ_EN` bits
+11:8 (see the interface page), as a metal-only ECO on release 1.1's routed
+top, built from 14 placed spare groups. Every other port, register and timing
+is release 1.1's. The RTL, model and bench changes are patches in `eco/`,
+and `rtl/` stays release 1.1's. On the latest ECO database (E3) the masks
+below Metal1 and above Metal4, the passivation and the GDS structure equal
+release 1.1's, the frozen check passes (no cell added, removed or moved), and
+the layout is proved equal to the patched RTL. Its sign-off run fails on
+antenna ratios of 7 new nets, setup (-4.71 ns), slew and capacitance, because
+19 nets that the patch taps already run on Metal5 and are wired twice to keep
+Metal5 unchanged, and on the spare reach, which no choice of eight spare
+flops keeps within 150 um. No release run of release 1.2 has been made. The
+record is [runs/release-1.2.rst](runs/release-1.2.rst).
 
 ![Routed top level, T48](runs/images/sarod_top_routed.png)
 
@@ -100,13 +106,27 @@ The test command, which CI runs, is:
 
     make test
 
-It runs, in three lanes side by side, the reference model's tests, the
-statistics unit test, the four-state run and
+It runs, in four lanes side by side, the reference model's tests, the
+statistics unit test, the GDS layer tool's test, the four-state run and
 `signoff run --only lock,design,bench,coverage,mutants` on the partition; the
-same on the top; and the partition's flow through placement with its
-constraint, macro and supply gate, the floorplan and scan check, and
-`signoff run --early` on both levels. It ends with a line
-`N passed, M failed` (12 minutes on an idle machine, 16 on a loaded one).
+same on the top; release 1.2's patched model tests and
+`signoff run --only design,bench,coverage,mutants` on the patched top; and
+the partition's flow through placement with its constraint, macro and supply
+gate, the floorplan and scan check, and `signoff run --early` on both levels.
+It ends with a line `N passed, M failed` (13 minutes on a machine running two
+other flows, from a fresh clone).
+
+Run the full build with the job counts of the release runs:
+
+    make -j2 signoff TOP_SIGNOFF_JOBS=4
+
+A new user's run with the default job counts took 6 h 04 min on one machine,
+against about 3 h with these. It builds release 1.1's databases, checks the
+rebuilt top GDS against `eco/base_layers.txt`, applies the ECO and runs every
+sign-off run, the hand-off, the own checks, the ECO's mask comparison and its
+own checks. To build release 1.1 alone from this checkout, run
+`make -j2 top-signoff TOP_SIGNOFF_JOBS=4` and then `make handoff checks`; its
+databases are those of release 1.1's commit.
 
 Other targets:
 
@@ -121,6 +141,10 @@ Other targets:
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
 | `make images` | the layout pictures in runs/images |
+| `make eco-sources` | release 1.2's RTL, model and bench: the patches in `eco/` applied to a copy in `build/eco/src` |
+| `make eco-patch`, `make eco-route`, `make eco-final`, `make eco-fill` | the ECO's stages on release 1.1's final top, in `build/sarod_top/results/ihp-sg13g2/sarod_top/eco` |
+| `make eco-base-check`, `make eco-masks` | release 1.1's rebuilt GDS against the committed layer digest, and the ECO's GDS against release 1.1's, layer by layer |
+| `make eco-signoff`, `make eco-checks` | the ECO's sign-off run (`signoff/sarod_top_eco.toml`) and the own checks on the ECO's top |
 
 Build results go to `build/`, which a clean checkout creates.
 
@@ -142,25 +166,31 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-Nothing is missed, so [signoff/pending](signoff/pending) is empty. These
-items remain open:
+Release 1.1 has no open item of its own; [signoff/pending](signoff/pending)
+lists those of release 1.2's ECO (`sarod_top_eco`):
 
-- The top's repair stage still ends at -0.37 ns at one endpoint, and its own
-  global route overflows by 2,171 (T48, as in T44; 1,174 in T35), which the
-  ECO then repairs.
-- The partition's clock insertion is about 2.3 ns against its 2.0 ns share
-  (4.022 ns flat at the slow corner, less the trunk's 1.75 ns, T41).
-- The partition has 67% more cells than planned, so the die is
-  4,104.80 x 2,968.52 um against the plan's 3,820 x 2,750 um.
+- The patch taps 19 nets that already run on Metal5. Rerouting them below
+  Metal5 changes the frozen layers (E1: Metal5, Via4, TopVia1 and TopMetal1
+  changed), and wiring them twice (E2, E3) keeps every layer above Metal4
+  equal but leaves 8 of them partially open to extraction and loads
+  `access_addr[2]` with 564 fF against 300. Routing only the new branches from
+  their lower-metal stubs is the next attempt.
+- Setup at -4.71 ns and 595 endpoints, slew up to 3.60 ns, and 7 nets over the
+  antenna ratio on E3, from the same doubled wiring and from 1.1 to 1.4 mm new
+  nets driven by spare gates.
+- Spare reach: no choice of eight of the 17 south groups' flops keeps every
+  cell within 150 um of an unused one; E3 leaves the farthest cell 387.5 um
+  away.
+- The hand-off views of the ECO's top are not written yet, so the view
+  comparison does not run on it.
+- The ECO's release run has not been made.
+- The top timed with the partition's views reads clock to `scan_out` up to
+  0.020 ns optimistic at the fast corner; the integration notes give the cause
+  and the correction.
 - Top mutant survivor 15 changes only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
-- Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The
-  stricter copy of the kit's antenna deck that the sign-off command's notes
-  give marked nothing on the filled GDS of T44, T46 and T48. A copy with only
-  the diode credit taken out, rebuilt for T44 since the one that marked
-  `scan_in[47]` on T41 was not kept, marks 10,419 shapes, the supply nets
-  among them, and is not a usable check
-  ([runs/release-1.1.rst](runs/release-1.1.rst)).
-- With the partition's abstract carrying antenna areas, OpenROAD's check of
-  T41 finds 52 nets over the ratio once the diodes beside the partition pins
-  are taken out, so those diodes stay (`flow/partition_diodes.tcl`).
+- Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The copy
+  of the kit's antenna deck without diode credit marks 10,292 shapes on T49's
+  filled GDS, every top cell that it marks on TopMetal2, a layer that only the
+  supply reaches at the top, so it names no signal net and is not a usable
+  check ([runs/release-1.2.rst](runs/release-1.2.rst)).
