@@ -23,6 +23,17 @@ print(f"hold nets: {database}, {len(changed)} changed nets routed afresh")
 
 
 
+# Walk the shapes of a net's wiring, segments and vias alike
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
 # Copy a net's wiring into special wiring and take the wiring off
 shapes = 0
 
@@ -33,38 +44,24 @@ def hold(net):
     if wire is None:
         return
     swire = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                x, y = item.getViaXY()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(), "NONE")
-            shapes += 1
+    for item in wire_shapes(wire):
+        if item.isVia():
+            x, y = item.getViaXY()
+            odb.dbSBox_create(swire, item.getTechVia() or item.getVia(), x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(), "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
 
 
 # Layers of a net's wiring
 def wire_layers(wire):
     layers = set()
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                layers.update(box.getTechLayer().getName() for box in via.getBoxes())
-            else:
-                layers.add(item.getTechLayer().getName())
+    for item in wire_shapes(wire):
+        if item.isVia():
+            layers.update(box.getTechLayer().getName() for box in (item.getTechVia() or item.getVia()).getBoxes())
+        else:
+            layers.add(item.getTechLayer().getName())
     return layers
 
 
