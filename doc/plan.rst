@@ -751,13 +751,16 @@ Masks
 The change is held to Metal1 to Metal4 and Via1 to Via3. Every net that the
 patch does not touch keeps its wiring as special wiring in a scratch design
 read from DEF, the changed nets are routed on Metal1 to Metal4 alone, and
-their wiring is spliced into the patched database. Eighteen nets that the
+their wiring is spliced into the patched database. Nineteen nets that the
 patch taps (six clock tree nets, ``copy_busy[3:0]``, two write data bits,
-address bit 2, two decode terms and three reset nets) already run on Metal5
+address bit 2, three decode terms and three reset nets) already run on Metal5
 or above. Their old wiring is held as it stands, and the router connects each
 of them again, every pin, on Metal1 to Metal4 beside it, so that each is wired
-twice (E2 and E3). Left as ordinary wiring for the router to extend, they were
-rerouted and lost Metal5 shapes (E1). Metal fill
+twice (E2 to E4). Left as ordinary wiring for the router to extend, they were
+rerouted and lost Metal5 shapes (E1). Wired twice, they keep every layer above
+Metal4 but double their load and cross each other's wiring (34 shorts on E4),
+so the tapped nets are still open: each needs only its new branch, routed from
+a point of its existing wiring below Metal5. Metal fill
 is redone only on Metal1 to Metal4, and the other layers keep release 1.1's
 fill. ``make eco-masks`` compares every layer and datatype of release 1.1's
 filled GDS with the ECO's, and ``make eco-base-check`` holds the rebuilt

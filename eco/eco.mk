@@ -43,9 +43,10 @@ $(eco_results)/5_1_patch.odb: $(top_results)/6_final.odb $(top_results)/6_filled
 eco-patch: $(eco_results)/5_1_patch.odb
 
 # Hold every other net, route the changed ones in a scratch design read from DEF, and splice their wiring back.
-# Eighteen nets that the patch taps (clock branches, copy_busy, write data, decodes) run on Metal5 too. Their old
-# wiring is held as it stands, and the router connects them again on Metal1 to Metal4 beside it (E2). Kept as
-# ordinary wiring instead, the router rerouted them and took 47 Metal5 shapes away (E1).
+# Nineteen nets that the patch taps (clock branches, copy_busy, write data, decodes) run on Metal5 too. Their old
+# wiring is held as it stands, and the router connects them again on Metal1 to Metal4 beside it (E2 to E4), which
+# keeps the upper layers but crosses their wiring into shorts. Kept as ordinary wiring instead, the router rerouted
+# them and took 47 Metal5 shapes away (E1).
 export ECO_UPPER_NETS = duplicate
 $(eco_results)/6_1_fill.odb: $(eco_results)/5_1_patch.odb $(call content,eco/hold_nets.py eco/route_changed.tcl eco/splice_wires.py)
 	openroad -no_splash -threads 1 -python -exit eco/hold_nets.py $< $(eco_results)/changed_nets.txt $(eco_results)/5_2_held.def \

@@ -1,5 +1,5 @@
-Release 1.2 runs (P19, T49, E1 to E3)
-=====================================
+Release 1.2 runs (P19, T49, E1 to E4)
+======================================
 
 Release 1.2 adds the copy-done interrupt to release 1.1's routed top as a
 metal-only ECO. Times are UTC, on the 15-core machine.
@@ -147,7 +147,18 @@ merged, so its ``bench`` and ``gatesim`` items ran release 1.1's bench on the
 patched design and failed on the new bits (for example ``IRQ_EN width: reads
 0x00000fff, expected 0x000000ff``). They judge nothing of release 1.2. The
 patched bench on the patched RTL passed in CI (``copy_done`` and
-``driver_r11`` among its 12 runs, mutants and coverage over their bars).
+``driver_r11`` among its 12 runs, mutants and coverage over their bars). With
+the copy made again, ``signoff run --only design,bench,gatesim`` on E3, with
+an output folder of its own, passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 129 s
+   PASS  gatesim      24 of 24 items passed, 168 s
+
+so all 12 runs pass on E3's synthesized and final netlists from three random
+starts and from all ones.
 
 The antenna deck without diode credit on T49
 --------------------------------------------
@@ -173,3 +184,69 @@ be read as signal nets. No signal net could be listed from this copy. The
 stricter deck of the sign-off command's notes, which counts a net's ratio only
 while no diffusion joins it, marked nothing on T48 and is the one that shows
 signal-net antennas at the partitions' edges.
+
+E3's whole run ended at 20:05:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sarod_top_eco (not signed off): 17 passed; failed: bench, coverage, mutants, gatesim, routing,
+   antenna, power, ir, drc, lvs, parasitics, slack, electrical, goals, record; not applicable: rebuilt, faults
+
+Besides the layout items above, the kit's deck marked 60 Metal2 spacing
+markers and 9 others (M1.b, M3.b, M4.b, V1.a, V1.b) at the twice-wired nets
+and the router's three violations. ``bench``, ``coverage``, ``mutants`` and
+``gatesim`` read the stale bench copy, and ``power``, ``ir`` and ``goals``
+take their activity and figures from its workload run, so they judge nothing
+of release 1.2. ``record`` has no rows for ``sarod_top_eco`` yet, since no run
+of it is fit to record.
+
+The own checks on E3 with P19 (``make eco-checks``), 3 passed and 5 failed:
+
+============================ ====== ==========================================================================
+Check                        Result Figures
+============================ ====== ==========================================================================
+scan shift                   pass   every chain intact, the chain of ``scan_in[53]`` with 164 flops
+four-state                   pass   48 items
+floorplan targets            fail   spare reach: farthest cell 387.5 um from an unused spare flop, 1,831 cells
+                                    beyond 150 um; 66 spare cells judged as logic, 1,193 of 1,193 flops on
+                                    chains, chain 53 at its planned 164
+clock tree                   pass   4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast); new flops
+                                    4.125 to 4.396 ns (slow) and 1.824 to 1.968 ns (fast), skew to the
+                                    registers they talk to at most 0.385 ns (slow) and 0.217 ns (fast)
+flat timing                  fail   6 of 20 items, the setup of the twice-wired nets
+IR sum                       fail   2 of 4, from the sign-off run's missing power figures
+tap currents                 fail   the same
+view comparison              fail   no hand-off views of the ECO's top
+============================ ====== ==========================================================================
+
+The floorplan check was also run with the ECO's planned lengths on T49, where
+chain 53 has 156 flops, and failed there as it should
+(``FAIL  chain 53: ... 156 flops of sarod_top (limit 500, planned 164)``).
+
+E4: two pin accesses moved and the splice encoded in one wire
+-------------------------------------------------------------
+
+E4 moved the inverter of ``IRQ`` bit 9's next state from ``spare_30_nand2_1``
+to ``spare_41_inv_2`` and enable bit 9's flop from ``spare_19`` to
+``spare_64``, and spliced the twice-wired nets by encoding the old and new
+wiring into one wire. Its route ended with 1 violation, its masks passed 47
+of 47, and a run of its layout checks in an output folder of its own gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       11 of 11 items passed
+   FAIL  routing      4 of 15 items passed   (34 shorts, among them access_wdata[8] to copy_busy[1] on Metal2)
+   FAIL  antenna      8 nets, worst access_wdata[10] at 272.5 against 200
+   FAIL  slack        setup -4.323 ns, 515 endpoints
+   FAIL  parasitics   8 twice-wired nets partially open
+
+The shorts stayed with the splice mended, so they come from wiring the tapped
+nets twice: each new wire is routed beside the others' held old wiring only,
+and two tapped nets' new and old wiring cross. The three attempts at the
+frozen upper layers (reroute below Metal5, refused by the check before any
+route; extend the old wiring, E1; wire twice, E2 to E4) leave it open. The
+next attempt is to route only the new branches, from a point on each tapped
+net's existing Metal1 to Metal4 wiring, and to buffer the long nets and move
+the interrupt terms beside ``u_regfile.irq``. E4's patch is the committed
+``eco/irq_patch.tcl``.

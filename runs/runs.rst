@@ -774,6 +774,36 @@ Records:
      - 5 routing
      - 11,400
      - 184,602
+   * - E2
+     - ``sarod_top_eco``
+     - E1's patch with the tapped nets held and wired again below Metal5: masks 47 of 47 equal, 3 router violations; no sign-off run
+     - not run
+     - not run
+     - not run
+     - none (ECO route of 137 nets)
+     - 3 routing
+     - 11,400
+     - 184,602
+   * - E3
+     - ``sarod_top_eco``
+     - read select fixed (C1): equiv and frozen pass, masks 47 of 47 equal; whole run SIGNOFF FAIL on routing (35 shorts), antenna, drc, lvs, slack, electrical
+     - -4.711
+     - -504
+     - not read
+     - none (ECO route of 142 nets)
+     - 3 routing; 35 shorts
+     - 11,400
+     - 184,602
+   * - E4
+     - ``sarod_top_eco``
+     - two pin accesses moved, splice in one wire: 1 router violation, masks 47 of 47, equiv and frozen pass, 34 shorts from the twice-wired nets
+     - -4.323
+     - -371
+     - not read
+     - none (ECO route of 142 nets)
+     - 1 routing; 34 shorts
+     - 11,400
+     - 184,602
 
 - ``search-width.rst``: P1 and P2, which set ``SEARCH_COLS`` and gave every
   partition flop a reset.
@@ -790,4 +820,4 @@ Records:
 - ``release-1.1.rst``: the release runs of release 1.1 and the checks between
   them, P15 to P18 and T44 to T48.
 - ``release-1.2.rst``: release 1.1 rebuilt as the ECO's base (P19, T49) and
-  the ECO's routes and sign-off runs (E1 to E3).
+  the ECO's routes and sign-off runs (E1 to E4).

@@ -23,14 +23,15 @@ channel for the end of a configuration shadow copy, `IRQ` and `IRQ_EN` bits
 11:8 (see the interface page), as a metal-only ECO on release 1.1's routed
 top, built from 14 placed spare groups. Every other port, register and timing
 is release 1.1's. The RTL, model and bench changes are patches in `eco/`,
-and `rtl/` stays release 1.1's. On the latest ECO database (E3) the masks
+and `rtl/` stays release 1.1's. On the ECO's databases E3 and E4 the masks
 below Metal1 and above Metal4, the passivation and the GDS structure equal
 release 1.1's, the frozen check passes (no cell added, removed or moved), and
 the layout is proved equal to the patched RTL. Its sign-off run fails on
 antenna ratios of 7 new nets, setup (-4.71 ns), slew and capacitance, because
 19 nets that the patch taps already run on Metal5 and are wired twice to keep
 Metal5 unchanged, and on the spare reach, which no choice of eight spare
-flops keeps within 150 um. No release run of release 1.2 has been made. The
+flops keeps within 150 um. Wiring the tapped nets twice also leaves 34 to 35
+shorts (E3, E4), so that approach does not stand. No release run of release 1.2 has been made. The
 record is [runs/release-1.2.rst](runs/release-1.2.rst).
 
 ![Routed top level, T48](runs/images/sarod_top_routed.png)
@@ -173,8 +174,9 @@ lists those of release 1.2's ECO (`sarod_top_eco`):
   Metal5 changes the frozen layers (E1: Metal5, Via4, TopVia1 and TopMetal1
   changed), and wiring them twice (E2, E3) keeps every layer above Metal4
   equal but leaves 8 of them partially open to extraction and loads
-  `access_addr[2]` with 564 fF against 300. Routing only the new branches from
-  their lower-metal stubs is the next attempt.
+  `access_addr[2]` with 564 fF against 300, and crosses their wiring into 34
+  shorts (E4). Routing only the new branches from their lower-metal wiring is
+  the next attempt.
 - Setup at -4.71 ns and 595 endpoints, slew up to 3.60 ns, and 7 nets over the
   antenna ratio on E3, from the same doubled wiring and from 1.1 to 1.4 mm new
   nets driven by spare gates.
