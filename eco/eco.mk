@@ -8,8 +8,17 @@ eco_copied_trees = tests
 
 .PHONY: eco-sources eco-model-test
 
+# Content stamps of the copied trees in a folder of their own, since CI makes the copy beside the partition's flow,
+# whose stamps of the same files would otherwise be written by both at once
+ECO_STAMPS = $(ECO)/stamps
+eco_content = $(addprefix $(ECO_STAMPS)/,$(addsuffix .sha256,$(1)))
+$(ECO_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $* $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Apply the patches to a copy of the RTL, the reference model and the bench. An empty patch changes nothing.
-$(ECO_SOURCES)/applied: $(call content,$(eco_patches) $(shell git ls-files $(eco_patched_trees) $(eco_copied_trees)))
+$(ECO_SOURCES)/applied: $(call eco_content,$(eco_patches) $(shell git ls-files $(eco_patched_trees) $(eco_copied_trees)))
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r $(eco_patched_trees) $(eco_copied_trees) $(ECO_SOURCES)/
