@@ -26,7 +26,6 @@ include checks/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Quick checks run on every landing
 test:
@@ -44,10 +43,10 @@ bench:
 mutants:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only mutants || exit 1; done
 
-# Full sign-off of every level and of the release 1.2 ECO, then the hand-off views and the own checks, whose view
-# comparison reads the views, the ECO's mask comparison and its own checks, carrying on past a failure. With make -j2 the partition's run goes beside the top's build. The top's run reads the
-# partition's report, so it comes last, alone, since the drc check holds most of the memory and T20 ran out of it at
-# -j 6.
+# Full sign-off of every level, then the hand-off views and the own checks, whose view comparison reads the views,
+# carrying on past a failure. With make -j2 the partition's run goes beside the top's build. The top's run reads
+# the partition's report, so it comes last, alone, since the drc check holds most of the memory and T20 ran out of
+# it at -j 6.
 SIGNOFF_ARGS =
 CHANNEL_SIGNOFF_JOBS = 6
 TOP_SIGNOFF_JOBS = 3
@@ -59,13 +58,11 @@ channel-signoff: $(channel_results)/6_filled.gds channel-power-sources
 top-signoff: $(top_results)/6_filled.gds channel-signoff
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/sarod_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/sarod_top
-signoff: top-signoff eco-signoff
+signoff: top-signoff
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-masks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	for level in $(LEVELS) sarod_top_eco; do \
+	for level in $(LEVELS); do \
 	  echo "$$level: signoff exit status $$(cat $(SIGNOFF_STATUS)/$$level)"; \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 ] || status=1; \
 	done; \

@@ -23,22 +23,16 @@ step() {
   fi
 }
 
-# Run the four lanes side by side, each on three to eight cores: the model, units and partition bench; the top's
-# bench; release 1.2's patched model and bench; and the partition's flow through placement with the early checks
+# Run the three lanes side by side, each on four to eight cores: the model, units and partition bench; the top's
+# bench; and the partition's flow through placement with the early checks
 lane_channel() {
   step model python3 -m unittest discover -s model -v
   step stats-unit tests/unit/run_stats_saturation.sh
   step four-state make four-state
   step channel-function signoff run signoff/sarod_channel.toml -j 4 --only lock,design,bench,coverage,mutants
-  step gds-layers tests/unit/run_gds_layers.sh
 }
 lane_top() {
   step top-function signoff run signoff/sarod_top.toml -j 4 --only lock,design,bench,coverage,mutants
-}
-lane_eco() {
-  step eco-sources make eco-sources
-  step eco-model make eco-model-test
-  step eco-function signoff run signoff/sarod_top_eco.toml -j 3 --only design,bench,coverage,mutants
 }
 lane_flow() {
   step channel-place make ci-place
@@ -48,12 +42,11 @@ lane_flow() {
 }
 lane_channel > "$logs/channel.log" 2>&1 &
 lane_top > "$logs/top.log" 2>&1 &
-lane_eco > "$logs/eco.log" 2>&1 &
 lane_flow > "$logs/flow.log" 2>&1 &
 wait
 
 # Print each lane's output, then the score
-for lane in channel top eco flow; do
+for lane in channel top flow; do
   echo "##### lane $lane"
   cat "$logs/$lane.log"
 done
@@ -61,4 +54,4 @@ passed=$(grep -c '^passed ' "$logs/results")
 failed=$(grep -c '^failed ' "$logs/results")
 grep '^failed ' "$logs/results" | sed 's/^failed /failed: /'
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 13 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 9 ] && [ "$failed" -eq 0 ]

@@ -194,7 +194,9 @@ module sarod_input (
 
   assign long_rows_two = (long_rows == 11'd2);
   assign long_rows_paired = |long_rows[10:1];
-  assign tail_open = long_complete & last_started & ~short_in_row;
+  // The next frame's long tuser resets the long row count, so the end of the
+  // running frame's last short row is judged from the short stream alone.
+  assign tail_open = last_started & ~short_in_row;
   assign early_frame = long_open & long_user & running & ~tail_open;
   assign late_long = long_next & long_complete;
   assign lone_long = long_next & ~long_complete & long_rows_paired & ~short_take;

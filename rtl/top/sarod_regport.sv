@@ -3,6 +3,7 @@
 module sarod_regport (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_reset_seen_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:2] reg_addr,
@@ -31,6 +32,7 @@ module sarod_regport (
   logic        idle_seen;
   logic        irq_seen;
   logic        accept;
+  logic        request_rst_n;
 
   logic        request_seen;
   logic        core_idle;
@@ -53,23 +55,33 @@ module sarod_regport (
   // take a request only with the core side idle and the completion low
   assign accept = !request_level && !reg_ack && port_request && idle_seen && !completion_seen;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // Clear the request level and the completion crossing with either reset. A
+  // completion raised before a core reset is then never taken, and a request
+  // that is still up is carried out again once the core reset ends.
+  assign request_rst_n = reg_rst_n & core_reset_seen_n;
+
+  always_ff @(posedge reg_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else if (request_level) begin
       if (completion_seen) begin
         request_level <= 1'b0;
-        reg_ack <= 1'b1;
-        reg_rdata <= read_hold;
-      end
-    end else if (reg_ack) begin
-      if (!port_request) begin
-        reg_ack <= 1'b0;
       end
     end else if (accept) begin
       request_level <= 1'b1;
+    end
+  end
+
+  // acknowledge a completion that the request level still waits for
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else if (request_level && completion_seen) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= read_hold;
+    end else if (reg_ack && !port_request) begin
+      reg_ack <= 1'b0;
     end
   end
 
@@ -85,7 +97,7 @@ module sarod_regport (
   // synchronize the completion level
   sarod_sync u_completion_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (request_rst_n),
     .d     (completion_level),
     .q     (completion_seen)
   );

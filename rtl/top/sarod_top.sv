@@ -84,6 +84,7 @@ module sarod_top (
 
   logic core_rst_n;
   logic port_rst_n;
+  logic core_reset_seen_n;
 
   logic [3:0][19:0] out_tdata;
   logic [3:0]       out_tvalid;
@@ -147,6 +148,15 @@ module sarod_top (
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (port_rst_n)
+  );
+
+  // Bring the core reset into reg_clk as well, so that the register port drops
+  // an access that a core reset cancels and runs the waiting request again.
+  sarod_reset_sync u_core_reset_port_sync (
+    .clk        (reg_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_reset_seen_n)
   );
 
   // northwest partition
@@ -293,6 +303,7 @@ module sarod_top (
   sarod_regport u_regport (
     .reg_clk      (reg_clk),
     .reg_rst_n    (port_rst_n),
+    .core_reset_seen_n (core_reset_seen_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr[15:2]),
