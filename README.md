@@ -185,6 +185,12 @@ lists those of release 1.2's ECO (`sarod_top_eco`):
   away.
 - The hand-off views of the ECO's top are not written yet, so the view
   comparison does not run on it.
+- Power, static drop and the throughput and lag goals of the ECO's top are
+  not judged. E3's whole run took them from a bench copy made before the
+  bench patch, and no later run covered them.
+- Own checks on E3 with P19: flat timing failed 6 of 20 items (the setup of
+  the twice-wired nets), and the IR sum (2 of 4 items) and the supply tap
+  currents failed because the ECO's sign-off run wrote no power figures.
 - The ECO's release run has not been made.
 - The top timed with the partition's views reads clock to `scan_out` up to
   0.020 ns optimistic at the fast corner; the integration notes give the cause
