@@ -195,9 +195,9 @@ Event                           What you must provide, and what happens
 ``rst_n`` asserted              At any time. The synchronizer asserts its reset without a clock
                                 edge. Core state resets, sensor beats are dropped and register
                                 requests wait unacknowledged.
-``rst_n`` released              ``clk`` running. A channel arms on the first long ``tuser`` that
-                                reaches its ports four or more ``clk`` cycles after the release.
-                                A waiting register request is then carried out once.
+``rst_n`` released              ``clk`` running. An enabled channel arms on a long ``tuser`` sampled
+                                on the fifth rising edge of ``clk`` after the release or later. A
+                                waiting register request is then carried out once.
 ``reg_rst_n`` asserted          At any time. ``reg_ack``, ``reg_rdata`` and ``reg_irq`` go low and
                                 requests are ignored. The core keeps running.
 ``reg_rst_n`` released          ``reg_clk`` running. The port takes requests once the core side shows
@@ -418,40 +418,3 @@ What the views leave out
   and leave out only fill cells, which hold none.
 - There is no power intent file and no current or IR view for your own
   analysis. The supply figures above are the only ones.
-
-Release 1.2
------------
-
-Release 1.2 adds the copy-done interrupt, ``IRQ`` and ``IRQ_EN`` bits 11:8
-(interface page, section "Copy-done interrupt"), as a metal-only ECO on
-release 1.1's routed top. Its ports, pins, outline, partitions and every cell
-and its place are release 1.1's, so its LEF abstract is release 1.1's. If your
-software was written for release 1.1, read the interface page's section
-"Software written for release 1.1": a driver that writes ``IRQ_EN`` as all ones
-and clears only ``IRQ`` bits 7:0 sees ``reg_irq`` stay high after the first
-shadow copy. Write fields that the register map does not list as 0, and tell
-the releases apart by ``IRQ_EN`` bit 8, which reads back 1 only in release
-1.2.
-
-The change uses only Metal1 to Metal4 and Via1 to Via3, and their fill. The
-mask comparison of the filled GDS against release 1.1's (``make eco-masks``)
-finds every other layer and datatype, and the structure of the GDS, equal.
-
-==================== ==================================================================
-Masks                Release 1.2 against release 1.1
-==================== ==================================================================
-changed              Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (drawing and fill)
-unchanged            every front-end layer (Activ, GatPoly, Cont and the implants),
-                     Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2, Passiv
-==================== ==================================================================
-
-The ECO connects 14 spare groups of the top's strip and changes 142 nets. The
-nets that carry the new function are named ``eco_*`` (``eco_irq_pending8`` to
-``eco_irq_pending11``, ``eco_irq_enable8`` to ``eco_irq_enable11``, their next
-states, ``eco_irq_next`` into ``u_regfile.irq`` and ``eco_read_hold_next8`` to
-``eco_read_hold_next11`` into ``read_hold[11:8]``). The existing nets that gain
-a load are listed in the plan's section "Release 1.2 metal-only ECO". The new
-flops are ``spare_29_flop``, ``spare_30_flop``, ``spare_67_flop`` and
-``spare_65_flop`` (``IRQ`` bits 8 to 11) and ``spare_20_flop``,
-``spare_19_flop``, ``spare_24_flop`` and ``spare_26_flop`` (``IRQ_EN`` bits 8
-to 11), on the chain of ``scan_in[53]``, which grows from 156 to 164 flops.

@@ -7,9 +7,7 @@ the ports of the top level (``sarod_top``) and of the channel partition
 (``sarod_channel``), and the register map. The processing itself is defined in
 the plan (Sarod-HDR plan, sections "Pixel processing" and "Statistics").
 
-The page describes release 1.2. Release 1.2 differs from release 1.1 only in
-the copy-done interrupt, ``IRQ`` and ``IRQ_EN`` bits 11:8 (see "Copy-done
-interrupt"). Every port, other register, field and timing is the same in both.
+The page describes release 1.1.1.
 
 Top-level ports
 ---------------
@@ -53,10 +51,20 @@ Each sensor sends rows of exactly 2,560 beats on consecutive cycles. The
 first beat of a frame carries ``tuser`` and the last beat of every row carries
 ``tlast``. Long row r+2 and short row r share a line period, and their first
 beats arrive in the same cycle. A line period is at least 2,600 cycles
-(2,720 at 25 frames per second). The long stream's rows 0 and 1 of a frame
-arrive in the two line periods before the short stream's row 0, so the short
-stream's vertical blanking is at least two rows. Bits 15:12 of ``tdata`` are
-ignored.
+(2,720 at 25 frames per second) and at most 65,535 cycles, the longest that
+the row timer counts. Line periods may differ. The long stream's rows 0 and 1
+of a frame arrive in the two line periods before the short stream's row 0, so
+the short stream's vertical blanking is at least two rows. Bits 15:12 of
+``tdata`` are ignored.
+
+The channel merges a frame's last row in a row time of its own. The row timer
+begins it one line period after the start of short row H-1, the frame's last,
+taking the line period between the starts of short rows H-2 and H-1. Of the
+long rows that follow short row H-1, the second must not start before the row
+timer's row time begins. Equal line periods always meet this. The sensor must
+keep to it, because if the line period falls below half across a frame
+boundary, the next frame's long row 1 can overwrite the line-memory row that
+the merge of the last row still reads.
 
 A channel arms when its long stream shows ``tuser`` while the channel is
 enabled. It then takes the short stream from the first short ``tuser`` that
@@ -77,20 +85,31 @@ channel is armed or running a frame:
 - a short row start without a long row start in the same cycle, while long
   row r+2 of the frame is due, or a long row 2 to H-1 that starts without a
   short row,
-- a short ``tuser`` while a short frame is still running, including the row
-  timer's row time,
-- a long ``tuser`` before the running frame's last short row has ended,
+- a short ``tuser`` while a short frame is still running. The channel ends the
+  frame at its inputs 2,560 cycles after the row timer's row time begins.
+  After that a short ``tuser`` starts the next armed frame, and a row without
+  ``tuser`` is ignored unless the channel is armed. With the rule on line
+  periods above, the next short ``tuser`` cannot come before 2,600 cycles into
+  that row time, after the last row's beats, records and frame-end event.
+- a long ``tuser`` before the running frame's last short row has ended, also
+  in the cycle of that row's last beat,
 - a short row without ``tuser`` while the channel is armed and waits for the
   short ``tuser``, and
 - a row on either stream after the frame's last row and before the next
   ``tuser``.
 
+The long rows after a long ``tuser`` that did not arm the channel belong to
+no frame and are ignored up to the next long ``tuser``, faults included, also
+while the channel runs a frame.
+
 A second long ``tuser`` while the channel is armed, before any short row,
 arms it again from that row and is not an error.
 
-On a framing error the channel raises its error event, stops its merged
-stream and zone records at once (a row in progress is cut without ``tlast``),
-and disarms. It arms again on the next long ``tuser``.
+On a framing error the channel raises its error event two cycles after the
+faulty input cycle, stops its merged stream and zone records at once (a row in
+progress is cut without ``tlast``), and disarms. No merged beat or zone record
+of the channel follows the cycle of the error event (one cycle later at the
+top's merged ports). It arms again on the next long ``tuser``.
 
 Merged streams
 --------------
@@ -121,8 +140,12 @@ level, each through a two-flop synchronizer. A further level returns from
 ``clk`` to say that the core side is idle, through a synchronizer that resets
 to busy. The port takes a new request only when it sees the completion low
 and the core side idle, so an access is never acknowledged for another.
-An access takes about six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``,
-and a statistics read up to two more.
+An access takes at most eight ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack``, and a statistics read at most ten, unless a case of the shadowing
+table, zone records or a reset makes it wait. At the rated clocks the
+requester first samples ``reg_ack`` high seven ``reg_clk`` edges after the edge
+that launches ``reg_req`` (eight for a statistics read), or one edge later at
+some phases of the two clocks.
 
 Every address is acknowledged. Unmapped addresses read zero and ignore writes,
 as do writes to read-only registers.
@@ -138,12 +161,10 @@ Event                           Outcome
                                 values, ready, status and interrupt bits clear. Sensor beats are
                                 dropped. Zone sums in the statistics SRAMs are undefined until a
                                 frame writes them. Register requests wait unacknowledged.
-``rst_n`` released              Each channel arms on the first long ``tuser`` that reaches its
-                                ports four ``clk`` cycles or more after the release: two for its
-                                reset synchronizer, one for its input register and one for its
-                                enable register. A register request
-                                that was waiting is carried out once, with the reset values as
-                                its starting point.
+``rst_n`` released              An enabled channel arms on a long ``tuser`` sampled on the fifth
+                                rising edge of ``clk`` after the release or later. A register
+                                request that was waiting is carried out once, with the reset
+                                values as its starting point.
 ``reg_rst_n`` asserted alone    ``reg_ack``, ``reg_rdata`` and ``reg_irq`` go low and requests are
                                 ignored. The core keeps running. An access already in the core
                                 completes there (a write takes effect) but is not acknowledged.
@@ -168,9 +189,8 @@ Address     Name          Access Fields
 0x0004      ``ENABLE``    RW     3:0 channel enable, applied without shadowing (reset 0)
 0x0008      ``HOLD``      RW     3:0 hold channel n's pending set (reset 0)
 0x000C      ``STATUS``    RO     3:0 statistics ready, 7:4 frame active, 11:8 copy busy
-0x0010      ``IRQ``       RW1C   3:0 statistics ready event, 7:4 framing error event, 11:8 copy
-                                 done event (reset 0)
-0x0014      ``IRQ_EN``    RW     11:0 enables for ``IRQ`` (reset 0)
+0x0010      ``IRQ``       RW1C   3:0 statistics ready event, 7:4 framing error event (reset 0)
+0x0014      ``IRQ_EN``    RW     7:0 enables for ``IRQ`` (reset 0)
 0x20n+0x20  ``RATIO``     RW     8:0 exposure ratio in 1/16 steps (reset 16, which is 1x)
 0x20n+0x24  ``HEIGHT``    RW     10:0 frame height in rows (reset 1498)
 0x20n+0x28  ``GHOST0``    RW     ghost table entries 0 to 3, entry i in bits 8i+7:8i
@@ -189,8 +209,8 @@ cleared, 8).
 
 ``STATUS`` bit 4+n is 1 from channel n's frame-start event to its frame-end
 event or framing error. Bit 8+n is 1 while a shadow copy of channel n is queued or running.
-``IRQ`` bit n is set when channel n's statistics become ready, bit 4+n on
-channel n's framing error, and bit 8+n when a shadow copy of channel n ends.
+``IRQ`` bit n is set when channel n's statistics become ready, and bit 4+n on
+channel n's framing error.
 Writing 1 clears a bit, and a set in the same cycle wins. ``reg_irq`` is 1
 while any bit of ``IRQ`` and the same bit of ``IRQ_EN`` are both 1. It is
 registered in ``clk`` from the values that ``IRQ`` and ``IRQ_EN`` take at the
@@ -234,68 +254,14 @@ Write and read of ``IRQ`` in the cycle an event   The event's bit is set, and a 
 sets a bit                                        cycle does not clear it.
 ================================================= ===========================================================
 
-Copy-done interrupt
--------------------
-
-A driver that changes channel n's configuration sets ``HOLD`` bit n, writes
-the pending set, and clears the bit. The next frame start of channel n then
-queues a copy, and ``IRQ`` bit 8+n tells the driver that the copy has ended,
-so that it knows which frame took the new set.
-
-A shadow copy of channel n ends in the ``clk`` cycle in which it sends its
-last word (``GHOST3``) to the partition. ``IRQ`` bit 8+n is set at the end of
-that cycle, on the same clock edge at which ``STATUS`` bit 8+n falls, so a read
-that sees ``STATUS`` bit 8+n at 0 after a copy also sees ``IRQ`` bit 8+n at 1,
-unless software has cleared it since. As for bits 7:0, the event counts in the
-cycle in which the copy ends, and a write of 1 to bit 8+n in that same cycle
-does not clear it. A frame start that the channel's ``HOLD`` bit holds back
-starts no copy and sets no bit.
-``IRQ_EN`` bit 8+n enables the bit into ``reg_irq``. Both bits reset to 0
-with ``rst_n`` and keep their values through ``reg_rst_n``.
-
-================================================= ===========================================================
-Case                                              Outcome
-================================================= ===========================================================
-Copy of channel n ends in the cycle of a write of The bit is set. The write clears the other bits that it
-1 to ``IRQ`` bit 8+n                              names, and ``reg_irq`` follows.
-Four frame starts in one cycle                    The copies run in the order 0, 1, 2, 3, six cycles apart,
-                                                  so bits 8 to 11 are set in that order, the last within 28
-                                                  cycles of the frame starts.
-``rst_n`` asserted during a copy                  The copy stops and the active set returns to its reset
-                                                  values with the rest of the core. ``IRQ`` and ``IRQ_EN``
-                                                  read 0, and no copy-done bit is set for the stopped copy.
-``reg_rst_n`` asserted alone while bit 8+n and    ``IRQ`` and ``IRQ_EN`` keep their values. ``reg_irq`` is low
-its enable are 1                                  during the reset and returns to 1 within three ``reg_clk``
-                                                  cycles of the release.
-Write to ``IRQ_EN`` in the cycle in which a copy  The bit is set. The interrupt level takes the newly
-of channel n ends                                 written enable, so a write that sets bit 8+n raises
-                                                  ``reg_irq`` within three ``reg_clk`` cycles and a write
-                                                  that clears it keeps the bit out of ``reg_irq``.
-Frame start held by ``HOLD``                      No copy and no copy-done bit. Bits set earlier stay.
-================================================= ===========================================================
-
-Software written for release 1.1
---------------------------------
-
-Release 1.1's page listed ``IRQ_EN`` bits 7:0 and said only that fields not
-listed read zero. A driver for release 1.1 that writes ``IRQ_EN`` as
-0xFFFFFFFF and clears only bits 7:0 of ``IRQ`` in its handler runs correctly
-on release 1.1, because bits 11:8 do not exist there. On release 1.2 the same
-driver sees ``reg_irq`` rise at the end of the first shadow copy and stay high,
-because bit 8+n stays set and enabled. To avoid this, write every field that
-the register map does not list as 0, and write ``IRQ_EN`` with only the bits
-that the handler clears.
-
-To tell the two releases apart, write ``IRQ_EN`` with bit 8 at 1 and read it
-back. Bit 8 reads 1 only in release 1.2. Restore ``IRQ_EN`` afterwards. The
-probe enables bit 8 for a moment, so clear ``IRQ`` bit 8 first, or ignore
-``reg_irq`` while you probe.
-
 Channel enable
 --------------
 
 ``ENABLE`` bit n reaches channel n on ``cfg_enable``, which the partition
-samples on its free-running clock. While a channel is disabled it does not arm.
+samples on its free-running clock. A change of ``cfg_enable`` applies to every
+``tuser`` that reaches the partition's ports two or more cycles after it, and a
+write to ``ENABLE`` to every ``tuser`` that reaches the top's ports after its
+``reg_ack`` rises. While a channel is disabled it does not arm.
 Clearing the bit during a frame lets that frame finish: its last merged beat,
 its last zone record and its frame-end event all appear, and the channel then
 stops. Clearing it while the channel is armed but no short frame has started
@@ -333,8 +299,9 @@ Statistics in test mode
 
 While ``test_mode`` is 1 both statistics SRAMs are deselected, and so are the
 line memories. The channels still arm, run frames and send zone records, but
-their merged pixels and the sums in their records are undefined, and the top
-takes each record without writing it.
+their merged ``tdata`` and the sums in their records are undefined, and the top
+takes each record without writing it. ``tvalid``, ``tuser``, ``tlast`` and the
+records' zone, first and last fields are as with ``test_mode`` at 0.
 
 ================================= =============================================================
 Event while ``test_mode`` is 1    Outcome
@@ -388,18 +355,22 @@ Port                     Dir   Function
 ``out_tdata[19:0]``      out   merged stream, with ``out_tvalid``, ``out_tuser`` and
                                ``out_tlast``
 ``cfg_enable``           in    channel enable, unshadowed
-``cfg_valid``            in    load one word of the active set
+``cfg_valid``            in    load one word of the active set, in any cycle, also
+                               while the channel is disabled and its clock gated
 ``cfg_addr[2:0]``        in    0 ``RATIO``, 1 ``HEIGHT``, 2 to 5 ``GHOST0`` to ``GHOST3``
 ``cfg_data[31:0]``       in    the word, laid out as in the register map
-``stat_valid``           out   one zone record
+``stat_valid``           out   one zone record, one cycle after the zone's last merged
+                               beat
 ``stat_zone[5:0]``       out   zone, 8 x zone row + zone column
 ``stat_first``           out   first row of the zone row: replace, do not add
 ``stat_last``            out   the frame's last record
 ``stat_luma[24:0]``      out   sum of bits 19:4 over 320 pixels
 ``stat_ghost[15:0]``     out   sum of 128 - w over 320 pixels
-``evt_frame_start``      out   one-cycle pulse, armed frame's short ``tuser`` taken
-``evt_frame_end``        out   one-cycle pulse after the frame's last record
-``evt_error``            out   one-cycle pulse on a framing error
+``evt_frame_start``      out   one-cycle pulse two cycles after the armed frame's
+                               short ``tuser``
+``evt_frame_end``        out   one-cycle pulse one cycle after the frame's last record
+``evt_error``            out   one-cycle pulse two cycles after the input cycle of a
+                               framing error
 ======================== ===== ========================================================
 
 Records of one channel are at least 300 cycles apart. ``cfg_valid`` may be

@@ -215,8 +215,10 @@ write-behind buffer and each word is written 20 columns after its last pixel.
 In the frame's last pair no long row arrives. The next long slot in rotation,
 which holds row H-5, then gets a masked write of bits 63:60 alone, and the
 rotation moves past it as if a row had been written. The next frame's long
-rows 0 and 1 therefore take the slots of rows H-4 and H-3, after the merge of
-row H-1 has read them. In an even row time t the stored vectors are read from
+rows 0 and 1 therefore take the slots of rows H-4 and H-3. The merge of row
+H-1 does not need row H-4, and it reads row H-3 before long row 1 writes it,
+because long row 1 does not start before the row timer's row time (see "Frame
+edges"). In an even row time t the stored vectors are read from
 the long slot written in row time t-1 and from the short slot, with their
 words and before the merge needs them.
 
@@ -253,10 +255,14 @@ Frame edges
 ~~~~~~~~~~~
 
 The first pair excludes dy = -2 and the last pair dy = +2, so neither needs a
-row outside the frame. Long rows 0 and 1 of a frame arrive while the previous
-frame's last row is merged by the row timer, in slots that it does not read.
-The row timer's line period is measured between the starts of short rows H-2
-and H-1.
+row outside the frame. Long rows 0 and 1 of a frame can arrive while the
+previous frame's last row waits for the row timer or is merged by it. Long row
+0 starts after short row H-1 has ended and takes the slot of row H-4, which
+that merge does not read. Long row 1 takes the slot of row H-3, which that
+merge reads. The interface page (section "Sensor streams") therefore lets long
+row 1 start no earlier than the row timer's row time, and the window reads
+every stored column before the live column reaches it. The row timer's line
+period is measured between the starts of short rows H-2 and H-1.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -564,10 +570,11 @@ on a grid so that every cell is within 150 um of one.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8c89a89``. From then on every landing also runs
+The RTL was frozen at commit ``8c89a89``. From then on every landing also runs
 the coverage check at both levels, which needs 90% of the RTL's lines and
-branches. Later changes to the netlist are made as ECOs on the routed
-database.
+branches. Release 1.1.1 changes the register port and the input capture
+(commit ``6ea6ebe``), and both levels are laid out again from that RTL. A change
+that must keep the base masks is made as an ECO on the routed database.
 
 The die outline follows from the partition outline at 52% planned
 utilization, the 40 um channels, the 245 um south strip and the margins above.
@@ -579,14 +586,78 @@ Release 1.2 metal-only ECO
 --------------------------
 
 Release 1.2 adds the copy-done interrupt (``IRQ`` and ``IRQ_EN`` bits 11:8,
-see the interface page, section "Copy-done interrupt") to release 1.1's
-routed top without new base masks. The frozen RTL and release 1.1's scripts
-stay as they are, so ``make`` still rebuilds release 1.1's databases. The RTL,
-model and bench changes are patches in ``eco/`` that ``make eco-sources``
-applies to a copy under ``build/eco/src``. The layout change is a script on
-release 1.1's final top database that connects spare cells that are already
-placed. No cell is added, moved, resized or removed. Only connections, Metal1
-to Metal4 and Via1 to Via3 change.
+see "Copy-done interrupt" below) to release 1.1's routed top without new base
+masks. It is not built from this checkout. Release 1.1.1 lays out both levels
+again, so release 1.1's filled top GDS, the ECO's base, is no longer what
+``make`` builds. The ECO's scripts and patches stay in ``eco/`` and run at
+commit ``e977d96``, where ``make -j2 signoff`` rebuilds release 1.1's
+databases, checks the rebuilt top GDS against ``eco/base_layers.txt`` and
+applies the ECO. There the RTL, model and bench changes are patches that
+``make eco-sources`` applies to a copy under ``build/eco/src``, and the layout
+change is a script on release 1.1's final top database that connects spare
+cells that are already placed. No cell is added, moved, resized or removed.
+Only connections, Metal1 to Metal4 and Via1 to Via3 change.
+
+In the register map, ``IRQ`` gains bits 11:8, the copy done event of channel
+n in bit 8+n (reset 0), and ``IRQ_EN`` enables bits 11:0. Every other port,
+register, field and timing is release 1.1's.
+
+Copy-done interrupt
+~~~~~~~~~~~~~~~~~~~
+
+A driver that changes channel n's configuration sets ``HOLD`` bit n, writes
+the pending set, and clears the bit. The next frame start of channel n then
+queues a copy, and ``IRQ`` bit 8+n tells the driver that the copy has ended,
+so that it knows which frame took the new set.
+
+A shadow copy of channel n ends in the ``clk`` cycle in which it sends its
+last word (``GHOST3``) to the partition. ``IRQ`` bit 8+n is set at the end of
+that cycle, on the same clock edge at which ``STATUS`` bit 8+n falls, so a read
+that sees ``STATUS`` bit 8+n at 0 after a copy also sees ``IRQ`` bit 8+n at 1,
+unless software has cleared it since. As for bits 7:0, the event counts in the
+cycle in which the copy ends, and a write of 1 to bit 8+n in that same cycle
+does not clear it. A frame start that the channel's ``HOLD`` bit holds back
+starts no copy and sets no bit.
+``IRQ_EN`` bit 8+n enables the bit into ``reg_irq``. Both bits reset to 0
+with ``rst_n`` and keep their values through ``reg_rst_n``.
+
+================================================= ===========================================================
+Case                                              Outcome
+================================================= ===========================================================
+Copy of channel n ends in the cycle of a write of The bit is set. The write clears the other bits that it
+1 to ``IRQ`` bit 8+n                              names, and ``reg_irq`` follows.
+Four frame starts in one cycle                    The copies run in the order 0, 1, 2, 3, six cycles apart,
+                                                  so bits 8 to 11 are set in that order, the last within 28
+                                                  cycles of the frame starts.
+``rst_n`` asserted during a copy                  The copy stops and the active set returns to its reset
+                                                  values with the rest of the core. ``IRQ`` and ``IRQ_EN``
+                                                  read 0, and no copy-done bit is set for the stopped copy.
+``reg_rst_n`` asserted alone while bit 8+n and    ``IRQ`` and ``IRQ_EN`` keep their values. ``reg_irq`` is low
+its enable are 1                                  during the reset and returns to 1 within three ``reg_clk``
+                                                  cycles of the release.
+Write to ``IRQ_EN`` in the cycle in which a copy  The bit is set. The interrupt level takes the newly
+of channel n ends                                 written enable, so a write that sets bit 8+n raises
+                                                  ``reg_irq`` within three ``reg_clk`` cycles and a write
+                                                  that clears it keeps the bit out of ``reg_irq``.
+Frame start held by ``HOLD``                      No copy and no copy-done bit. Bits set earlier stay.
+================================================= ===========================================================
+
+Software written for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's page listed ``IRQ_EN`` bits 7:0 and said only that fields not
+listed read zero. A driver for release 1.1 that writes ``IRQ_EN`` as
+0xFFFFFFFF and clears only bits 7:0 of ``IRQ`` in its handler runs correctly
+on release 1.1, because bits 11:8 do not exist there. On release 1.2 the same
+driver sees ``reg_irq`` rise at the end of the first shadow copy and stay high,
+because bit 8+n stays set and enabled. To avoid this, write every field that
+the register map does not list as 0, and write ``IRQ_EN`` with only the bits
+that the handler clears.
+
+To tell the two releases apart, write ``IRQ_EN`` with bit 8 at 1 and read it
+back. Bit 8 reads 1 only in release 1.2. Restore ``IRQ_EN`` afterwards. The
+probe enables bit 8 for a moment, so clear ``IRQ`` bit 8 first, or ignore
+``reg_irq`` while you probe.
 
 Function in gates
 ~~~~~~~~~~~~~~~~~
@@ -694,33 +765,35 @@ branches of the synchronized core reset with room (``net5813``, ``net5817``,
 register, through a ``buf_2`` on ``net5818``. Their scan enables come from
 ``scan_en`` branches with room.
 
-=============================================== ============== =============
-Net gaining loads                               Loads before   Loads after
-=============================================== ============== =============
-``clknet_5_16__leaf_clock_top_regs``            4              6
-``clknet_5_30``, ``_5_18``, ``_5_25``,          4              5
-``_5_12`` and ``_5_7`` (``*__leaf_clock_top_regs``)
-``net5813``                                     6              8
-``net5817``, ``net5818``, ``net5880``           7              8
-``net5823``, ``net5868``                        6              7
-``net6787`` (``scan_en``)                       7              8
-``net6893`` (``scan_en``)                       4              7
-``net6889`` (``scan_en``)                       4              6
-``net6803`` (``scan_en``)                       5              6
-``net6854`` (``scan_en``)                       6              7
-``access_wdata[8]``, ``access_wdata[10]``       6              8
-``access_wdata[9]``, ``access_wdata[11]``       2              4
-``access_addr[2]``                              6              7
-``copy_busy[0]``                                4              5
-``copy_busy[1]`` to ``copy_busy[3]``            3              4
-``_2641_``                                      4              5
-``_2645_``                                      6              8
-``_2668_``                                      1              2
-``_2609_``                                      2              3
-``_2610_``                                      1              2
-``_2670_``                                      5              7
-``net5419``                                     7              8
-=============================================== ============== =============
+================================================== ============ ===========
+Net gaining loads                                  Loads before Loads after
+================================================== ============ ===========
+``clknet_5_16__leaf_clock_top_regs``               4            6
+``clknet_5_30``, ``_18``, ``_25``, ``_12``, ``_7`` 4            5
+``net5813``                                        6            8
+``net5817``, ``net5818``, ``net5880``              7            8
+``net5823``, ``net5868``                           6            7
+``net6787`` (``scan_en``)                          7            8
+``net6893`` (``scan_en``)                          4            7
+``net6889`` (``scan_en``)                          4            6
+``net6803`` (``scan_en``)                          5            6
+``net6854`` (``scan_en``)                          6            7
+``access_wdata[8]``, ``access_wdata[10]``          6            8
+``access_wdata[9]``, ``access_wdata[11]``          2            4
+``access_addr[2]``                                 6            7
+``copy_busy[0]``                                   4            5
+``copy_busy[1]`` to ``copy_busy[3]``               3            4
+``_2641_``                                         4            5
+``_2645_``                                         6            8
+``_2668_``                                         1            2
+``_2609_``                                         2            3
+``_2610_``                                         1            2
+``_2670_``                                         5            7
+``net5419``                                        7            8
+================================================== ============ ===========
+
+The five ``clknet_5_*`` nets with one load added are the
+``__leaf_clock_top_regs`` nets of that number.
 
 The new flops join the chain of ``scan_in[53]`` between
 ``u_regfile.irq_pending[0]`` and ``u_regfile.irq_enable[3]``, in the order of
@@ -765,3 +838,14 @@ is redone only on Metal1 to Metal4, and the other layers keep release 1.1's
 fill. ``make eco-masks`` compares every layer and datatype of release 1.1's
 filled GDS with the ECO's, and ``make eco-base-check`` holds the rebuilt
 release 1.1 GDS to the committed digest ``eco/base_layers.txt``.
+
+The ECO connects 14 spare groups of the top's strip and changes 142 nets. The
+nets that carry the new function are named ``eco_*`` (``eco_irq_pending8`` to
+``eco_irq_pending11``, ``eco_irq_enable8`` to ``eco_irq_enable11``, their next
+states, ``eco_irq_next`` into ``u_regfile.irq`` and ``eco_read_hold_next8`` to
+``eco_read_hold_next11`` into ``read_hold[11:8]``). The existing nets that gain
+a load are listed under "Clock, reset and scan" above. The new
+flops are ``spare_29_flop``, ``spare_30_flop``, ``spare_67_flop`` and
+``spare_65_flop`` (``IRQ`` bits 8 to 11) and ``spare_20_flop``,
+``spare_64_flop``, ``spare_24_flop`` and ``spare_26_flop`` (``IRQ_EN`` bits 8
+to 11, the flop of bit 9 moved from ``spare_19`` in E4), on the chain of ``scan_in[53]``, which grows from 156 to 164 flops.
