@@ -66,7 +66,9 @@
       "+test=malformed",
       "+test=enable",
       "+test=test_mode",
-      "+test=test_mode_stats"
+      "+test=test_mode_stats",
+      "+test=core_reset_access",
+      "+test=rearm"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,7 +52,8 @@
       "+test=config",
       "+test=stats",
       "+test=malformed",
-      "+test=enable"
+      "+test=enable",
+      "+test=rearm"
     ],
     "instance": "dut.u_channel0"
   },

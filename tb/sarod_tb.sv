@@ -238,6 +238,9 @@ module sarod_tb;
   longint reg_ack_cycle;
   int reg_wait_max;
   logic [7:0] irq_enable_value;
+  real core_reset_fall;
+  real ack_rise;
+  bit ack_watch_on;
 
   int errors;
 
@@ -399,6 +402,9 @@ module sarod_tb;
     reg_ack_cycle = 0;
     reg_wait_max = 0;
     irq_enable_value = '0;
+    core_reset_fall = 0.0;
+    ack_rise = 0.0;
+    ack_watch_on = 1'b0;
   endtask
 
   // Vector files
@@ -887,6 +893,15 @@ module sarod_tb;
     end
     ack_before = reg_ack;
     rdata_before = reg_rdata;
+  end
+
+  // Order reg_ack against rst_n by time, so that a rise in the time step of the fall counts as before it
+  always @(negedge rst_n) core_reset_fall = $realtime;
+
+  always @(posedge reg_ack) begin
+    ack_rise = $realtime;
+    if (ack_watch_on && rst_n === 1'b0 && ack_rise > core_reset_fall)
+      fail($sformatf("reg_ack rises %0.1f ns after rst_n fell, with rst_n still low", ack_rise - core_reset_fall));
   end
 
   // Register accesses
@@ -1945,6 +1960,211 @@ module sarod_tb;
     check_stats_edges(f2, 0, "frame 2 statistics");
   endtask
 
+  // Run one access with a rst_n pulse of width cycles placed offset cycles after its request
+  task automatic access_over_core_reset(input bit write, input int offset, input int width,
+                                        inout int early, inout int late);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit acknowledged;
+    bit after_fall;
+    real request_time;
+    longint fall_cycle;
+    string kind;
+    string label;
+
+    // GHOST1 of channel 1 for a write, IRQ_EN set beforehand for a read
+    if (write) begin
+      kind = "write";
+      address = channel_address(1, 3);
+      data = 32'h0000_1009;
+    end else begin
+      kind = "read";
+      address = ADDR_IRQ_EN;
+      data = '0;
+      reg_write(ADDR_IRQ_EN, 32'h0000_00BC);
+    end
+
+    fork
+      reg_access(write, address, data, value, acknowledged, 1'b0, 1'b0, 400);
+      begin
+        wait (reg_req === 1'b1);
+        request_time = $realtime;
+        @(negedge clk);
+        repeat (offset) @(negedge clk);
+        fall_cycle = cycle + 1;
+        pulse_core_reset(fall_cycle + width);
+      end
+    join
+    label = $sformatf("%s of 0x%04x, rst_n low for %0d cycles from %0.1f ns after reg_req",
+                      kind, address, width, core_reset_fall - request_time);
+    if (!acknowledged) begin
+      fail($sformatf("%s: not acknowledged", label));
+      return;
+    end
+
+    // An access acknowledged after the fall must have been carried out on the reset values
+    after_fall = ack_rise > core_reset_fall;
+    if (after_fall) late++;
+    else early++;
+    if (after_fall) label = $sformatf("%s, reg_ack %0.1f ns after the fall", label, ack_rise - core_reset_fall);
+    else label = $sformatf("%s, reg_ack %0.1f ns before the fall", label, core_reset_fall - ack_rise);
+    if (write) begin
+      expected = after_fall ? 32'h0000_1009 : SET_RESET[3];
+      expect_reg(address, expected, '1, label);
+    end else begin
+      expected = after_fall ? 32'h0 : 32'h0000_00BC;
+      if (value !== expected) fail($sformatf("%s: reg_rdata 0x%08x, expected 0x%08x", label, value, expected));
+      expect_reg(ADDR_IRQ_EN, 32'h0, '1, $sformatf("%s: IRQ_EN after rst_n", label));
+    end
+    note(label);
+  endtask
+
+  // rst_n pulses swept across one write and one read, from the request to past the acknowledge
+  task automatic test_core_reset_access();
+    int span [2];
+    int widths [2] = '{2, 12};
+    int early;
+    int late;
+    string kind;
+    logic [31:0] value;
+
+    // measure an undisturbed access of each kind
+    reg_write(channel_address(1, 3), 32'h0000_1009);
+    span[1] = int'(reg_ack_cycle - reg_req_cycle) + 4;
+    reg_write(ADDR_IRQ_EN, 32'h0000_00BC);
+    reg_read(ADDR_IRQ_EN, value);
+    span[0] = int'(reg_ack_cycle - reg_req_cycle) + 4;
+    if (value !== 32'h0000_00BC) fail($sformatf("IRQ_EN reads 0x%08x before the sweep, expected 0x000000bc", value));
+    note($sformatf("sweeps run to %0d cycles after reg_req for a write and %0d for a read", span[1], span[0]));
+
+    ack_watch_on = 1'b1;
+    for (int write = 1; write >= 0; write--)
+      foreach (widths[w]) begin
+        kind = write ? "write" : "read";
+        early = 0;
+        late = 0;
+        for (int offset = 0; offset <= span[write]; offset++)
+          access_over_core_reset(write, offset, widths[w], early, late);
+        note($sformatf("%s with %0d-cycle rst_n pulses: %0d points acknowledged before the fall, %0d after",
+                       kind, widths[w], early, late));
+        if (early == 0 || late == 0)
+          fail($sformatf("%s with %0d-cycle rst_n pulses: sweep does not reach both sides of reg_ack",
+                         kind, widths[w]));
+      end
+    ack_watch_on = 1'b0;
+
+    // check that the port and core still answer normally
+    expect_reg(ADDR_ID, ID_VALUE, '1, "ID after the sweeps");
+    reg_write(channel_address(1, 3), 32'h0000_2AB7);
+    expect_reg(channel_address(1, 3), 32'h0000_2AB7, '1, "GHOST1 of channel 1 after the sweeps");
+  endtask
+
+  // Add a merged frame whose last short row follows a line period of tail_line, then long row 0
+  // alone one line period after that row and again one line period later, where the next frame starts
+  function automatic int add_rearm_frame(input int channel, input longint start, input int frame,
+                                         input longint tail_line, output longint last_short,
+                                         output longint next_start);
+    int index;
+    index = add_frame(channel, start, FAST_LINE, set_of(channel, frame), 1'b1, set_of(channel, frame), -1);
+    set_defect(channel, SHORT, index, scene_height - 1, DEFECT_NONE, int'(tail_line - FAST_LINE));
+    last_short = start + scene_height * FAST_LINE + tail_line;
+
+    // The lone row carries the running frame's pixels, so a frame armed on it would merge wrongly
+    void'(add_long_rows(channel, last_short + FAST_LINE, FAST_LINE, set_of(channel, frame), 1));
+    next_start = last_short + 2 * FAST_LINE;
+    return index;
+  endfunction
+
+  // Judge the running frame's last row, its records and frame-end event once every channel is done
+  task automatic check_rearm_stage(input int stage, input int index, input int next,
+                                   input longint row_time_end [CHANNELS]);
+    longint done_cycle;
+    longint deadline;
+    string what;
+    what = $sformatf("frame %0d", index);
+
+    done_cycle = 0;
+    deadline = -1;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (row_time_end[ch] > done_cycle) done_cycle = row_time_end[ch];
+      if (next >= 0 && (deadline < 0 || short_row_start(ch, next, 1) < deadline))
+        deadline = short_row_start(ch, next, 1);
+    end
+    wait_cycle(done_cycle + LAG_LIMIT + 20);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (!frame_done[ch][index])
+        fail($sformatf("channel %0d %s: %0d of %0d beats arrived, last row %0d of %0d beats",
+                       ch, what, frame_beats[ch][index], frame_height[ch][index] * WIDTH,
+                       frame_last_row_beats[ch][index], WIDTH));
+
+    wait_ready(4'hF, what);
+    expect_reg(ADDR_STATUS, 32'h0000_000F, '1, $sformatf("STATUS after %s", what));
+    expect_reg(ADDR_IRQ, 32'h0000_000F, '1, $sformatf("IRQ after %s", what));
+    if (next >= 0) check_stats_edges(index, deadline + 300, $sformatf("%s statistics", what));
+    else check_stats_all(index, $sformatf("%s statistics", what));
+    reg_write(ADDR_IRQ, 32'h0000_000F);
+    note($sformatf("stage %0d: %s closed on every channel", stage, what));
+  endtask
+
+  // A second long tuser after the running frame's last short row, placed in row time H
+  task automatic test_rearm();
+    localparam int POINTS = 8;
+    int offsets [POINTS] = '{0, 640, 1280, 1920, 2284, 2500, 2558, 2559};
+    int frames [3];
+    longint start [CHANNELS];
+    longint tail_line;
+    longint last_short;
+    longint row_time_end [CHANNELS];
+    int point;
+    bit differs;
+
+    // The lone long row 0 must differ from the next frame's, or arming on it would go unseen
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      differs = 1'b0;
+      for (int x = 0; x < WIDTH; x++)
+        if (long_pixels[set_of(ch, 0) * FRAME_PIXELS + x] !== long_pixels[set_of(ch, 1) * FRAME_PIXELS + x])
+          differs = 1'b1;
+      if (!differs) fail($sformatf("scene %s: channel %0d long row 0 is the same in both frames", scene_name, ch));
+    end
+
+    program_all(4'hF, 8'h0F);
+
+    // Row time H starts tail_line after short row H-1 and the second long tuser comes two line
+    // periods after that row, so a shorter tail line places the tuser later in row time H.
+    // Frame 0 ends its last short row in one cycle on all channels.
+    last_short = cycle + 200 + (scene_height + 2) * FAST_LINE;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      tail_line = 2 * FAST_LINE - offsets[ch];
+      start[ch] = last_short - scene_height * FAST_LINE - tail_line;
+    end
+
+    // schedule two frames with a re-arm each, then a plain frame
+    for (int stage = 0; stage < 2; stage++)
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        point = CHANNELS * stage + ch;
+        tail_line = 2 * FAST_LINE - offsets[point];
+        frames[stage] = add_rearm_frame(ch, start[ch], stage, tail_line, last_short, start[ch]);
+        note($sformatf("stage %0d channel %0d: short row %0d at cycle %0d, row time H from %0d, second long tuser at %0d, %0d cycles into it",
+                       stage, ch, scene_height - 1, last_short, last_short + tail_line,
+                       start[ch], offsets[point]));
+      end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      frames[2] = add_frame(ch, start[ch], FAST_LINE, set_of(ch, 0), 1'b1, set_of(ch, 0), -1);
+
+    // judge each stage, then the last frame
+    for (int stage = 0; stage < 2; stage++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        tail_line = 2 * FAST_LINE - offsets[CHANNELS * stage + ch];
+        row_time_end[ch] = frame_start[ch][frames[stage]] + scene_height * FAST_LINE + 2 * tail_line + WIDTH;
+      end
+      check_rearm_stage(stage, frames[stage], frames[stage + 1], row_time_end);
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) row_time_end[ch] = frame_start[ch][frames[2]] + (scene_height + 2) * FAST_LINE + WIDTH;
+    check_rearm_stage(2, frames[2], -1, row_time_end);
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -1968,7 +2188,7 @@ module sarod_tb;
       "workload": scene_name = "workload";
       "stats": scene_name = "zones";
       "frame_edges", "core_reset", "reg_reset", "config", "malformed", "enable", "test_mode",
-      "test_mode_stats":
+      "test_mode_stats", "core_reset_access", "rearm":
         scene_name = "edges";
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
@@ -1989,6 +2209,8 @@ module sarod_tb;
       "malformed": test_malformed();
       "test_mode": test_in_test_mode();
       "test_mode_stats": test_stats_over_test_mode();
+      "core_reset_access": test_core_reset_access();
+      "rearm": test_rearm();
       default: test_enable();
     endcase
     finish_run();
