@@ -132,8 +132,11 @@ The port is a four-phase handshake on ``reg_clk``.
    stable, and keep them stable until ``reg_ack`` rises.
 2. The block raises ``reg_ack`` once the write has taken effect, or with
    ``reg_rdata`` valid for a read.
-3. You drop ``reg_req``. The block then drops ``reg_ack``, and ``reg_rdata``
-   may change.
+3. You drop ``reg_req``. The block then drops ``reg_ack``.
+
+``reg_rdata`` changes only on the ``reg_clk`` edge at which ``reg_ack`` rises,
+and holds that value until the next acknowledge. After a write its value is
+undefined. ``reg_rst_n`` clears it to 0.
 
 The request crosses into ``clk`` as a level, and the completion returns as a
 level, each through a two-flop synchronizer. A further level returns from

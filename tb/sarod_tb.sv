@@ -233,6 +233,10 @@ module sarod_tb;
   logic req_sampled;
   logic ack_before;
   logic [31:0] rdata_before;
+  bit port_reset_seen;
+  int rdata_edges;
+  int rdata_reset_edges;
+  int rdata_changes;
   int reg_accesses;
   longint reg_req_cycle;
   longint reg_ack_cycle;
@@ -397,6 +401,10 @@ module sarod_tb;
     req_sampled = 1'b0;
     ack_before = 1'b0;
     rdata_before = '0;
+    port_reset_seen = 1'b0;
+    rdata_edges = 0;
+    rdata_reset_edges = 0;
+    rdata_changes = 0;
     reg_accesses = 0;
     reg_req_cycle = 0;
     reg_ack_cycle = 0;
@@ -887,10 +895,25 @@ module sarod_tb;
           serial_acked = serial_sampled;
         end
         if (!reg_ack && ack_before && req_sampled) fail("reg_ack falls while reg_req is high");
-        if (reg_ack && ack_before && req_sampled && reg_rdata !== rdata_before)
-          fail("reg_rdata changes while reg_ack is high");
       end
     end
+
+    // reg_rdata changes only as reg_ack rises
+    // Judging starts after the first sample in reset, before which reset may not have acted. Outside
+    // test mode the port leaves reset two edges after reg_rst_n rises, and reg_rdata holds 0 meanwhile.
+    if (port_reset_seen) begin
+      rdata_edges++;
+      if (reg_rst_n === 1'b0) begin
+        rdata_reset_edges++;
+        if (reg_rdata !== '0) fail($sformatf("reg_rdata 0x%08x while reg_rst_n is low, expected 0", reg_rdata));
+      end else if (reg_rst_n === 1'b1 && reg_rdata !== rdata_before) begin
+        if (reg_ack === 1'b1 && ack_before === 1'b0) rdata_changes++;
+        else fail($sformatf("reg_rdata changes from 0x%08x to 0x%08x without a reg_ack rise (reg_ack %b to %b)",
+                            rdata_before, reg_rdata, ack_before, reg_ack));
+      end
+    end
+    if (reg_rst_n === 1'b0) port_reset_seen = 1'b1;
+
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
@@ -2174,6 +2197,12 @@ module sarod_tb;
         if (frame_merged[ch][i] && frame_cut[ch][i] < 0 && !frame_done[ch][i])
           fail($sformatf("channel %0d frame %0d: %0d of %0d beats arrived", ch, i,
                          frame_beats[ch][i], frame_height[ch][i] * WIDTH));
+
+    // reg_rdata judged in and out of reset
+    note($sformatf("reg_rdata judged at %0d reg_clk edges, %0d in reg_rst_n, %0d new values at reg_ack rises",
+                   rdata_edges, rdata_reset_edges, rdata_changes));
+    if (rdata_reset_edges == 0 || rdata_edges == rdata_reset_edges)
+      fail("reg_rdata not judged both in and out of reg_rst_n");
     note($sformatf("test %s finished: %0d register accesses, lag %0d, %0d errors",
                    test_name, reg_accesses, max_lag, errors));
     if (errors == 0) $display("BENCH PASS");
