@@ -58,12 +58,23 @@ $(channel_results)/5_1_grt.odb: $(channel_results)/4_cts.odb $(call content,flow
 $(channel_results)/5_3_fillcell.odb: $(channel_results)/5_1_grt.odb $(call content,flow/insert_decap.tcl)
 	$(call ORFS,sarod_channel) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
+# The extractor follows a wire only along its encoding, and the detailed router can leave a net's wiring joined
+# where the encoding breaks off, so that the extraction misses the loads beyond. Extract the routed stage $(3),
+# list the nets whose loads it does not all reach, and write their wires again as one tree each, with the same
+# shapes, into $(4). $(1) runs the level's flow and $(2) is its results folder.
+join_wire_files = flow/extract.tcl flow/partial_nets.tcl flow/split_wires.py
+define JOIN_WIRES
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract EXTRACT_STAGE=$(3) EXTRACT_SDC=5_route.sdc
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/partial_nets.tcl RUN_LOG_NAME_STEM=$(3)_partial PARTIAL_STAGE=$(3)
+	openroad -no_splash -threads 1 -python -exit flow/split_wires.py $(2)/$(3).odb $(4) $(2)/$(3).partial
+endef
+
 # Scripted ECO on the routed database, from its own extraction: hold repair and read register skew, routed again
 $(channel_results)/5_3_fillcell.spef: $(channel_results)/5_3_fillcell.odb $(call content,flow/extract.tcl)
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
-$(channel_results)/5_route.odb: $(channel_results)/5_3_fillcell.spef $(call content,flow/sarod_channel/eco.tcl flow/sarod_channel/read_clock_skew.tcl)
+$(channel_results)/5_route.odb: $(channel_results)/5_3_fillcell.spef $(call content,flow/sarod_channel/eco.tcl flow/sarod_channel/read_clock_skew.tcl $(join_wire_files))
 	$(call ORFS,sarod_channel) run RUN_SCRIPT=$(CURDIR)/flow/sarod_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(channel_results)/5_4_eco.odb $@
+	$(call JOIN_WIRES,$(call ORFS,sarod_channel),$(channel_results),5_4_eco,$@)
 channel-route: $(channel_results)/5_route.odb
 
 # Partition metal fill, final report with extraction, and the GDS with the platform's layer map
