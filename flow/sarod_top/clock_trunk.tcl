@@ -107,6 +107,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock trunk: $moved registers moved from the row channel into the strip"
 
+# Legalize the moved registers. Registers stacked in one column of the row channel land on one point, and the tree
+# builder left one of three such sinks without a clock (T50, u_spine.out_tdata[10]).
+if {$moved > 0} {
+  detailed_placement
+}
+
 # Move every sink off the port's net, which then drives the trunk alone
 set sinks [$clock_net getITerms]
 foreach iterm $sinks { $iterm disconnect }
