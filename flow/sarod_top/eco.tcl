@@ -254,7 +254,16 @@ foreach line [split $violations \n] {
     puts "eco: a buf_4 put beside [$driver_inst getName]/[[$driver getMTerm] getName] for $inst_name/$pin_name"
     continue
   }
-  if {[[$driver_inst getMaster] isBlock] || [$driver_inst isDoNotTouch] || [$net isDoNotTouch] || $master eq "sg13g2_buf_16"} {
+  # Split the wire to a far load of a buf_16 with a second buf_16 halfway, since sizing cannot help it further. A
+  # buf_16 drove 1.24 pF over 1.55 mm to _6061_/A2 at 2.81 ns (T50).
+  set load_pin [$inst findITerm $pin_name]
+  if {$master eq "sg13g2_buf_16" && ![$driver_inst isDoNotTouch] && ![$net isDoNotTouch] && $driver ne $load_pin} {
+    lassign [$driver_inst getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $inst_name/$pin_name] -buffer_name $name \
+      -net_name ${name}_out -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    puts "eco: a buf_16 put halfway from [$driver_inst getName] to $inst_name/$pin_name"
+  } elseif {[[$driver_inst getMaster] isBlock] || [$driver_inst isDoNotTouch] || [$net isDoNotTouch] || $master eq "sg13g2_buf_16"} {
     puts "eco: $inst_name/$pin_name stays over its limit behind [$driver_inst getName] ($master)"
   } elseif {[string match sg13g2_buf_* $master]} {
     $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
