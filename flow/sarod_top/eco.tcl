@@ -245,6 +245,9 @@ foreach line [split $violations \n] {
   set driver_inst [$driver getInst]
   set master [[$driver_inst getMaster] getName]
 
+  # Take the driver's own line as handled too, since a buffer put behind it renames the net
+  dict set sized [$driver_inst getName]/[[$driver getMTerm] getName] 1
+
   # Buffer a net from an SRAM output beside the SRAM's pin, since the macro cannot be sized. Three data outputs of
   # the ghost SRAM drove about 250 um to their loads at up to 71 fF, over the pin's 64 fF (T44).
   if {[[$driver_inst getMaster] isBlock] && $master ne "sarod_channel" && ![$net isDoNotTouch]} {
@@ -504,13 +507,23 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
 }
+# The last stage routes only the changed nets, so that the wiring that the rounds before have read stays as it is.
 set dropped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr dropped
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  puts "eco: [dict size $nets] nets changed, the wires of all $dropped routed nets dropped"
+} else {
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  puts "eco: [dict size $nets] nets changed, the wires of $dropped of them dropped"
 }
-puts "eco: [dict size $nets] nets changed, the wires of all $dropped routed nets dropped"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 
 # Route the changed nets, then repair the antennas that the new routes break. The trunk's nets stay dont_touch
