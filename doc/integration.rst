@@ -8,12 +8,13 @@ strip along its south edge. Each partition holds three 1024x64 SRAMs. The
 ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
-The figures come from the runs that the runs table names. The views, the
-timing figures and the comparison with flat timing are from run T46 (the
-block) and P16 (the partition), whose whole sign-off runs both gave
-``SIGNOFF PASS``. The release run, T48 with P18, built databases equal to
-theirs byte for byte and gave the same figures. The pin table and the current of each supply tap are from
-release 1.0's T41, unless a figure names another run.
+The figures come from the runs that the runs table names. The outline, the
+partition places and the pin table are from release 1.1.1's run T51. The
+supply, clock, timing and view-comparison figures are release 1.1's, from run
+T46 (the block) with P16 (the partition) and the current of each supply tap
+from T41, because the own checks that measure them have not yet run on
+release 1.1.1's databases. Release 1.1.1 lays both levels out again, so expect
+these figures to move by a few percent.
 
 Views
 -----
@@ -75,20 +76,20 @@ and does not contain it.
 Outline and pins
 ----------------
 
-The outline is 4,104.80 x 2,968.52 um, with its origin at the lower left
+The outline is 4,101.92 x 2,968.52 um, with its origin at the lower left
 corner. Every signal pin is on the west, east or south edge. The north edge
 carries no signal pin. ``make pin-table`` reads the figures below from the
-top's final database. They are from T41.
+top's database. They are from T51.
 
 ================ ==================================================
 Item             Value
 ================ ==================================================
-outline          4,104.80 x 2,968.52 um, 12,185,181 um2
-``u_channel0``   (30.24, 1,611.96) to (2,012.64, 2,938.74) um, NW
-``u_channel1``   (2,052.48, 1,611.96) to (4,034.88, 2,938.74) um, NE
-``u_channel2``   (30.24, 245.28) to (2,012.64, 1,572.06) um, SW
-``u_channel3``   (2,052.48, 245.28) to (4,034.88, 1,572.06) um, SE
-statistics SRAMs x 1,606.02 to 2,459.46 um, y 7.56 to 126.34 um
+outline          4,101.92 x 2,968.52 um, 12,176,632 um2
+``u_channel0``   (30.24, 1,611.96) to (2,011.20, 2,938.74) um, NW
+``u_channel1``   (2,051.04, 1,611.96) to (4,032.00, 2,938.74) um, NE
+``u_channel2``   (30.24, 245.28) to (2,011.20, 1,572.06) um, SW
+``u_channel3``   (2,051.04, 245.28) to (4,032.00, 1,572.06) um, SE
+statistics SRAMs x 1,604.58 to 2,458.02 um, y 7.56 to 126.34 um
 ================ ==================================================
 
 Positions are pin centres. Pins on the west and east edges are Metal3,
@@ -105,16 +106,16 @@ Interface                                            Pins Edge  Layer  Range (um
 ``sensor2_*``                                        38   west  Metal3 y 698.88 to 1,219.68
 ``sensor3_*``                                        38   west  Metal3 y 388.08 to 543.48
 ``merged0_*``                                        27   east  Metal3 y 1,614.48 to 1,908.48
-``merged1_*``                                        27   east  Metal3 y 1,862.28 to 2,042.88
+``merged1_*``                                        27   east  Metal3 y 1,862.28 to 2,038.68
 ``merged2_*``                                        27   east  Metal3 y 245.28 to 354.48
-``merged3_*``                                        27   east  Metal3 y 497.28 to 656.88
+``merged3_*``                                        27   east  Metal3 y 497.28 to 648.48
 ``clk``                                              1    south Metal2 x 21.12
 ``rst_n``                                            1    south Metal2 x 1,576.32
 ``scan_en``                                          1    south Metal2 x 1,581.12
 ``test_mode``                                        1    south Metal2 x 1,624.32
 ``scan_in[55:0]``                                    56   south Metal2 x 1,321.92 to 2,757.12
 ``scan_out[55:0]``                                   56   south Metal2 x 1,307.52 to 2,646.72
-``reg_clk``                                          1    south Metal2 x 1,235.52
+``reg_clk``                                          1    south Metal2 x 1,264.32
 ``reg_rst_n``                                        1    south Metal2 x 1,067.52
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` 50   south Metal2 x 606.72 to 1,302.72
 ``reg_ack``, ``reg_rdata``, ``reg_irq``              34   south Metal2 x 904.32 to 1,230.72
@@ -258,7 +259,7 @@ found every chain intact.
 Chains       Clock        Flops per chain  Logic
 ============ ============ ================ ==========================================
 0 to 47      ``clk``      397 to 401       the partitions, twelve chains each
-48           ``reg_clk``  91               every ``reg_clk`` flop
+48           ``reg_clk``  93               every ``reg_clk`` flop
 49 to 55     ``clk``      156 to 157       the block's own ``clk`` flops
 ============ ============ ================ ==========================================
 

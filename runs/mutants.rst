@@ -20,6 +20,33 @@ partition ``sarod_tb`` alone                26 of 30  15 of 20  the same, on a c
                                                                 2026
 ========= ================================= ========= ========= =====================================================
 
+Release 1.1.1's RTL changes the draw, since the register port and the input
+capture have new lines. On it the top's control draw took mutant 108, which
+loads ``reg_rdata`` from the read hold register in every ``reg_clk`` cycle.
+The interface page had let ``reg_rdata`` change once ``reg_ack`` fell, so no
+run could see it, and the top read 13 of 20. The page now gives what the port
+does (``reg_rdata`` changes only as ``reg_ack`` rises), and the bench's
+register-port monitor checks it in every run:
+
+========= ================================= ========= ========= =====================================================
+Level     Benches                           All       Control   Run
+========= ================================= ========= ========= =====================================================
+top       ``sarod_tb``, twelve runs         29 of 30  13 of 20  ``signoff run signoff/sarod_top.toml --only ...,
+                                                                mutants`` in CI on a clean clone of ``e73c73e``
+top       the same, with the ``reg_rdata``  29 of 30  14 of 20  ``signoff run signoff/sarod_top.toml --only
+          check                                                 mutants`` on the tree of ``b7fa7f2``
+partition ``sarod_tb`` and the partition    28 of 30  16 of 20  P20's whole run
+          bench
+partition ``sarod_tb`` alone                26 of 30  15 of 20  the same run's figures for the design's own bench
+========= ================================= ========= ========= =====================================================
+
+The top's survivors are then 15 (all) and 93, 98, 100, 103, 107 and 109
+(control). 109 holds the term ``row_active | (long_count != 3'd0)`` at 0 in
+``u_channel0.u_window.window_busy``, the enable of the window's clock gate. It
+was not applied by hand to a copy of the RTL, so whether it changes a port is
+not known. The partition's
+survivors are 1, 17, 90, 91, 102 and 107, as below.
+
 The top has no extra bench, so its figures are the same either way. Its
 control survivors (93, 98, 100, 103, 107 and 108) are those of the earlier
 draws. With the tenth run, ``test_mode_stats`` (see "Test mode"), mutant 16

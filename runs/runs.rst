@@ -742,8 +742,6 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,400
      - 184,602
-
-Records:
    * - P19
      - ``sarod_channel``
      - release 1.1 rebuilt from a fresh clone of ``f2ed964`` as the ECO's base: whole run SIGNOFF PASS; figures equal P18's
@@ -804,6 +802,48 @@ Records:
      - 1 routing; 34 shorts
      - 11,400
      - 184,602
+   * - P20
+     - ``sarod_channel``
+     - release 1.1.1, first layout of the mended RTL: whole run SIGNOFF FAIL on parasitics alone (``spare_15_low`` partly extracted)
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T50
+     - ``sarod_top``
+     - the same run on P20: SIGNOFF FAIL, a spine register left without a clock by the tree step, two slew misses after the last full route, port skew on the east margin tree
+     - +0.012
+     - 0.00
+     - +0.070
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 11,675
+     - 188,177
+   * - P21
+     - ``sarod_channel``
+     - release 1.1.1 release run: partly extracted net rewritten as one tree; whole run SIGNOFF PASS
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T51
+     - ``sarod_top``
+     - the same run on P21, trunk legalization and last ECO stage: SIGNOFF FAIL on clocks alone (port skew 0.708 ns, clock slew 177 ps at typical)
+     - +0.222
+     - 0.00
+     - +0.102
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 11,759
+     - 189,603
+
+Records:
 
 - ``search-width.rst``: P1 and P2, which set ``SEARCH_COLS`` and gave every
   partition flop a reset.
@@ -821,3 +861,5 @@ Records:
   them, P15 to P18 and T44 to T48.
 - ``release-1.2.rst``: release 1.1 rebuilt as the ECO's base (P19, T49) and
   the ECO's routes and sign-off runs (E1 to E4).
+- ``release-1.1.1.rst``: the layouts of the mended RTL and the release run of
+  release 1.1.1 (P20, T50, P21, T51).
