@@ -8,13 +8,10 @@ strip along its south edge. Each partition holds three 1024x64 SRAMs. The
 ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
-The figures come from the runs that the runs table names. The outline, the
-partition places and the pin table are from release 1.1.1's run T51. The
-supply, clock, timing and view-comparison figures are release 1.1's, from run
-T46 (the block) with P16 (the partition) and the current of each supply tap
-from T41, because the own checks that measure them have not yet run on
-release 1.1.1's databases. Release 1.1.1 lays both levels out again, so expect
-these figures to move by a few percent.
+The figures come from the runs that the runs table names: release 1.1.1's
+release run, T51 (the block) with P21 (the partition). The view-comparison
+figures are release 1.1's, from T46 with P16, because the comparison on T51
+did not complete at the slow corner (see "Views").
 
 Views
 -----
@@ -146,28 +143,27 @@ wide carry the current up through the strip to the partition straps above it
 (194 um long for VDD and 231 um for VSS).
 
 The currents below were read by ``make tap-currents`` from the current files
-of the top's IR check in T41's whole run, at 1.2 V and 202 mW in all, with
-each partition drawing the 47.4 mW of its own workload run (P9). A tap's
-current is the sum of the currents in the branches that leave it.
+of the top's IR check in T51's whole run, at 1.2 V and 202.5 mW in all. A
+tap's current is the sum of the currents in the branches that leave it.
 
 ====== ======= ===================== ============
 Rail   Edge    Tap centre (um)       Current (mA)
 ====== ======= ===================== ============
-VDD    south   (684.13, 69.06)       30.9
-VDD    south   (2,052.40, 69.06)     29.4
+VDD    south   (684.13, 69.06)       31.0
+VDD    south   (2,052.40, 69.06)     28.8
 VDD    south   (3,420.67, 69.06)     28.7
 VDD    north   (1,026.20, 2,878.47)  40.0
-VDD    north   (3,078.60, 2,878.47)  40.2
-VSS    south   (684.13, 31.09)       28.7
-VSS    south   (2,052.40, 31.09)     32.1
-VSS    south   (3,420.67, 31.09)     27.2
+VDD    north   (3,078.60, 2,878.47)  40.3
+VSS    south   (684.13, 31.09)       29.0
+VSS    south   (2,052.40, 31.09)     31.8
+VSS    south   (3,420.67, 31.09)     27.4
 VSS    north   (1,026.20, 2,916.43)  40.9
-VSS    north   (3,078.60, 2,916.43)  39.5
+VSS    north   (3,078.60, 2,916.43)  39.6
 ====== ======= ===================== ============
 
-The taps carry 169.5 mA on VDD and 168.7 mA on VSS in all (T46). The static
-drop in the block's grid is at most 0.728% (T46), and 0.811% with the drop
-inside a partition added (0.083%, P16). The block's limit is 1.6%
+The taps carry 168.7 mA on VDD and 168.8 mA on VSS in all (T51). The static
+drop in the block's grid is at most 0.728% (T51), and 0.820% with the drop
+inside a partition added (0.092%, P21). The block's limit is 1.6%
 at the workload's power, so the drop of your grid up to the taps comes on top
 of that.
 
@@ -217,7 +213,7 @@ Port budgets
 The block was built and timed against the budgets below. Each budget counts from the
 clock edge as it reaches a register near the block's mean clock arrival, not
 from the clock pin. At the slow corner the latest partition register sees
-``clk`` 4.068 ns after the pin (own check on T46 with P16). Every input is
+``clk`` 4.012 ns after the pin (own check on T51 with P21). Every input is
 driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
 derated by 5% early and late.
@@ -252,13 +248,13 @@ Scan and test
 
 The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
 ``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
-through every chain of T46 with P16's partitions (1,256 cycles at 40 ns) and
+through every chain of T51 with P21's partitions (1,256 cycles at 40 ns) and
 found every chain intact.
 
 ============ ============ ================ ==========================================
 Chains       Clock        Flops per chain  Logic
 ============ ============ ================ ==========================================
-0 to 47      ``clk``      397 to 401       the partitions, twelve chains each
+0 to 47      ``clk``      399 to 401       the partitions, twelve chains each
 48           ``reg_clk``  93               every ``reg_clk`` flop
 49 to 55     ``clk``      156 to 157       the block's own ``clk`` flops
 ============ ============ ================ ==========================================
@@ -346,6 +342,10 @@ table gives how far H, the top timed with the partition's views, lies from F
 on the same run, each arc by its worst table entry. Optimism is what an
 integrator would lose by timing the block through the partition's views
 instead of its own.
+On T51 with P21 the comparison failed 4 of its 26 items: the top's
+hierarchical model at the slow corner gives ``clk``'s minimum clock tree path
+as 1.890 ns against 1.899 ns without the partition view's paths, so H was not
+compared at the slow corner, and the table keeps T46's figures.
 
 =================== ======= ============================ ================================
 Ports               Corner  Worst optimism of H (ns)     Worst pessimism of H (ns)

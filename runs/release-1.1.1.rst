@@ -141,9 +141,21 @@ outline (um)         1,982.40 x 1,326.78   4,104.80 x 2,968.52   1,980.96 x 1,32
 mutants              28 of 30, 16 of 20    29 of 30, 14 of 20    28 of 30, 16 of 20    29 of 30, 14 of 20
 ==================== ===================== ===================== ===================== =====================
 
-Not run in this session: the hand-off views of release 1.1.1, every own
-check under ``checks/`` (scan shift, four-state on the netlists, floorplan
-targets, clock tree, flat timing, IR sum, tap currents, view comparison), the
-release bars (``signoff run --release``), and a whole run of the partition
-from the clone's final commit. CI on a fresh clone of ``f0c221f`` gave 9
+After the top's run, ``make handoff`` wrote and read back every view (exit
+status 0), and ``make checks`` gave 7 of 8: scan shift (every chain intact,
+chain 48 with 93 flops), four-state (48 items), floorplan targets (67 and 18
+items; spare reach 141.5 um and 139.5 um), clock tree (4.012 ns and 0.380 ns
+slow, 1.861 ns and 0.204 ns fast), flat timing (20 items; setup +0.260 ns,
+hold +0.051 ns at the fast corner), IR sum (0.820%) and tap currents
+(168.7 mA and 168.8 mA) passed. The view comparison failed 4 of 26 items:
+
+.. code-block:: text
+
+   FAIL  composition/func/slow: build/view-compare/func/slow/hierarchical.latency: clk rise min_clock_tree_path 1.89886 without the view's paths, 1.89023 in the model
+   FAIL  H/func/slow: no hierarchical model to compare
+
+and the same in ``shift``. Its cause was not looked for in this session. Not
+run: the release bars (``signoff run --release``), the stricter antenna deck
+by hand, and a whole run of the partition from the clone's final commit.
+CI on a fresh clone of ``f0c221f`` gave 9
 passed, 0 failed in about 10 minutes, beside the top's flow.

@@ -26,9 +26,9 @@ Both levels are laid out again from the mended RTL, so every mask differs
 from release 1.1's. Its release run (P21, T51), `make -j2 signoff` from
 an empty `build/`, gave `SIGNOFF PASS` for the partition and `SIGNOFF FAIL`
 for the top on one check, `clocks` (port skew and clock slew, see the open
-items), with every other check of the top passing. The hand-off views, the
-own checks under `checks/` and the release bars have not been run on
-release 1.1.1. The record is
+items), with every other check of the top passing. The hand-off views were
+written and read back, 7 of the 8 own checks under `checks/` passed and the
+view comparison failed, and the release bars have not been run. The record is
 [runs/release-1.1.1.rst](runs/release-1.1.1.rst).
 
 Release 1.1 (commit `1a2e66b`) stays buildable and signed off from its own
@@ -47,26 +47,25 @@ Figures come from the runs named in the last column, recorded in
 [runs/runs.rst](runs/runs.rst). P21 and T51 are both levels of release
 1.1.1's release run, built by `make -j2 signoff` from an empty `build/`.
 "Whole run" is `signoff run` on that level with every check; "own check" is a
-script under `checks/`. The own checks have not run on release 1.1.1, so
-their figures are release 1.1's, on T48 with P18, and marked so.
+script under `checks/`, run on T51 with P21.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.222 ns; flat not run (release 1.1: +0.327 ns) | P21 whole run, T51 whole run |
-| Hold, every corner | no violation | partition +0.050 ns; top +0.102 ns; flat not run (release 1.1: +0.038 ns at the fast corner) | P21 whole run, T51 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.222 ns; flat +0.260 ns (`func`) and +0.583 ns (`shift`) | P21 whole run, T51 whole run, own check |
+| Hold, every corner | no violation | partition +0.050 ns; top +0.102 ns; flat +0.051 ns at the fast corner and +0.194 ns at the slow one | P21 whole run, T51 whole run, own check |
 | Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes; clock slew 177 ps at the typical corner on 3 top registers against the sign-off command's 150 ps | P21 whole run, T51 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
 | Partition size | 18,000 cells planned, 36,000 at most | 24,831 synthesized, 29,940 placed with repair and spares (sign-off's count) | P21 whole run |
-| Partition utilization | 52% | 52.75% on the routed database | P21 whole run |
+| Partition utilization | 52% | 52.75% on the routed database | P21 whole run, own check |
 | Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,101.92 x 2,968.52 um, 12,176,632 um2 | T51 whole run (goals) |
-| Channels between partitions | at most 40 um | release 1.1: 39.84 and 39.90 um | own check on T48 |
+| Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | release 1.1: 4.068 ns and 0.417 ns at the slow corner, 1.898 ns and 0.228 ns at the fast one; port skew at the top 0.708 ns against the sign-off command's 0.5 ns on 2 registers | own check on T48; T51 whole run |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.728%; the own sum not run (release 1.1: 0.811%) | P21 whole run, T51 whole run |
-| Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 93 to 157 (stitching of P21 and T51); shift not simulated on release 1.1.1 | flow logs |
-| Decap | at least 5% of cell area | release 1.1: 96.43%, for Activ density | own check on P18 |
-| Spare cells | every cell within 150 um | release 1.1: partition farthest cell 145.1 um, top 140.0 um | own checks on P18 and T48 |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.012 ns and 0.380 ns at the slow corner, 1.861 ns and 0.204 ns at the fast one; port skew at the top 0.708 ns against the sign-off command's 0.5 ns on 2 registers | own check; T51 whole run |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.728%; 0.820% in all | P21 whole run, T51 whole run, own check |
+| Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 93 to 157 | own check |
+| Decap | at least 5% of cell area | 96.42%, for Activ density | own check |
+| Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 139.5 um | own check |
 | Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P21 whole run, T51 whole run |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T51 whole run, [runs/mutants.rst](runs/mutants.rst) |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P21 whole run, [runs/mutants.rst](runs/mutants.rst) |
@@ -78,16 +77,16 @@ their figures are release 1.1's, on T48 with P18, and marked so.
 |---|---|---|---|
 | Antenna | 0 nets | 0 nets | P21 and T51 whole runs; the stricter deck of the sign-off command's notes not run on release 1.1.1 |
 | Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.71, 38.00, 38.35, 39.60, 39.44%; TopMetal1 and TopMetal2 not read | 36.42, 25.48, 38.61, 38.10, 38.06, 38.13, 38.09, 28.72, 48.09% | the density fill of P21 and T51 |
-| Decap share of standard-cell area | release 1.1: 96.43% | not a target | own check on P18 |
-| Farthest cell from a spare group with a scan flop | release 1.1: 145.1 um | release 1.1: 140.0 um | own checks on P18 and T48 |
+| Decap share of standard-cell area | 96.42% | not a target | own check on P21 |
+| Farthest cell from a spare group with a scan flop | 141.5 um | 139.5 um | own checks on P21 and T51 |
 | DRC on the filled GDS | clean | clean | P21 and T51 whole runs |
 | LVS on the filled GDS | clean | clean | P21 and T51 whole runs |
-| Static drop, worst rail | 0.092% | 0.728% | P21 and T51 whole runs; the own sum not run |
-| Supply tap currents, VDD and VSS | | release 1.1: 169.5 mA and 168.7 mA over five taps each | own check on T48 |
-| Clock insertion and skew over every partition register | see the top | release 1.1: 4.068 ns and 0.417 ns (slow), 1.898 ns and 0.228 ns (fast) | own check on T48 with P18 |
-| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | stitching logs of P21 and T51 |
+| Static drop, worst rail | 0.092% | 0.728% | P21 and T51 whole runs; 0.820% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 168.7 mA and 168.8 mA over five taps each | own check on T51 |
+| Clock insertion and skew over every partition register | see the top | 4.012 ns and 0.380 ns (slow), 1.861 ns and 0.204 ns (fast) | own check on T51 with P21 |
+| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | own checks on P21 and T51 |
 | Utilization | 52.75% | not a target | P21 whole run |
-| Channels | | release 1.1: 39.84 um (columns), 39.90 um (rows) | own check on T48 |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T51 |
 | Die outline against its goal | 1,980.96 x 1,326.78 um, 2,628,298 um2 | 4,101.92 x 2,968.52 um, 12,176,632 um2, goal at most 12,185,181 | P21 and T51 whole runs |
 | Placed cells against the plan | 29,940 against 18,000 (24,831 synthesized) | 11,759 (5,754 synthesized) against 10,000 | P21 and T51 whole runs |
 
@@ -173,9 +172,14 @@ Release 1.1.1's open items, in [signoff/pending](signoff/pending):
   `u_stats.record_luma[5]` and two more registers, which the ECO rounds leave
   720 um from their clock driver, see a clock slew of 177 ps at the typical
   corner (limit 150 ps).
-- The hand-off views, every own check under `checks/` and the release bars
-  have not been run on release 1.1.1's databases. The integration notes give
-  release 1.1's supply, clock and timing figures until they are.
+- The own view comparison fails on T51 with P21, 22 of 26 items. The top's
+  hierarchical model at the slow corner gives `clk`'s minimum clock tree path
+  as 1.890 ns against 1.899 ns without the partition view's paths, so the
+  comparison of the top timed with the partition's views does not run at the
+  slow corner in either mode. The cause has not been found.
+- The release bars (`signoff run --release`) have not been run, and the
+  integration notes keep release 1.1's clock, timing and view-comparison
+  figures.
 
 [signoff/pending](signoff/pending) also lists the misses of release 1.2's ECO
 (`sarod_top_eco`), which stands at commit `e977d96` and is not signed off:
