@@ -172,7 +172,7 @@ Release 1.1.1's open items, in [signoff/pending](signoff/pending):
   `u_stats.record_luma[5]` and two more registers, which the ECO rounds leave
   720 um from their clock driver, see a clock slew of 177 ps at the typical
   corner (limit 150 ps).
-- The own view comparison fails on T51 with P21, 22 of 26 items. The top's
+- The own view comparison fails on T51 with P21, 4 of its 26 items. The top's
   hierarchical model at the slow corner gives `clk`'s minimum clock tree path
   as 1.890 ns against 1.899 ns without the partition view's paths, so the
   comparison of the top timed with the partition's views does not run at the
