@@ -227,14 +227,16 @@ def read_latency(path):
                         raise InputError(f'{where}: "{line}" is an inverted clock, which the model\'s clock tree paths '
                                          f'do not tell apart')
                     edge = match.group(1)
-                    reports[-1][clock][edge] = {'internal': (0.0, 0.0), 'pins': [None, None]}
+                    reports[-1][clock][edge] = {'internal': (0.0, 0.0), 'pins': [None, None], 'network': [None, None]}
                 elif edge is None:
                     raise InputError(f'{where}: cannot parse "{line}"')
                 elif match := re.match(r'^\s*(\S+)\s+(\S+) source latency$', line):
                     reports[-1][clock][edge]['source'] = (float(match.group(1)), float(match.group(2)))
                 elif match := re.match(r'^\s*(\S+) {9}network latency (\S+)$', line):
+                    reports[-1][clock][edge]['network'][0] = float(match.group(1))
                     reports[-1][clock][edge]['pins'][0] = match.group(2)
                 elif match := re.match(r'^ {8}(\S+) network latency (\S+)$', line):
+                    reports[-1][clock][edge]['network'][1] = float(match.group(1))
                     reports[-1][clock][edge]['pins'][1] = match.group(2)
                 elif match := re.match(r'^\s*(\S+)\s+(\S+) (internal clock latency|liberty clock tree delay)$', line):
                     reports[-1][clock][edge]['internal'] = (float(match.group(1)), float(match.group(2)))
@@ -253,20 +255,19 @@ def read_latency(path):
 
 
 def compose(hierarchical, reports, view, path):
-    if len(reports) != 2:
-        raise InputError(f'{path}: {len(reports)} reports, expected one without and one with the partition view\'s '
-                         f'clock tree paths')
-    plain, composed = reports
+    if len(reports) != 1:
+        raise InputError(f'{path}: {len(reports)} reports, expected one with the partition view\'s clock tree paths')
+    composed = reports[0]
     clocks = sorted({key[0] for key in hierarchical if key[2] in CLOCK_TREE})
-    if sorted(plain) != clocks or sorted(composed) != clocks:
-        raise InputError(f'{path}: clocks {", ".join(sorted(plain))} in the report, {", ".join(clocks)} in the model')
+    if sorted(composed) != clocks:
+        raise InputError(f'{path}: clocks {", ".join(sorted(composed))} in the report, {", ".join(clocks)} in the model')
 
     # Check the report against the model, then take each edge's latency through the view
     result = dict(hierarchical)
     notes = []
     for clock in clocks:
         for edge, table in (('rise', 'cell_rise'), ('fall', 'cell_fall')):
-            if edge not in plain[clock] or edge not in composed[clock]:
+            if edge not in composed[clock]:
                 raise InputError(f'{path}: no {edge} edge of {clock}')
             for side, kind in ((0, 'min_clock_tree_path'), (1, 'max_clock_tree_path')):
                 key = (clock, clock, kind, table)
@@ -275,11 +276,11 @@ def compose(hierarchical, reports, view, path):
                 values, index, line = hierarchical[key]
                 if len(values) != 1:
                     raise InputError(f'{kind} {table} on {clock} has {len(values)} values, expected one')
-                before = plain[clock][edge]['latency'][side]
-                if abs(before - values[0]) > 0.0001:
-                    raise InputError(f'{path}: {clock} {edge} {kind} {before:.5f} without the view\'s paths, '
-                                     f'{values[0]:.5f} in the model')
+                before = composed[clock][edge]['network'][side]
                 pin = composed[clock][edge]['pins'][side]
+                if abs(before - values[0]) > 0.0001:
+                    raise InputError(f'{path}: {clock} {edge} {kind} {before:.5f} at {pin} in the report, '
+                                     f'{values[0]:.5f} in the model')
                 internal = composed[clock][edge]['internal'][side]
                 if match := re.match(r'^u_channel\d+/(\S+)$', pin):
                     view_key = (match.group(1), match.group(1), kind, table)

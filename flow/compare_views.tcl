@@ -145,15 +145,15 @@ set partial $output.partial
 write_timing_model -scene $corner $partial
 
 # Report the clock latency to the partitions' registers through the view's clock tree paths. The model's own clock
-# tree paths carry no derate, so the report is made without derates, and once without the view's paths to show that
-# it matches the model.
+# tree paths carry no derate, so the report is made without derates. Its network latencies are checked against the
+# model's clock tree paths. The report without the view's paths is not used for that, since at the slow corner it gave
+# u_channel0/clk's 1.899 ns as the least, where u_channel2/clk arrives at 1.890 ns, the model's figure (T51).
 if {$model eq "hierarchical"} {
   unset_timing_derate
   set latency [file rootname $output].latency
-  report_clock_latency -digits 5 > $latency.partial
   puts "compare_views: clock latency with the partition view's clock tree paths"
   report_clock_latency -include_internal_latency -digits 5
-  report_clock_latency -include_internal_latency -digits 5 >> $latency.partial
+  report_clock_latency -include_internal_latency -digits 5 > $latency.partial
   file rename -force $latency.partial $latency
   puts "compare_views: clock latency in $latency"
 }
