@@ -96,11 +96,15 @@ set ::clock_trunk_nets {}
 
 # Bring the top's registers that the placer left in the row channel down into the strip, so that the top's own
 # tree stays in the strip and the east margin. Their inputs come from the north partitions with a whole cycle.
+# Registers at the row channel's east end stay in the east margin, whose tap serves them. Taken into the strip they
+# stood at its east end on the strip's tree, 0.71 ns after the mean of the port registers (T51, u_spine.out_tdata[11]).
+set margin_x [[[$block findInst u_channel3] getBBox] xMax]
+set margin_y [[[$block findInst u_channel3] getBBox] yMin]
 set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
-  if {$y > $south_top * $to_dbu && $y < $north_bottom * $to_dbu} {
+  if {$x < $margin_x && $y > $south_top * $to_dbu && $y < $north_bottom * $to_dbu} {
     $inst setLocation $x [expr {round(($strip_track - 12.0) * $to_dbu)}]
     incr moved
   }
@@ -179,8 +183,6 @@ set tap [odb::dbNet_create $block clock_top]
 # the north channels' output registers up to y 1,935 um put the tree's upper buffers into the row channel, and
 # the statistics SRAMs' leaves came out 0.67 ns behind their registers (T11). Feed the tap by trunk buffers from J
 # to the middle of the margin's column: its own tree is short, and hung on J by one wire it loaded the trunk (T13).
-set margin_x [[[$block findInst u_channel3] getBBox] xMax]
-set margin_y [[[$block findInst u_channel3] getBBox] yMin]
 set margin_feed_x [expr {($margin_x + [[$block getCoreArea] xMax]) / 2.0 / $to_dbu}]
 set margin_feed_y [expr {($margin_y / double($to_dbu) + $north_bottom) / 2.0}]
 set points [list $junction_x $strip_track $margin_feed_x $strip_track $margin_feed_x $margin_feed_y]

@@ -62,6 +62,13 @@ proc ::clock_root {net} {
 proc ::is_flop {iterm} {
   expr {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}
 }
+proc ::load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -72,9 +79,15 @@ foreach net [$block getNets] {
     incr loads
     if {[::is_flop $iterm]} { incr flops }
   }
-  if {$loads == $flops && $loads < $::env(TOP_LEAF_FANOUT)} { lappend leaves [list $net [::clock_root $net] $loads] }
+  if {$loads == $flops} { lappend leaves [list $net [::clock_root $net] $loads] }
 }
+
+# Where no leaf with room is in reach, give the flop a leaf buffer of its own beside the nearest leaf's buffer, on
+# that buffer's input net. The tree put u_stats.record_luma[5] on a leaf with two flops 950 um to the west, and its
+# clock pin saw 177 ps of slew against 150 at the typical corner (T51).
 set reach [expr {$::env(TOP_CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+set clock_changed {}
+set new_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -85,25 +98,57 @@ foreach net [$block getNets] {
     if {$distance <= $reach} continue
     set root [::clock_root $net]
     set best {}
+    set nearest {}
     foreach leaf $leaves {
       lassign $leaf leaf_net leaf_root count
-      if {$leaf_root ne $root || $count >= $::env(TOP_LEAF_FANOUT)} continue
-      lassign [[[$leaf_net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      if {$leaf_root ne $root || $leaf_net eq $net} continue
+      set leaf_driver [[$leaf_net getFirstOutput] getInst]
+      lassign [$leaf_driver getLocation] leaf_x leaf_y
       set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {![llength $best] || $leaf_distance < [lindex $best 0]} { set best [list $leaf_distance $leaf] }
+      if {$count < $::env(TOP_LEAF_FANOUT) && (![llength $best] || $leaf_distance < [lindex $best 0])} {
+        set best [list $leaf_distance $leaf]
+      }
+      set parent [[$leaf_driver findITerm A] getNet]
+      if {[string match sg13g2_buf_* [[$leaf_driver getMaster] getName]] && [::load_count $parent] < $::env(TOP_LEAF_FANOUT) &&
+          (![llength $nearest] || $leaf_distance < [lindex $nearest 0])} {
+        set nearest [list $leaf_distance $leaf_driver $parent]
+      }
     }
-    if {![llength $best] || [lindex $best 0] > $reach} {
+    if {[llength $best] && [lindex $best 0] <= $reach} {
+      lassign [lindex $best 1] leaf_net leaf_root count
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts [format "eco: %s moved from %s, %.0f um away, to %s, %.0f um away" [[$iterm getInst] getName] [$net getName] \
+        [expr {$distance / 1000.0}] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
+    } elseif {[llength $nearest] && [lindex $nearest 0] <= $reach} {
+      lassign $nearest leaf_distance leaf_driver parent
+      set name clock_leaf$new_leaves
+      while {[$block findInst $name] ne "NULL"} { append name _1 }
+      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+      $buffer setLocation {*}[$leaf_driver getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      set leaf_net [odb::dbNet_create $block ${name}_out]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm X] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend leaves [list $leaf_net $root 0]
+      dict set clock_changed [$parent getName] $parent
+      incr new_leaves
+      puts [format "eco: %s moved from %s, %.0f um away, to a new leaf %s beside %s, %.0f um away" \
+        [[$iterm getInst] getName] [$net getName] [expr {$distance / 1000.0}] $name [$leaf_driver getName] \
+        [expr {$leaf_distance / 1000.0}]]
+    } else {
       puts [format "eco: %s stays %.0f um from its clock driver, with no leaf of %s in reach" [[$iterm getInst] getName] [expr {$distance / 1000.0}] $root]
       continue
     }
-    lassign [lindex $best 1] leaf_net leaf_root count
-    $iterm disconnect
-    $iterm connect $leaf_net
-    set leaves [lmap leaf $leaves {expr {[lindex $leaf 0] eq $leaf_net ? [list $leaf_net $leaf_root [expr {$count + 1}]] : $leaf}}]
-    puts [format "eco: %s moved from %s, %.0f um away, to %s, %.0f um away" [[$iterm getInst] getName] [$net getName] \
-      [expr {$distance / 1000.0}] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
+    dict set clock_changed [$net getName] $net
+    dict set clock_changed [$leaf_net getName] $leaf_net
+    set leaves [lmap leaf $leaves {expr {[lindex $leaf 0] eq $leaf_net ? [lreplace $leaf 2 2 [expr {[lindex $leaf 2] + 1}]] : $leaf}}]
   }
 }
+puts "eco: $new_leaves leaf buffers added for far clock sinks"
 
 # Free the corridor repeaters whose nets stay off the partitions, so that repair can size them or buffer their
 # nets. A west partition's output ran 2 mm along the strip from a buf_4 in the column channel to the spine, with
@@ -507,6 +552,9 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
   }
 }
+# Count the clock nets whose flops changed, whose old wires would otherwise stay at the flops' pins
+dict for {name net} $clock_changed { dict set nets $name $net }
+
 # The last stage routes only the changed nets, so that the wiring that the rounds before have read stays as it is.
 set dropped 0
 if {$::env(ECO_ROUTE_ALL)} {
