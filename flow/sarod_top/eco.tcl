@@ -46,9 +46,88 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Free the corridor repeaters whose nets stay off the partitions, so that repair can size them or buffer their
+# nets. A west partition's output ran 2 mm along the strip from a buf_4 in the column channel to the spine, with
+# 2.8 ns of slew (T36). The nets steered over a partition stay held, since repair put their buffers on detours (T33).
+set partitions {}
+set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sarod_channel"} continue
+  set box [$inst getBBox]
+  lappend partitions [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+}
+set freed_cells {}
+foreach inst [$block getInsts] {
+  if {![string match corridor_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set crossing 0
+  foreach area $partitions {
+    lassign $area px0 py0 px1 py1
+    if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} { set crossing 1 }
+  }
+  if {$crossing} continue
+  $inst setDoNotTouch 0
+  lappend freed_cells $inst
+}
+puts "eco: [llength $freed_cells] corridor repeaters off the partitions freed for repair"
+
+# Put a buffer beside each partition input whose edge is over the partition's limit, so that the last wire before
+# the pin is short. Repair stops on such a net where it also feeds a held corridor repeater ([ERROR RSZ-3006] on
+# net5540, into u_channel3/cfg_data[4] and corridor_u_channel1_357, on T41's database).
+source $::env(SAROD_ROOT)/flow/sarod_top/partition_inputs.tcl
+set pin_buffers [::buffer_partition_inputs partition_input]
+puts "eco: $pin_buffers buffers put beside partition inputs over their transition limit"
+
+# Put a buf_4 beside each SRAM output whose net reaches more than 100 um from the pin, so that the macro drives a short
+# wire. Buffered only when over its 64 fF, a data output of the ghost SRAM came to 64.06 fF in the last round's
+# routes, which no round read (T45).
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "sarod_channel"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach <= 100 * $dbu} continue
+    set name sram_output$sram_buffers
+    while {[$block findInst $name] ne "NULL"} { append name _1 }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers buffers put beside SRAM outputs with far loads"
+
+# Let the global router follow the changes from here on
+source $::env(FASTROUTE_TCL)
+source $::env(SAROD_ROOT)/flow/sarod_top/route_layers.tcl
+global_route -start_incremental
+
 # Hang each flop that the tree left on a far net onto the nearest leaf net of the same clock that has room. The
 # tree hung u_spine.out_tdata[6], at the strip's east end, on a level-5 net driven from 3 mm to the west (T35).
 # A leaf is a net that drives only flops, and its clock is found by tracing buffers back to a port or a gate.
+# The moves come after the router's start, since leaf nets made before it got no guides and stayed unrouted (T52,
+# clock_leaf0_out and clock_leaf1_out).
 proc ::clock_root {net} {
   while {![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
@@ -150,84 +229,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $new_leaves leaf buffers added for far clock sinks"
 
-# Free the corridor repeaters whose nets stay off the partitions, so that repair can size them or buffer their
-# nets. A west partition's output ran 2 mm along the strip from a buf_4 in the column channel to the spine, with
-# 2.8 ns of slew (T36). The nets steered over a partition stay held, since repair put their buffers on detours (T33).
-set partitions {}
-set margin [expr {20 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sarod_channel"} continue
-  set box [$inst getBBox]
-  lappend partitions [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
-}
-set freed_cells {}
-foreach inst [$block getInsts] {
-  if {![string match corridor_* [$inst getName]] || ![$inst isDoNotTouch]} continue
-  set net [[$inst findITerm X] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  set crossing 0
-  foreach area $partitions {
-    lassign $area px0 py0 px1 py1
-    if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} { set crossing 1 }
-  }
-  if {$crossing} continue
-  $inst setDoNotTouch 0
-  lappend freed_cells $inst
-}
-puts "eco: [llength $freed_cells] corridor repeaters off the partitions freed for repair"
-
-# Put a buffer beside each partition input whose edge is over the partition's limit, so that the last wire before
-# the pin is short. Repair stops on such a net where it also feeds a held corridor repeater ([ERROR RSZ-3006] on
-# net5540, into u_channel3/cfg_data[4] and corridor_u_channel1_357, on T41's database).
-source $::env(SAROD_ROOT)/flow/sarod_top/partition_inputs.tcl
-set pin_buffers [::buffer_partition_inputs partition_input]
-puts "eco: $pin_buffers buffers put beside partition inputs over their transition limit"
-
-# Put a buf_4 beside each SRAM output whose net reaches more than 100 um from the pin, so that the macro drives a short
-# wire. Buffered only when over its 64 fF, a data output of the ghost SRAM came to 64.06 fF in the last round's
-# routes, which no round read (T45).
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "sarod_channel"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set reach 0
-    foreach load [$net getITerms] {
-      if {[$load getInst] eq $inst} continue
-      lassign [[$load getInst] getLocation] x y
-      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
-    }
-    if {$reach <= 100 * $dbu} continue
-    set name sram_output$sram_buffers
-    while {[$block findInst $name] ne "NULL"} { append name _1 }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name $name -net_name ${name}_in \
-      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    incr sram_buffers
-  }
-}
-puts "eco: $sram_buffers buffers put beside SRAM outputs with far loads"
-
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters
 # over the partitions stay dont_touch, and repair leaves the trees' nets alone.
-source $::env(FASTROUTE_TCL)
-source $::env(SAROD_ROOT)/flow/sarod_top/route_layers.tcl
-global_route -start_incremental
-
 # Hold the nets that feed a held cell out of repair, which cannot put a buffer ahead of a dont_touch load
 # ([ERROR RSZ-3006] on net5598 into corridor_u_channel1_337, on T41's database with the partition's input limits)
 set load_held {}
