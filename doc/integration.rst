@@ -315,8 +315,11 @@ carries them on into the partition through the view's ``min_clock_tree_path``
 and ``max_clock_tree_path``, as ``report_clock_latency
 -include_internal_latency`` gives them in H's session. The report is made
 without derates, since the model's clock tree paths carry none. The comparison
-fails when that report does not pass through a partition or, without the
-view's paths, does not match H's own arcs.
+fails when that report does not pass through a partition, or when the network
+latency that it gives at the pins that it names does not match H's own arcs.
+The same report without the view's paths is not used for that check, because at
+the slow corner of T51 it named ``u_channel0/clk`` at 1.899 ns as the earliest
+pin, while ``u_channel2/clk`` arrives at 1.890 ns, H's own figure.
 
 The comparison counts an arc as optimistic as follows:
 
