@@ -568,6 +568,12 @@ if {$::env(ECO_ROUTE_ALL)} {
   }
   puts "eco: [dict size $nets] nets changed, the wires of all $dropped routed nets dropped"
 } else {
+  # Take the trunk's nets in as well, so that the router lays each of them whole. Left with their wires, three were
+  # rerouted in part near the changed nets and cut, and clock_trunk_4_out lost its TopMetal1 run from
+  # (1293.78, 165.48) to (1293.78, 216.30) um (T53).
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set nets [$net getName] $net }
+  }
   dict for {name net} $nets {
     if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
