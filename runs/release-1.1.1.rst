@@ -159,3 +159,40 @@ run: the release bars (``signoff run --release``), the stricter antenna deck
 by hand, and a whole run of the partition from the clone's final commit.
 CI on a fresh clone of ``f0c221f`` gave 9
 passed, 0 failed in about 10 minutes, beside the top's flow.
+
+T52: the top's clock misses
+---------------------------
+
+T52 is T51's top built again from the tree step, in a copy of the release
+run's ``build/`` (P21 unchanged), with the trunk script and the ECO rounds of
+commit ``e2952e6``. Registers that the placer leaves in the row channel east
+of the south-east partition now stay in the east margin and join its tap,
+instead of being taken to the strip's east end. Where an ECO round finds a
+flop far from its clock driver with no leaf of room in reach, it puts a leaf
+buffer of its own beside the nearest leaf's buffer, on that buffer's input
+net. The trunk script moved no register, the margin tap took 85 registers
+against 82, and the first round added two leaves:
+
+.. code-block:: text
+
+   eco: u_regfile.ghost3\[25\]$_DFFE_PN0P_ moved from clknet_leaf_115_clock_top_regs, 446 um away, to a new leaf clock_leaf0 beside clkbuf_leaf_21_clock_top_regs, 36 um away
+   eco: u_stats.record_luma\[5\]$_DFFE_PP_ moved from clknet_leaf_115_clock_top_regs, 720 um away, to a new leaf clock_leaf1 beside clkbuf_leaf_91_clock_top_regs, 106 um away
+
+The whole run (``signoff run signoff/sarod_top.toml -j 4``, not recorded):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sarod_top (not signed off): 25 passed; failed: routing, lvs, parasitics, clocks, record
+   pass port_skew/func/slow_1p08V_125C/clk 0.49072 ns (at most 0.5), u_stats.record_luma[92]$_DFFE_PP_/CLK at 4.69, mean 4.2; 0 of 105 port registers over
+   pass slew/func/typ_1p20V_25C 95.717 ps (at most 150), u_regport.access_addr[2]$_DFFE_PP_/CLK; 0 of 1187 pins over
+   fail pending/*: nothing fails under the pending row sarod_top:clocks: remove the row
+   fail opens: 2 of 10394 signal nets open: clock_leaf1_out (...), clock_leaf0_out (...)
+
+Both clock misses were gone, with 9 ps of port skew to spare at the slow
+corner. The new leaf nets had no wire at all: the rounds made them before
+``global_route -start_incremental``, so the global router never counted them
+and they got no guides. The clock moves now come after the router's start
+(commit ``b7d446c``). The ``record`` check compares with runs/signoff.csv,
+which still held release 1.1's figures (setup +0.327 ns), because the figures
+that T51's run recorded stayed in its clone.
+

@@ -842,6 +842,16 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,759
      - 189,603
+   * - T52
+     - ``sarod_top``
+     - T51's top from the tree step on P21: east-end row-channel registers kept on the margin tap, new leaf buffers for far flops; whole run SIGNOFF FAIL on routing, lvs and parasitics (the two new leaf nets unrouted), clocks passing but for its pending row
+     - +0.085
+     - 0.00
+     - +0.102
+     - not read
+     - 2 opens (routing, LVS); KLayout clean
+     - 11,477
+     - 185,243
 
 Records:
 

@@ -166,12 +166,6 @@ Build results go to `build/`, which a clean checkout creates.
 
 Release 1.1.1's open items, in [signoff/pending](signoff/pending):
 
-- The top's `clocks` check fails on T51. Two spine registers that the clock
-  trunk script moves from the row channel to the strip's east end take the
-  strip's tree and see the clock 0.708 ns after the mean (limit 0.5 ns), and
-  `u_stats.record_luma[5]` and two more registers, which the ECO rounds leave
-  720 um from their clock driver, see a clock slew of 177 ps at the typical
-  corner (limit 150 ps).
 - The own view comparison fails on T51 with P21, 4 of its 26 items. The top's
   hierarchical model at the slow corner gives `clk`'s minimum clock tree path
   as 1.890 ns against 1.899 ns without the partition view's paths, so the
