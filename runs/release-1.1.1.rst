@@ -196,3 +196,52 @@ and they got no guides. The clock moves now come after the router's start
 which still held release 1.1's figures (setup +0.327 ns), because the figures
 that T51's run recorded stayed in its clone.
 
+T53: the ECO rounds again, and the last stage's trunk nets
+----------------------------------------------------------
+
+T53 ran the ECO rounds again on T52's routed database with commit
+``b7d446c``, in a copy of T52's ``build/``. The two leaf nets were routed
+this time, but the flow stopped after the last stage (5_7_eco):
+
+.. code-block:: text
+
+   partial nets: 3 in .../5_7_eco.partial: clock_margin_feed_2_out clock_north_2_out clock_trunk_4_out
+   split_wires: a wire with a non-default rule is not handled
+
+The three trunk nets extracted whole after each of the three full rounds and
+in two pieces after the last stage. That stage keeps the wires of the nets
+that it does not change, and the router rerouted parts of these trunk nets
+near the changed nets and dropped a segment. ``clock_trunk_4_out`` lost its
+TopMetal1 run from (1293.78, 165.48) to (1293.78, 216.30) um and kept a
+TopMetal1 path of one point there, so the net was open in the layout, not only
+to the extractor, and rewriting its wire could not mend it. The last stage now
+drops the wires of every net with the trunk's non-default rule as well, so
+that the router lays each of them whole (commit ``02f51af``). Run again on
+T53's third-round database, the stage changed 53 nets (43 of them the trunk's),
+and no net was left partly extracted.
+
+T53's whole run (``-j 4``, not recorded) on that database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sarod_top (not signed off): 28 passed; failed: clocks, record; not applicable: lock, frozen, rebuilt, faults
+   fail pending/*: nothing fails under the pending row sarod_top:clocks: remove the row
+   pass port_skew/func/slow_1p08V_125C/clk 0.47877 ns (at most 0.5), u_spine.out_tdata[60]$_DFF_P_/CLK at 4.631, mean 4.152; 0 of 105 port registers over
+   pass slew/func/typ_1p20V_25C 90.148 ps (at most 150), u_regport.access_addr[3]$_DFFE_PP_/CLK; 0 of 1187 pins over
+   pass setup/func/slow_1p08V_125C 0.001346 ns (at least 0), u_shadow.frame_start_seen[2]$_DFF_PN0_/Q to u_regfile.ghost0[97]$_DFFE_PN0P_/D
+
+Routing, LVS, DRC, parasitics and every other check passed. The pending row
+``sarod_top:clocks`` was then removed. The margins are thin: 1.3 ps of setup
+at the slow corner and 21 ps of port skew.
+
+==================== ===================== ===================== =====================
+Figure               T51                   T52                   T53
+==================== ===================== ===================== =====================
+setup                +0.222 ns             +0.085 ns             +0.001 ns
+hold                 +0.102 ns             +0.102 ns             +0.102 ns
+port skew, ``clk``   0.708 ns              0.491 ns              0.479 ns
+clock slew, typical  177 ps                96 ps                 90 ps
+placed cells         11,759                11,477                11,475
+opens                0                     2                     0
+==================== ===================== ===================== =====================
+

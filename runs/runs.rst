@@ -852,6 +852,16 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 2 opens (routing, LVS); KLayout clean
      - 11,477
      - 185,243
+   * - T53
+     - ``sarod_top``
+     - T52's ECO rounds again with the clock moves after the router's start, and the last stage with the trunk's nets routed whole: whole run SIGNOFF FAIL on clocks (its pending row alone) and record (release 1.1's figures)
+     - +0.001
+     - 0.00
+     - +0.102
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 11,475
+     - 185,257
 
 Records:
 
@@ -871,5 +881,5 @@ Records:
   them, P15 to P18 and T44 to T48.
 - ``release-1.2.rst``: release 1.1 rebuilt as the ECO's base (P19, T49) and
   the ECO's routes and sign-off runs (E1 to E4).
-- ``release-1.1.1.rst``: the layouts of the mended RTL and the release run of
-  release 1.1.1 (P20, T50, P21, T51).
+- ``release-1.1.1.rst``: the layouts of the mended RTL and the release runs of
+  release 1.1.1 (P20, T50, P21, T51), and the top's clock mends (T52, T53).
