@@ -9,9 +9,7 @@ ports and the register map are given in the Sarod-HDR interface page. This
 guide gives what you need to place the block, feed its supply and time it.
 
 The figures come from the runs that the runs table names: release 1.1.1's
-release run, T51 (the block) with P21 (the partition). The view-comparison
-figures are release 1.1's, from T46 with P16, because the comparison on T51
-did not complete at the slow corner (see "Views").
+release run, T54 (the block) with P22 (the partition).
 
 Views
 -----
@@ -76,7 +74,7 @@ Outline and pins
 The outline is 4,101.92 x 2,968.52 um, with its origin at the lower left
 corner. Every signal pin is on the west, east or south edge. The north edge
 carries no signal pin. ``make pin-table`` reads the figures below from the
-top's database. They are from T51.
+top's database. They are from T54.
 
 ================ ==================================================
 Item             Value
@@ -143,27 +141,27 @@ wide carry the current up through the strip to the partition straps above it
 (194 um long for VDD and 231 um for VSS).
 
 The currents below were read by ``make tap-currents`` from the current files
-of the top's IR check in T51's whole run, at 1.2 V and 202.5 mW in all. A
+of the top's IR check in T54's whole run, at 1.2 V and 202.4 mW in all. A
 tap's current is the sum of the currents in the branches that leave it.
 
 ====== ======= ===================== ============
 Rail   Edge    Tap centre (um)       Current (mA)
 ====== ======= ===================== ============
 VDD    south   (684.13, 69.06)       31.0
-VDD    south   (2,052.40, 69.06)     28.8
+VDD    south   (2,052.40, 69.06)     28.7
 VDD    south   (3,420.67, 69.06)     28.7
 VDD    north   (1,026.20, 2,878.47)  40.0
 VDD    north   (3,078.60, 2,878.47)  40.3
 VSS    south   (684.13, 31.09)       29.0
 VSS    south   (2,052.40, 31.09)     31.8
 VSS    south   (3,420.67, 31.09)     27.4
-VSS    north   (1,026.20, 2,916.43)  40.9
+VSS    north   (1,026.20, 2,916.43)  41.0
 VSS    north   (3,078.60, 2,916.43)  39.6
 ====== ======= ===================== ============
 
-The taps carry 168.7 mA on VDD and 168.8 mA on VSS in all (T51). The static
-drop in the block's grid is at most 0.728% (T51), and 0.820% with the drop
-inside a partition added (0.092%, P21). The block's limit is 1.6%
+The taps carry 168.7 mA on each rail in all (T54). The static
+drop in the block's grid is at most 0.728% (T54), and 0.819% with the drop
+inside a partition added (0.092%, P22). The block's limit is 1.6%
 at the workload's power, so the drop of your grid up to the taps comes on top
 of that.
 
@@ -213,7 +211,7 @@ Port budgets
 The block was built and timed against the budgets below. Each budget counts from the
 clock edge as it reaches a register near the block's mean clock arrival, not
 from the clock pin. At the slow corner the latest partition register sees
-``clk`` 4.012 ns after the pin (own check on T51 with P21). Every input is
+``clk`` 4.049 ns after the pin (own check on T54 with P22). Every input is
 driven by an ``sg13g2_buf_4`` and every output drives 20 fF. Setup
 uncertainty is 0.3 ns, hold uncertainty 0.05 ns, and cells and nets are
 derated by 5% early and late.
@@ -248,7 +246,7 @@ Scan and test
 
 The block has 56 scan chains of ``sg13g2_sdfrbpq`` flops, each from
 ``scan_in[k]`` to ``scan_out[k]``. The own scan check shifted a random pattern
-through every chain of T51 with P21's partitions (1,256 cycles at 40 ns) and
+through every chain of T54 with P22's partitions (1,256 cycles at 40 ns) and
 found every chain intact.
 
 ============ ============ ================ ==========================================
@@ -339,31 +337,27 @@ optimism and pessimism of each port group, corner, mode and model, with the
 arc that gives it, to ``build/view-compare/summary.txt``, and every arc to
 ``arcs.txt`` beside it.
 
-The block's views are written from flat timing, the way F is, so on T46
-with P16 they equal F in every arc at every corner and in both modes. The
+The block's views are written from flat timing, the way F is, so on T54
+with P22 they equal F in every arc at every corner and in both modes. The
 table gives how far H, the top timed with the partition's views, lies from F
 on the same run, each arc by its worst table entry. Optimism is what an
 integrator would lose by timing the block through the partition's views
 instead of its own.
-On T51 with P21 the comparison failed 4 of its 26 items: the top's
-hierarchical model at the slow corner gives ``clk``'s minimum clock tree path
-as 1.890 ns against 1.899 ns without the partition view's paths, so H was not
-compared at the slow corner, and the table keeps T46's figures.
-
 =================== ======= ============================ ================================
 Ports               Corner  Worst optimism of H (ns)     Worst pessimism of H (ns)
 =================== ======= ============================ ================================
-``sensor<n>_*``     slow    0                            0.138, hold at ``sensor3_long_tlast``
-``sensor<n>_*``     fast    0                            0.045, the same arc
-``scan_in``,        slow    0                            0.154, hold at ``scan_in[8]``
+``sensor<n>_*``     slow    0                            0.139, hold at ``sensor3_long_tlast``
+``sensor<n>_*``     fast    0                            0.042, setup at
+                                                         ``sensor3_long_tdata[0]``
+``scan_in``,        slow    0                            0.134, setup at ``scan_in[12]``
 ``scan_out``
-``scan_in``,        fast    0.020, clock to output at    0.049, hold at ``scan_in[8]``
-``scan_out``                ``scan_out[23]``
-``scan_en``,        slow    0                            0.116, setup at ``scan_en`` (shift)
+``scan_in``,        fast    0.019, clock to output at    0.048, setup at ``scan_in[27]``
+``scan_out``                ``scan_out[9]``
+``scan_en``,        slow    0                            0.115, setup at ``scan_en`` (shift)
 ``test_mode``
-``rst_n``           slow    0                            0.069, setup
-``clk``             every   0.004, earliest clock tree   0.006
-                            path (typ)
+``rst_n``           slow    0                            0.081, setup
+``clk``             every   0.006, earliest clock tree   0.007 (fast)
+                            path (slow, typ)
 ``merged<n>_*``,    every   0                            0
 register port
 =================== ======= ============================ ================================
@@ -371,13 +365,14 @@ register port
 The pessimism at the partitions' inputs is the input transition budget that
 the partition's views carry whole, while the top delivers less on most pins
 (the plan's "Partition input transitions"). The earliest clock tree path of
-the block's view reaches the partitions' registers: 3.594 ns at the slow corner
-and 1.656 ns at the fast one (1.936 ns and 0.913 ns to ``u_channel0/clk``,
-plus the partition view's 1.658 ns and 0.743 ns).
+the block's view reaches the partitions' registers: 3.567 ns at the slow corner
+and 1.638 ns at the fast one, where H gives 1.886 ns and 0.882 ns to
+``u_channel0/clk`` plus the partition view's 1.686 ns and 0.762 ns.
 
-The 0.020 ns optimism at ``scan_out[23]`` (0.0198 ns, on the comparison's
-limit, again in the rebuild of release 1.1 at commit ``f2ed964``, T49 with
-P19) comes from the partition's fast view. Its clock arcs have no transition
+The optimism on clock to ``scan_out`` at the fast corner, 0.019 ns at
+``scan_out[9]`` on T54 and 0.020 ns at ``scan_out[23]`` on release 1.1
+(0.0198 ns, on the comparison's limit, again in the rebuild of release 1.1 at
+commit ``f2ed964``, T49 with P19), comes from the partition's fast view. Its clock arcs have no transition
 axis, and it was written with the latest fast edge of the partition's input
 transition budget, 0.05 ns, at its ``clk`` pin, while the edge that the top's
 clock pin buffer ``clock_pin1`` delivers is 0.020 ns. That makes the

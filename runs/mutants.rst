@@ -38,6 +38,10 @@ top       the same, with the ``reg_rdata``  29 of 30  14 of 20  ``signoff run si
 partition ``sarod_tb`` and the partition    28 of 30  16 of 20  P20's whole run
           bench
 partition ``sarod_tb`` alone                26 of 30  15 of 20  the same run's figures for the design's own bench
+top       the same, with the ``reg_rdata``  29 of 30  14 of 20  T54's whole run, the release run
+          check
+partition ``sarod_tb`` and the partition    28 of 30  16 of 20  P22's whole run, the release run
+          bench
 ========= ================================= ========= ========= =====================================================
 
 The top's survivors are then 15 (all) and 93, 98, 100, 103, 107 and 109

@@ -1,5 +1,5 @@
-Release 1.1.1 runs (P20, T50, P21, T51)
-=======================================
+Release 1.1.1 runs (P20 to P22, T50 to T54)
+===========================================
 
 Release 1.1.1 mends two defects of release 1.1 in the RTL (commit
 ``6ea6ebe``): the register port took a completion that a core reset had
@@ -244,4 +244,46 @@ clock slew, typical  177 ps                96 ps                 90 ps
 placed cells         11,759                11,477                11,475
 opens                0                     2                     0
 ==================== ===================== ===================== =====================
+
+P22 and T54: the release run
+----------------------------
+
+The run, ``make -j2 signoff TOP_SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record`` on a
+fresh clone with ``build/`` linked to a new, empty folder, started at
+17:26:56 on a clone of ``02f51af`` and ended at 20:15:34 with exit status 0.
+At 18:00:52, before either level's sign-off run began, the clone was moved
+forward to ``a3489ab``, whose only changes are the removed pending row
+``sarod_top:clocks``, the README and the run records, none of them an input of
+the flow.
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sarod_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+P22 equals P21 and T54 equals T53 in every figure but the bench's simulation
+time. T54's third ECO round wrote a database equal to T53's byte for byte, and
+its last stage changed the same 53 nets and left no net partly extracted. ``make handoff`` wrote and read back every view, and
+``make checks`` passed all 8 own checks:
+
+=============================== =================================================================
+Own check                       Result on T54 with P22
+=============================== =================================================================
+scan shift                      every chain intact, partition chains of 399 to 401 flops, the
+                                top's own 8 of 93 to 157
+four-state                      48 items
+floorplan targets               67 and 18 items; utilization 52.75%, decap 96.42%, spare reach
+                                141.5 um and 140.3 um, channels 39.84 and 39.90 um
+clock tree                      insertion 4.049 ns and skew 0.427 ns at the slow corner, 1.882 ns
+                                and 0.225 ns at the fast one
+flat timing                     20 items; setup +0.001 ns (``func``) and +0.035 ns (``shift``)
+                                at the slow corner, hold +0.051 ns at the fast one
+IR sum                          0.092% + 0.728% = 0.819%, at most 1.6%
+tap currents                    168.7 mA on each rail over five taps
+view comparison                 26 of 26 items; B equal to flat timing, H at most 0.019 ns
+                                optimistic (clock to ``scan_out[9]``, fast)
+=============================== =================================================================
+
+The figures that the run recorded in its clone's runs/signoff.csv are
+committed.
 

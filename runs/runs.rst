@@ -862,6 +862,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,475
      - 185,257
+   * - P22
+     - ``sarod_channel``
+     - release 1.1.1 release run at ``02f51af``: whole run SIGNOFF PASS, every figure equal to P21's
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T54
+     - ``sarod_top``
+     - the same run on P22: whole run SIGNOFF PASS, every figure equal to T53's
+     - +0.001
+     - 0.00
+     - +0.102
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 11,475
+     - 185,257
 
 Records:
 
@@ -882,4 +902,5 @@ Records:
 - ``release-1.2.rst``: release 1.1 rebuilt as the ECO's base (P19, T49) and
   the ECO's routes and sign-off runs (E1 to E4).
 - ``release-1.1.1.rst``: the layouts of the mended RTL and the release runs of
-  release 1.1.1 (P20, T50, P21, T51), and the top's clock mends (T52, T53).
+  release 1.1.1 (P20, T50, P21, T51), the top's clock mends (T52, T53) and
+  the release run that signed it off (P22, T54).

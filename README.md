@@ -10,7 +10,7 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-Release 1.1.1 is the current release and is not signed off. It mends two defects
+Release 1.1.1 is the current release and is signed off. It mends two defects
 of release 1.1 and adds nothing else:
 
 - A register access that completed in the core just before `rst_n` was
@@ -23,12 +23,10 @@ of release 1.1 and adds nothing else:
   interface page allows.
 
 Both levels are laid out again from the mended RTL, so every mask differs
-from release 1.1's. Its release run (P21, T51), `make -j2 signoff` from
-an empty `build/`, gave `SIGNOFF PASS` for the partition and `SIGNOFF FAIL`
-for the top on one check, `clocks` (port skew and clock slew, see the open
-items), with every other check of the top passing. The hand-off views were
-written and read back, 7 of the 8 own checks under `checks/` passed and the
-view comparison failed, and the release bars have not been run. The record is
+from release 1.1's. Its release run (P22, T54), `make -j2 signoff` from an
+empty `build/`, gave `SIGNOFF PASS` at both levels. The hand-off views were
+written and read back, and all 8 own checks under `checks/` passed, the view
+comparison among them. The record is
 [runs/release-1.1.1.rst](runs/release-1.1.1.rst).
 
 Release 1.1 (commit `1a2e66b`) stays buildable and signed off from its own
@@ -39,56 +37,56 @@ scripts and patches stay in `eco/` and run at commit `e977d96`, where
 ECO. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and the plan's
 section "Release 1.2 metal-only ECO" describes it.
 
-![Routed top level, T51](runs/images/sarod_top_routed.png)
+![Routed top level, T54](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst). P21 and T51 are both levels of release
+[runs/runs.rst](runs/runs.rst). P22 and T54 are both levels of release
 1.1.1's release run, built by `make -j2 signoff` from an empty `build/`.
 "Whole run" is `signoff run` on that level with every check; "own check" is a
-script under `checks/`, run on T51 with P21.
+script under `checks/`, run on T54 with P22.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.222 ns; flat +0.260 ns (`func`) and +0.583 ns (`shift`) | P21 whole run, T51 whole run, own check |
-| Hold, every corner | no violation | partition +0.050 ns; top +0.102 ns; flat +0.051 ns at the fast corner and +0.194 ns at the slow one | P21 whole run, T51 whole run, own check |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes; clock slew 177 ps at the typical corner on 3 top registers against the sign-off command's 150 ps | P21 whole run, T51 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.001 ns; flat +0.001 ns (`func`) and +0.035 ns (`shift`) | P22 whole run, T54 whole run, own check |
+| Hold, every corner | no violation | partition +0.050 ns; top +0.102 ns; flat +0.051 ns at the fast corner and +0.213 ns at the slow one | P22 whole run, T54 whole run, own check |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes; clock slew at most 90 ps at the typical corner against the sign-off command's 150 ps | P22 whole run, T54 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,831 synthesized, 29,940 placed with repair and spares (sign-off's count) | P21 whole run |
-| Partition utilization | 52% | 52.75% on the routed database | P21 whole run, own check |
-| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,101.92 x 2,968.52 um, 12,176,632 um2 | T51 whole run (goals) |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,831 synthesized, 29,940 placed with repair and spares (sign-off's count) | P22 whole run |
+| Partition utilization | 52% | 52.75% on the routed database | P22 whole run, own check |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,101.92 x 2,968.52 um, 12,176,632 um2 | T54 whole run (goals) |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.012 ns and 0.380 ns at the slow corner, 1.861 ns and 0.204 ns at the fast one; port skew at the top 0.708 ns against the sign-off command's 0.5 ns on 2 registers | own check; T51 whole run |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.728%; 0.820% in all | P21 whole run, T51 whole run, own check |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.049 ns and 0.427 ns at the slow corner, 1.882 ns and 0.225 ns at the fast one; port skew at the top 0.479 ns against the sign-off command's 0.5 ns | own check; T54 whole run |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.728%; 0.819% in all | P22 whole run, T54 whole run, own check |
 | Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 93 to 157 | own check |
 | Decap | at least 5% of cell area | 96.42%, for Activ density | own check |
-| Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 139.5 um | own check |
-| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P21 whole run, T51 whole run |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T51 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P21 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P21 whole run, T51 whole run |
+| Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 140.3 um | own check |
+| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P22 whole run, T54 whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T54 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P22 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P22 whole run, T54 whole run |
 
 ### Checklist figures
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets | P21 and T51 whole runs; the stricter deck of the sign-off command's notes not run on release 1.1.1 |
-| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.71, 38.00, 38.35, 39.60, 39.44%; TopMetal1 and TopMetal2 not read | 36.42, 25.48, 38.61, 38.10, 38.06, 38.13, 38.09, 28.72, 48.09% | the density fill of P21 and T51 |
-| Decap share of standard-cell area | 96.42% | not a target | own check on P21 |
-| Farthest cell from a spare group with a scan flop | 141.5 um | 139.5 um | own checks on P21 and T51 |
-| DRC on the filled GDS | clean | clean | P21 and T51 whole runs |
-| LVS on the filled GDS | clean | clean | P21 and T51 whole runs |
-| Static drop, worst rail | 0.092% | 0.728% | P21 and T51 whole runs; 0.820% in all against 1.6% (own check) |
-| Supply tap currents, VDD and VSS | | 168.7 mA and 168.8 mA over five taps each | own check on T51 |
-| Clock insertion and skew over every partition register | see the top | 4.012 ns and 0.380 ns (slow), 1.861 ns and 0.204 ns (fast) | own check on T51 with P21 |
-| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | own checks on P21 and T51 |
-| Utilization | 52.75% | not a target | P21 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T51 |
-| Die outline against its goal | 1,980.96 x 1,326.78 um, 2,628,298 um2 | 4,101.92 x 2,968.52 um, 12,176,632 um2, goal at most 12,185,181 | P21 and T51 whole runs |
-| Placed cells against the plan | 29,940 against 18,000 (24,831 synthesized) | 11,759 (5,754 synthesized) against 10,000 | P21 and T51 whole runs |
+| Antenna | 0 nets | 0 nets | P22 and T54 whole runs; the stricter deck of the sign-off command's notes not run on release 1.1.1 |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.71, 38.00, 38.35, 39.60, 39.44%; TopMetal1 and TopMetal2 not read | 36.44, 25.48, 38.60, 38.10, 38.07, 38.12, 38.11, 28.25, 48.09% | the density fill of P22 and T54 |
+| Decap share of standard-cell area | 96.42% | not a target | own check on P22 |
+| Farthest cell from a spare group with a scan flop | 141.5 um | 140.3 um | own checks on P22 and T54 |
+| DRC on the filled GDS | clean | clean | P22 and T54 whole runs |
+| LVS on the filled GDS | clean | clean | P22 and T54 whole runs |
+| Static drop, worst rail | 0.092% | 0.728% | P22 and T54 whole runs; 0.819% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 168.7 mA on each rail over five taps | own check on T54 |
+| Clock insertion and skew over every partition register | see the top | 4.049 ns and 0.427 ns (slow), 1.882 ns and 0.225 ns (fast) | own check on T54 with P22 |
+| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | own checks on P22 and T54 |
+| Utilization | 52.75% | not a target | P22 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T54 |
+| Die outline against its goal | 1,980.96 x 1,326.78 um, 2,628,298 um2 | 4,101.92 x 2,968.52 um, 12,176,632 um2, goal at most 12,185,181 | P22 and T54 whole runs |
+| Placed cells against the plan | 29,940 against 18,000 (24,831 synthesized) | 11,475 (5,754 synthesized) against 10,000 | P22 and T54 whole runs |
 
 ## RTL freeze
 
@@ -164,16 +162,10 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-Release 1.1.1's open items, in [signoff/pending](signoff/pending):
-
-- The own view comparison fails on T51 with P21, 4 of its 26 items. The top's
-  hierarchical model at the slow corner gives `clk`'s minimum clock tree path
-  as 1.890 ns against 1.899 ns without the partition view's paths, so the
-  comparison of the top timed with the partition's views does not run at the
-  slow corner in either mode. The cause has not been found.
-- The release bars (`signoff run --release`) have not been run, and the
-  integration notes keep release 1.1's clock, timing and view-comparison
-  figures.
+Release 1.1.1 has no open item in [signoff/pending](signoff/pending). Its
+margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
+the path from `u_shadow.frame_start_seen[2]` to `u_regfile.ghost0[97]`, and
+its port skew on `clk` is 0.479 ns against 0.5 ns (T54).
 
 [signoff/pending](signoff/pending) also lists the misses of release 1.2's ECO
 (`sarod_top_eco`), which stands at commit `e977d96` and is not signed off:
@@ -206,6 +198,12 @@ Of release 1.1.1 as a whole:
 - The top timed with the partition's views reads clock to `scan_out` up to
   0.020 ns optimistic at the fast corner; the integration notes give the cause
   and the correction.
+- The top's ECO rounds mark a slew or capacitance line as handled by its
+  instance name, which the report prints without the escapes that the
+  database's name has, so a driver with a bus index in its name can get a
+  second buf_16 behind it (two behind `u_shadow.cfg_data[12]` on T54, one for
+  a load and one for the register's own output). This costs area only, and
+  sign-off passes with it.
 - Top mutant survivor 15 changes only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
 - Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The copy
