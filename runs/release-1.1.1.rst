@@ -285,5 +285,15 @@ view comparison                 26 of 26 items; B equal to flat timing, H at mos
 =============================== =================================================================
 
 The figures that the run recorded in its clone's runs/signoff.csv are
-committed.
+committed. The release bars then ran in the same clone on the same databases,
+each level with ``--release -j 4`` and an ``--out`` folder of its own, side
+by side from 20:09:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sarod_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+CI on a fresh clone of ``406f7be``, the commit that records this run, gave 9
+passed, 0 failed.
 

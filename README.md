@@ -26,7 +26,8 @@ Both levels are laid out again from the mended RTL, so every mask differs
 from release 1.1's. Its release run (P22, T54), `make -j2 signoff` from an
 empty `build/`, gave `SIGNOFF PASS` at both levels. The hand-off views were
 written and read back, and all 8 own checks under `checks/` passed, the view
-comparison among them. The record is
+comparison among them. The release bars (`signoff run --release`) passed at
+both levels on the same databases. The record is
 [runs/release-1.1.1.rst](runs/release-1.1.1.rst).
 
 Release 1.1 (commit `1a2e66b`) stays buildable and signed off from its own
