@@ -5,10 +5,13 @@ CHECKS_CHANNEL_OUT ?= build/signoff/sarod_channel
 CHECKS_TOP_OUT ?= build/signoff/sarod_top
 CHECKS_CHANNEL_DATABASE ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_final.odb
 CHECKS_TOP_DATABASE ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb
+CHECKS_CHANNEL_GDS ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds
+CHECKS_TOP_GDS ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_filled.gds
+CHECKS_DRC_THREADS ?= 4
 CHECKS_SPARES ?= ^spare_
 CHECKS_CHAIN_LENGTHS ?=
 CHECKS_ECO_FLOPS ?=
-CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents view-compare
+CHECKS := scan-shift four-state floorplan-targets clock-tree flat-timing ir-sum tap-currents view-compare edge-drc strict-antenna
 
 .PHONY: checks $(CHECKS)
 
@@ -52,3 +55,14 @@ ir-sum:
 
 tap-currents:
 	python3 checks/tap_currents.py $(CHECKS_TOP_OUT)
+
+edge-drc:
+	status=0; \
+	python3 checks/edge_drc.py $(CHECKS_CHANNEL_GDS) --topcell sarod_channel --cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
+	  --threads $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_channel || status=1; \
+	python3 checks/edge_drc.py $(CHECKS_TOP_GDS) --topcell sarod_top --cells sarod_channel RM_IHPSG13_1P_256x32_c2_bm_bist \
+	  --threads $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_top || status=1; \
+	exit $$status
+
+strict-antenna:
+	python3 checks/strict_antenna.py $(CHECKS_TOP_GDS) --topcell sarod_top --threads $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/strict_antenna

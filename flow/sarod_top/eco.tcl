@@ -493,6 +493,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_diodes diodes put beside gates far from their input ports"
 
+# Give an SRAM input a diode again where repair has put a new net in front of it
+source $::env(SAROD_ROOT)/flow/sarod_top/sram_diodes.tcl
+puts "eco: [::sram_diodes $block] diodes put in front of SRAM inputs"
+
 # Take each new or resized cell that stands over a partition to the edge nearest the pins that it connects. Taken
 # to the nearest edge instead, hold buffers on nets from the strip stood in the row channel and drove 1.4 mm back
 # to the strip (hold6187, 749 fF, T35).

@@ -281,6 +281,10 @@ if {$prepared} {
   }
   puts "partition pins: $::diode_count antenna diodes"
 
+  # Protect the SRAMs' inputs
+  source $::env(SAROD_ROOT)/flow/sarod_top/sram_diodes.tcl
+  puts "SRAM pins: [::sram_diodes $block] antenna diodes"
+
 }
 
 # Steer the nets that pass a south partition between the row channel and the strip onto TopMetal1 over it.
