@@ -35,15 +35,20 @@ parser = argparse.ArgumentParser(
 parser.add_argument("gds", help="the level's filled GDS, with every macro's layout merged")
 parser.add_argument("--topcell", required=True)
 parser.add_argument("--cells", nargs="+", required=True, help="macros whose outlines are checked")
+parser.add_argument("--kit", nargs="*", default=[], help="those of the macros that are the kit's, whose own markers are not judged")
 parser.add_argument("--zone", type=float, default=8.0, help="um each side of an outline in which markers are judged")
 parser.add_argument("--context", type=float, default=28.0, help="um each side of an outline that the decks read")
 parser.add_argument("--work", required=True)
-parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--jobs", type=int, default=4, help="deck runs side by side, one thread each")
+parser.add_argument("--decks", nargs="+", default=["main"], choices=["main", "maximal"])
 parser.add_argument("--timeout", type=float, default=120, help="minutes for each deck")
 args = parser.parse_args()
+# The decks read a relative path from the layout's folder
+args.work = os.path.abspath(args.work)
+args.gds = os.path.abspath(args.gds)
 os.makedirs(args.work, exist_ok=True)
-kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
-decks = {"main": os.path.join(kit, "ihp-sg13g2.drc"), "maximal": os.path.join(kit, "rule_decks", "sg13g2_maximal.drc")}
+rules_dir = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc")
+decks = {"main": os.path.join(rules_dir, "ihp-sg13g2.drc"), "maximal": os.path.join(rules_dir, "rule_decks", "sg13g2_maximal.drc")}
 
 # Find the macros' outlines
 if not item("layout", os.path.isfile(args.gds) and os.path.getsize(args.gds) > 0, args.gds):
@@ -58,6 +63,8 @@ for instance in top.each_inst():
     if instance.cell.name in args.cells:
         outlines.append((instance.cell.name, instance.bbox()))
 found = sorted({name for name, _ in outlines})
+if not item("kit macros", set(args.kit) <= set(args.cells), f"{', '.join(sorted(set(args.kit))) or 'none'} among the macros"):
+    finish()
 if not item("macros", found == sorted(set(args.cells)),
             f"{len(outlines)} instances of {', '.join(found) or 'none'}, of {', '.join(sorted(set(args.cells)))}"):
     finish()
@@ -72,66 +79,89 @@ def strips(box, distance):
 
 
 to_dbu = 1.0 / layout.dbu
-pieces = []
-zone = db.Region()
-for name, box in outlines:
-    pieces += strips(box, int(args.context * to_dbu))
+kit_cells = [layout.cell(name).cell_index() for name in sorted(set(args.kit))]
+
+
+# Cut an outline's band out flat, every layer, into a layout of its own: the whole level, or the kit's macro alone
+def cut(path, pieces, cells):
+    clip = db.Layout()
+    clip.dbu = layout.dbu
+    clip_top = clip.create_cell(args.topcell)
+    shapes = 0
+    for index in layout.layer_indexes():
+        region = db.Region()
+        for piece in pieces:
+            iterator = top.begin_shapes_rec_touching(index, piece)
+            if cells is not None:
+                iterator.unselect_all_cells()
+                iterator.select_cells(cells)
+            region += db.Region(iterator) & db.Region(piece)
+        if region.is_empty():
+            continue
+        clip_top.shapes(clip.layer(layout.get_info(index))).insert(region)
+        shapes += region.count()
+    clip.write(path)
+    return shapes
+
+
+# Cut each outline's band, with 20 um of context beyond the judged zone for the longest rule reach
+started = time.time()
+bands = []
+runs = []
+for number, (name, box) in enumerate(outlines):
+    pieces = strips(box, int(args.context * to_dbu))
+    zone = db.Region()
     for strip in strips(box, int(args.zone * to_dbu)):
         zone.insert(strip)
-context = db.Region()
-for piece in pieces:
-    context.insert(piece)
-context.merge()
-zone.merge()
-print(f"{len(outlines)} outlines, {context.area() / to_dbu ** 2 / 1e6:.3f} mm2 read, "
-      f"{zone.area() / to_dbu ** 2 / 1e6:.3f} mm2 judged", flush=True)
+    zone.merge()
+    label = f"{name} at ({box.left / to_dbu:.2f}, {box.bottom / to_dbu:.2f}) um"
+    bands.append((label, zone))
+    sources = {"level": None}
+    if name in args.kit:
+        sources["kit"] = [layout.cell(name).cell_index()]
+    for source, cells in sources.items():
+        path = os.path.join(args.work, f"band{number}_{source}.gds")
+        shapes = cut(path, pieces, cells)
+        print(f"{label}: {shapes} shapes of the {source} cut into {path}", flush=True)
+        for deck in args.decks:
+            runs.append((number, source, deck, path))
+print(f"{len(outlines)} bands cut in {time.time() - started:.0f} s", flush=True)
 
-# Cut the bands out flat, every layer, into a layout of their own
-started = time.time()
-clip = db.Layout()
-clip.dbu = layout.dbu
-clip_top = clip.create_cell(args.topcell)
-shapes = 0
-for index in layout.layer_indexes():
-    region = db.Region()
-    for piece in pieces:
-        region += db.Region(top.begin_shapes_rec_touching(index, piece)) & db.Region(piece)
-    if region.is_empty():
-        continue
-    region.merge()
-    clip_top.shapes(clip.layer(layout.get_info(index))).insert(region)
-    shapes += region.count()
-clip_path = os.path.join(args.work, "edges.gds")
-clip.write(clip_path)
-print(f"cut {shapes} shapes into {clip_path} in {time.time() - started:.0f} s", flush=True)
-
-# Run both decks side by side
-runs = {}
-for name, deck in decks.items():
-    report = os.path.join(args.work, f"{name}.lyrdb")
-    if os.path.exists(report):
-        os.remove(report)
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={clip_path}", "-rd", f"topcell={args.topcell}",
-               "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", "run_mode=deep",
-               "-rd", f"log={os.path.join(args.work, name + '.log')}"]
-    print("running " + " ".join(command), flush=True)
-    output = open(os.path.join(args.work, f"{name}.out"), "w")
-    runs[name] = (subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT), report, time.time())
+# Run the decks on the cuts, a few at a time
 reports = {}
-for name, (process, report, begun) in runs.items():
-    try:
-        status = process.wait(timeout=max(1.0, args.timeout * 60 - (time.time() - begun)))
-    except subprocess.TimeoutExpired:
-        process.kill()
-        status = "time-out"
-    minutes = (time.time() - begun) / 60
-    if item(f"{name} deck", status == 0 and os.path.isfile(report), f"exit status {status} after {minutes:.1f} minutes"):
-        reports[name] = report
-if len(reports) != len(decks):
+waiting = list(runs)
+running = []
+while waiting or running:
+    while waiting and len(running) < args.jobs:
+        number, source, deck, path = waiting.pop(0)
+        stem = os.path.join(args.work, f"band{number}_{source}_{deck}")
+        report = f"{stem}.lyrdb"
+        if os.path.exists(report):
+            os.remove(report)
+        command = ["klayout", "-b", "-r", decks[deck], "-rd", f"input={path}", "-rd", f"topcell={args.topcell}",
+                   "-rd", f"report={report}", "-rd", "threads=1", "-rd", "run_mode=deep", "-rd", f"log={stem}.log"]
+        print("running " + " ".join(command), flush=True)
+        process = subprocess.Popen(command, stdout=open(f"{stem}.out", "w"), stderr=subprocess.STDOUT)
+        running.append(((number, source, deck), process, report, time.time()))
+    time.sleep(5)
+    for entry in list(running):
+        key, process, report, begun = entry
+        status = process.poll()
+        if status is None and time.time() - begun < args.timeout * 60:
+            continue
+        if status is None:
+            process.kill()
+            status = "time-out"
+        running.remove(entry)
+        number, source, deck = key
+        if item(f"{deck} deck on the {source} cut of {bands[number][0]}", status == 0 and os.path.isfile(report),
+                f"exit status {status} after {(time.time() - begun) / 60:.1f} minutes"):
+            reports[key] = report
+if len(reports) != len(runs):
     finish()
 
 
-# Read the markers, and judge those that reach the zone around an outline
+# Read the markers of a report, each with its rule and bounding box
 def marker_box(text):
     points = [(float(x), float(y)) for x, y in re.findall(r"(-?\d+(?:\.\d+)?),(-?\d+(?:\.\d+)?)", text)]
     if not points:
@@ -142,34 +172,54 @@ def marker_box(text):
                   int(round(max(xs) * to_dbu)), int(round(max(ys) * to_dbu)))
 
 
-for name, report in reports.items():
+def markers(key):
+    report = reports[key]
     try:
         root = ElementTree.parse(report).getroot()
     except ElementTree.ParseError as error:
-        item(f"{name} report", False, f"{report} cannot be parsed: {error}")
-        continue
-    rules = [category.findtext("name").strip("'") for category in root.iter("category")]
-    if not item(f"{name} report", len(rules) > 0, f"{len(rules)} rules in {report}"):
-        continue
-    judged = {}
-    outside = {}
+        item(f"report {report}", False, f"cannot be parsed: {error}")
+        return None
+    listed = root.find("categories")
+    rules = [category.findtext("name").strip("'") for category in (listed.findall("category") if listed is not None else [])]
+    if not rules:
+        item(f"report {report}", False, "no rules")
+        return None
+    found = []
     for entry in root.iter("item"):
         rule = (entry.findtext("category") or "").strip("'")
         texts = [value.text or "" for value in entry.iter("value")]
-        box = marker_box(" ".join(texts))
-        if box is None:
-            judged.setdefault(rule, []).append("unparsed marker: " + "; ".join(texts)[:200])
-        elif zone.interacting(db.Region(box.enlarged(1, 1))).is_empty():
-            outside[rule] = outside.get(rule, 0) + 1
-        else:
-            judged.setdefault(rule, []).append(f"({box.left / to_dbu:.3f}, {box.bottom / to_dbu:.3f}) to "
-                                               f"({box.right / to_dbu:.3f}, {box.top / to_dbu:.3f}) um")
-    print(f"{name}: {sum(outside.values())} markers only outside the judged zone, not judged"
-          + "".join(f"\n      {rule}: {count}" for rule, count in sorted(outside.items())), flush=True)
-    for rule in sorted(judged):
-        places = judged[rule]
-        item(f"{name} {rule}", False, f"{len(places)} markers within {args.zone} um of an outline"
-             + "".join(f"\n      {place}" for place in places[:10]))
-    item(f"{name} zone", not judged, f"{sum(len(places) for places in judged.values())} markers within {args.zone} um "
-         f"of {len(outlines)} outlines, {len(judged)} rules")
+        found.append((rule, marker_box(" ".join(texts)), "; ".join(texts)[:200]))
+    return found
+
+
+# Judge the level's markers that reach the zone around the outline, less those that the kit's macro makes alone
+for number, (label, zone) in enumerate(bands):
+    for deck in args.decks:
+        found = markers((number, "level", deck))
+        alone = markers((number, "kit", deck)) if (number, "kit", deck) in reports else []
+        if found is None or alone is None:
+            continue
+        kit_markers = {(rule, (box.left, box.bottom, box.right, box.top)) for rule, box, _ in alone if box is not None}
+        judged = {}
+        outside = {}
+        kit_own = 0
+        for rule, box, text in found:
+            if box is None:
+                judged.setdefault(rule, []).append("unparsed marker: " + text)
+            elif zone.interacting(db.Region(box.enlarged(1, 1))).is_empty():
+                outside[rule] = outside.get(rule, 0) + 1
+            elif (rule, (box.left, box.bottom, box.right, box.top)) in kit_markers:
+                kit_own += 1
+            else:
+                judged.setdefault(rule, []).append(f"({box.left / to_dbu:.3f}, {box.bottom / to_dbu:.3f}) to "
+                                                   f"({box.right / to_dbu:.3f}, {box.top / to_dbu:.3f}) um")
+        print(f"{deck} deck, {label}: {sum(outside.values())} markers outside the judged zone and {kit_own} that the "
+              f"kit's macro makes alone, not judged" + "".join(f"\n      {rule}: {count}" for rule, count in sorted(outside.items())),
+              flush=True)
+        for rule in sorted(judged):
+            places = judged[rule]
+            item(f"{deck} deck {rule}, {label}", False, f"{len(places)} markers within {args.zone} um of the outline"
+                 + "".join(f"\n      {place}" for place in places[:10]))
+        item(f"{deck} deck, {label}", not judged,
+             f"{sum(len(places) for places in judged.values())} markers within {args.zone} um of the outline, {len(judged)} rules")
 finish()

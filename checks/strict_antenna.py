@@ -11,9 +11,9 @@ import xml.etree.ElementTree as ElementTree
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-# The kit's deck credits a diode or driver on every layer once any metal joins it to the gate. These edits take
-# that credit out, and let a diode of the deck's minimum size count only from the layer that joins it, as the
-# fabrication sequence does.
+# The kit's deck credits a diode or driver on every layer once any metal joins it to the gate. These edits let
+# diffusion over the deck's minimum diode area, a diode's or a driver's, count only from the layer that joins it,
+# as the fabrication sequence does.
 EDITS = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),
@@ -46,6 +46,9 @@ parser.add_argument("--work", required=True, help="folder for the edited deck, i
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=float, default=120, help="minutes")
 args = parser.parse_args()
+# The decks read a relative path from the layout's folder
+args.work = os.path.abspath(args.work)
+args.gds = os.path.abspath(args.gds)
 os.makedirs(args.work, exist_ok=True)
 
 # Edit a copy of the kit's deck
@@ -99,7 +102,9 @@ try:
 except ElementTree.ParseError as error:
     item("report", False, f"{report_path} cannot be parsed: {error}")
     finish()
-categories = {category.findtext("name"): category.findtext("description") or "" for category in root.iter("category")}
+listed = root.find("categories")
+categories = {category.findtext("name").strip("'"): category.findtext("description") or ""
+              for category in (listed.findall("category") if listed is not None else [])}
 expected = [f"Ant.{rule}_{metal}" for rule in ("b", "e") for metal in METALS]
 missing = [name for name in expected if name not in categories]
 if not item("report", not missing, f"{len(categories)} rules in {report_path}" + (f", missing {', '.join(missing)}" if missing else "")):
@@ -110,7 +115,9 @@ markers = {}
 for entry in root.iter("item"):
     category = (entry.findtext("category") or "").strip("'")
     values = [value.text or "" for value in entry.iter("value")]
-    markers.setdefault(category, []).append(values)
+    ratios = [value for value in values if value.startswith("[#") and not re.search(r"float: 0$", value)]
+    shapes = [value for value in values if not value.startswith("[#")]
+    markers.setdefault(category, []).append(shapes + ratios)
 for category in sorted(categories):
     found = markers.get(category, [])
     detail = f"{len(found)} markers, {categories[category]}"
