@@ -79,7 +79,6 @@ def strips(box, distance):
 
 
 to_dbu = 1.0 / layout.dbu
-kit_cells = [layout.cell(name).cell_index() for name in sorted(set(args.kit))]
 
 
 # Cut an outline's band out flat, every layer, into a layout of its own: the whole level, or the kit's macro alone
@@ -118,7 +117,7 @@ for number, (name, box) in enumerate(outlines):
     bands.append((label, zone))
     sources = {"level": None}
     if name in args.kit:
-        sources["kit"] = [layout.cell(name).cell_index()]
+        sources["kit"] = [layout.cell(name).cell_index()] + list(layout.cell(name).called_cells())
     for source, cells in sources.items():
         path = os.path.join(args.work, f"band{number}_{source}.gds")
         shapes = cut(path, pieces, cells)
