@@ -9,7 +9,9 @@ placement of its own logic, when both changed after RTL freeze, added R5 to R8.
 A reading of release 1.0's hand-off views against its layout added H1 to H11.
 A reading of the release 1.2 ECO's plan, with the statement of work and the
 interface change alone, added C1 to C10, and a reading of release 1.1's
-records added V1 to V3.
+records added V1 to V3. A reading of release 1.1.1's filled top GDS with the
+kit's main and maximal decks and a stricter copy of its antenna deck added L1
+and L2.
 Each row gives the failing case, its severity, the fix that
 the plan and the specification took, and the test or run that covers it.
 Bench runs are the ``+test=`` runs of the top-level testbench.
@@ -269,7 +271,8 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        filled GDS of T44, T46 and T48, no marker. The copy without diode
        credit, which marked ``scan_in[47]`` on T41, marks 10,292 shapes on
        T49, every marked top cell on TopMetal2, which only the supply reaches,
-       so it names no signal net (release 1.2 record)
+       so it names no signal net (release 1.2 record). The notes' deck as
+       corrected since marks an SRAM input on release 1.1.1 (L2).
    * - H8
      - The supply-pin netlists left out the decap cells, which hold devices.
      - serious
@@ -415,3 +418,27 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        with 1.03 ns left under 5.1 ns, and 0.97 to 1.03, 0.86 to 0.88 and 3.20
        ns at the fast corner. The plan's clock tree section gives the table.
      - the clock check (own check) on T49 with P19
+   * - L1
+     - A top wire came within 0.42 um of a partition's Metal3 fill (M3Fil.c at
+       32.685, 1566.880 um on release 1.1.1's filled GDS). The partition
+       abstract blocked Metal1 to Metal5 only up to y 1319.85 um, 6.93 um
+       short of the north edge, while the partition's density fill reaches to
+       within 1 um of its edge. The sign-off command's drc did not mark it.
+     - serious
+     - The partition abstract blocks Metal1 to Metal5 over the whole outline,
+       and the top's hand-off abstract every obstructed layer, whose
+       obstructions ended 8.6 um short of its north edge in the same way.
+     - ``edge-drc`` (own check): the partition's run P23 passes with no
+       marker; the top of the mended flow (T55) has not reached its filled
+       GDS, so the check has not run on it (pending)
+   * - L2
+     - The luma SRAM's ``A_REN`` net reached an antenna ratio of 222 on
+       Metal4 against 200, counted with the SRAM's own wiring and gates, which
+       ``check_antennas`` does not see, and with a driver credited only from
+       the layer that joins it.
+     - serious
+     - The routing preparation and every ECO round of the top put a diode in
+       front of each SRAM input that a tie cell does not drive.
+     - ``strict-antenna`` (own check) on the top's filled GDS; the top of the
+       mended flow (T55) has not reached it, so the check has not run on it
+       (pending)

@@ -6,7 +6,7 @@ write_abstract_lef -bloat_occupied_layers $path
 puts "abstract: $path written from 6_final.odb"
 
 # Block every obstructed layer over the whole outline. write_abstract_lef ends the obstructions at the last placed
-# shape, 8.6 um short of the north edge at the top, while the density fill of the GDS reaches to within 0.42 um of
+# shape, 8.6 um short of the north edge at the top, while the density fill of the GDS reaches to within 1 um of
 # the edge, so a wire of the level above could run into the fill there.
 set file [open $path]
 set text [read $file]

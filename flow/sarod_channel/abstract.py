@@ -17,8 +17,8 @@ if len(kept) == len(layers):
     sys.exit(f"no TopMetal1 obstruction in {lef_path}")
 
 # Block Metal1 to Metal5 over the whole outline. write_abstract_lef ends them at the last placed shape, 6.9 um short
-# of the north edge, and the density fill of the GDS alone reaches to 0.42 um of the edge, so the top's wires in that
-# strip came within 0.42 um of the partition's Metal3 fill (M3Fil.c).
+# of the north edge, and the density fill of the GDS alone reaches to within 1 um of the edge, so the top's wires in
+# that strip came within 0.42 um of the partition's Metal3 fill (M3Fil.c).
 size = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
 if size is None:
     sys.exit(f"no SIZE in {lef_path}")
