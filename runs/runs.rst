@@ -882,6 +882,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,475
      - 185,257
+   * - P23
+     - ``sarod_channel``
+     - release 1.1.2, the mended flow at ``ab43826``: P22's layout with an abstract blocked over the whole outline; whole run SIGNOFF PASS, every figure P22's; ``edge-drc`` (main deck) no marker
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T55
+     - ``sarod_top``
+     - release 1.1.2's top on P23, with diodes in front of the SRAM inputs: detailed route with no violation, then 8 to 36 TopMetal1 shorts in the second ECO round; not finished
+     - not read
+     - not read
+     - not read
+     - 3,178
+     - 0 after detailed route, 8 in the second ECO round
+     - not read
+     - not read
 
 Records:
 
@@ -904,3 +924,5 @@ Records:
 - ``release-1.1.1.rst``: the layouts of the mended RTL and the release runs of
   release 1.1.1 (P20, T50, P21, T51), the top's clock mends (T52, T53) and
   the release run that signed it off (P22, T54).
+- ``release-1.1.2.rst``: the Metal3 fill and SRAM antenna faults of release
+  1.1.1's top, their causes and fixes, and the mended flow's run (P23, T55).

@@ -10,8 +10,29 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-Release 1.1.1 is the current release and is signed off. It mends two defects
-of release 1.1 and adds nothing else:
+This checkout is release 1.1.2, which is not signed off yet. It mends two
+layout faults of release 1.1.1's filled top GDS that the sign-off command does
+not see, and changes no RTL:
+
+- A top wire ran within 0.42 um of a partition's Metal3 fill (rule M3Fil.c),
+  because the partition abstract left Metal1 to Metal5 open in a 6.93 um strip
+  along the partition's north edge, which its density fill covers. The
+  abstract now blocks those layers over the whole outline, and the top's
+  hand-off abstract blocks its layers in the same way.
+- The luma SRAM's `A_REN` net reached an antenna ratio of 222 against 200
+  once the SRAM's own wiring and gates are counted. The top now puts a diode
+  in front of every SRAM input.
+
+Its partition (P23) gives `SIGNOFF PASS` with P22's layout and figures. Its
+top (T55) had not finished its ECO rounds when this was written, and its
+second round left 8 TopMetal1 shorts to the rounds after it, so neither the
+top's sign-off run nor the two new own checks, `edge-drc` and
+`strict-antenna`, have judged it. The record is
+[runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
+release 1.1.1's.
+
+Release 1.1.1 (commit `2de3025`) gave `SIGNOFF PASS` at both levels with the
+two faults above. It mends two defects of release 1.1 and adds nothing else:
 
 - A register access that completed in the core just before `rst_n` was
   asserted could be acknowledged with its pre-reset effect, and with a long
@@ -25,8 +46,8 @@ of release 1.1 and adds nothing else:
 Both levels are laid out again from the mended RTL, so every mask differs
 from release 1.1's. Its release run (P22, T54), `make -j2 signoff` from an
 empty `build/`, gave `SIGNOFF PASS` at both levels. The hand-off views were
-written and read back, and all 8 own checks under `checks/` passed, the view
-comparison among them. The release bars (`signoff run --release`) passed at
+written and read back, and all 8 own checks under `checks/` of that commit
+passed, the view comparison among them. The release bars (`signoff run --release`) passed at
 both levels on the same databases. The record is
 [runs/release-1.1.1.rst](runs/release-1.1.1.rst).
 
@@ -65,7 +86,7 @@ script under `checks/`, run on T54 with P22.
 | Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 93 to 157 | own check |
 | Decap | at least 5% of cell area | 96.42%, for Activ density | own check |
 | Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 140.3 um | own check |
-| Antenna, DRC, LVS | clean | clean at both levels, on the filled GDS | P22 whole run, T54 whole run |
+| Antenna, DRC, LVS | clean | sign-off clean at both levels, on the filled GDS; the kit's decks mark one Metal3 fill spacing (M3Fil.c) and one SRAM input at an antenna ratio of 222 on T54, which release 1.1.2 mends | P22 whole run, T54 whole run; [runs/release-1.1.2.rst](runs/release-1.1.2.rst) |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T54 whole run, [runs/mutants.rst](runs/mutants.rst) |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P22 whole run, [runs/mutants.rst](runs/mutants.rst) |
 | RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P22 whole run, T54 whole run |
@@ -74,11 +95,11 @@ script under `checks/`, run on T54 with P22.
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets | P22 and T54 whole runs; the stricter deck of the sign-off command's notes not run on release 1.1.1 |
+| Antenna | 0 nets | 0 nets by sign-off; 1 net (`A_REN` of the luma SRAM, 222 on Metal4) with the SRAMs' own wiring counted | P22 and T54 whole runs; the stricter deck of the sign-off command's notes on T54's filled GDS |
 | Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.71, 38.00, 38.35, 39.60, 39.44%; TopMetal1 and TopMetal2 not read | 36.44, 25.48, 38.60, 38.10, 38.07, 38.12, 38.11, 28.25, 48.09% | the density fill of P22 and T54 |
 | Decap share of standard-cell area | 96.42% | not a target | own check on P22 |
 | Farthest cell from a spare group with a scan flop | 141.5 um | 140.3 um | own checks on P22 and T54 |
-| DRC on the filled GDS | clean | clean | P22 and T54 whole runs |
+| DRC on the filled GDS | clean; P23 also with no marker at the SRAM edges (own check) | clean by sign-off; one M3Fil.c marker at (32.685, 1566.880) um with the partitions' fill read | P22, P23 and T54 whole runs; the kit's main deck on a cut of T54's filled GDS |
 | LVS on the filled GDS | clean | clean | P22 and T54 whole runs |
 | Static drop, worst rail | 0.092% | 0.728% | P22 and T54 whole runs; 0.819% in all against 1.6% (own check) |
 | Supply tap currents, VDD and VSS | | 168.7 mA on each rail over five taps | own check on T54 |
@@ -137,7 +158,8 @@ Other targets:
 | `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build), the hand-off views and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
-| `make checks` | the own checks alone, on the latest sign-off runs |
+| `make checks` | the own checks alone, on the latest sign-off runs; `edge-drc` and `strict-antenna` read the filled GDS of both levels and take about 30 minutes each |
+| `make layout-checks-fail` | the two layout checks on small layouts that break the kit's rules, each of which must fail |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
 | `make images` | the layout pictures in runs/images |
@@ -154,7 +176,7 @@ Build results go to `build/`, which a clean checkout creates.
 | `tests/cases/` | generated scenes of the model, with their generator |
 | `tests/unit/` | the statistics saturation test |
 | `tb/` | the self-checking testbenches of the top level and of the partition |
-| `checks/` | the project's own checks beside sign-off (scan shift, four-state run, floorplan targets, flat clock and timing, IR sum, supply tap currents) |
+| `checks/` | the project's own checks beside sign-off (scan shift, four-state run, floorplan targets, flat clock and timing, IR sum, supply tap currents, view comparison, the kit's DRC deck at macro edges, antennas through the macros) |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations, hooks, floorplan and check scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
@@ -163,8 +185,17 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-Release 1.1.1 has no open item in [signoff/pending](signoff/pending). Its
-margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
+[signoff/pending](signoff/pending) lists `edge-drc` and `strict-antenna` for
+release 1.1.2: both faults stand on release 1.1.1's top, and neither check has
+run on the mended top (T55), whose ECO rounds had not finished. T55's second
+ECO round left 8 shorts between three nets on adjacent TopMetal1 tracks over
+the south-east partition. The whole-outline obstruction doubled the top's
+global route overflow (3,178 against 1,494), since it takes the strip along
+each south partition's north edge from the row channel. The maximal deck of
+the kit is not run at the macro edges: on the partition's SRAM bands it had not
+finished after 25 minutes.
+
+Release 1.1.1's margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
 the path from `u_shadow.frame_start_seen[2]` to `u_regfile.ghost0[97]`, and
 its port skew on `clk` is 0.479 ns against 0.5 ns (T54).
 
@@ -207,8 +238,11 @@ Of release 1.1.1 as a whole:
   sign-off passes with it.
 - Top mutant survivor 15 changes only power, which no port shows
   ([runs/mutants.rst](runs/mutants.rst)).
-- Sign-off leaves out the kit's extra DRC rules above 10,000 cells. The copy
-  of the kit's antenna deck without diode credit marks 10,292 shapes on T49's
-  filled GDS, every top cell that it marks on TopMetal2, a layer that only the
-  supply reaches at the top, so it names no signal net and is not a usable
-  check ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- Sign-off leaves out the kit's extra DRC rules above 10,000 cells, and reads
+  the kit's SRAMs as black boxes. The copy of the kit's antenna deck without
+  any diode credit marks 10,292 shapes on T49's filled GDS, every top cell that
+  it marks on TopMetal2, a layer that only the supply reaches at the top, so it
+  names no signal net and is not a usable check
+  ([runs/release-1.2.rst](runs/release-1.2.rst)). The stricter deck of the
+  sign-off command's notes, which `strict-antenna` runs, credits a diode or
+  driver from the layer that joins it, and names the SRAM input above.
