@@ -5,29 +5,12 @@ import argparse
 import os
 import re
 import subprocess
-import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-passed = 0
-failed = 0
-
-
-def item(name, ok, detail):
-    global passed, failed
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
-    if ok:
-        passed += 1
-    else:
-        failed += 1
-    return ok
-
-
-def finish():
-    print(f"{passed} passed, {failed} failed", flush=True)
-    sys.exit(1 if failed or not passed else 0)
+from items import finish, item
 
 
 parser = argparse.ArgumentParser(

@@ -5,9 +5,10 @@ import argparse
 import os
 import re
 import subprocess
-import sys
 import time
 import xml.etree.ElementTree as ElementTree
+
+from items import finish, item
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -19,24 +20,6 @@ EDITS = [
     (r"\{ var =>", '{ "d" => diode, var =>'),
     (r"area\(#\{var\}\)", r"area(d) > 0.16 ? 0 : \g<0>"),
 ]
-
-passed = 0
-failed = 0
-
-
-def item(name, ok, detail):
-    global passed, failed
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
-    if ok:
-        passed += 1
-    else:
-        failed += 1
-    return ok
-
-
-def finish():
-    print(f"{passed} passed, {failed} failed", flush=True)
-    sys.exit(1 if failed or not passed else 0)
 
 
 parser = argparse.ArgumentParser(description="Run the kit's antenna deck without its diode and driver credit on a GDS.")
