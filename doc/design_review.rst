@@ -428,9 +428,9 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The partition abstract blocks Metal1 to Metal5 over the whole outline,
        and the top's hand-off abstract every obstructed layer, whose
        obstructions ended 8.6 um short of its north edge in the same way.
-     - ``edge-drc`` (own check): the partition's run P23 passes with no
-       marker; the top of the mended flow (T55) has not reached its filled
-       GDS, so the check has not run on it (pending)
+     - ``edge-drc`` (own check): P23 passes with no marker; on the mended
+       top's first ECO round (T55s) the statistics SRAMs' bands pass and the
+       partitions' bands did not finish (pending)
    * - L2
      - The luma SRAM's ``A_REN`` net reached an antenna ratio of 222 on
        Metal4 against 200, counted with the SRAM's own wiring and gates, which
@@ -439,6 +439,6 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - serious
      - The routing preparation and every ECO round of the top put a diode in
        front of each SRAM input that a tie cell does not drive.
-     - ``strict-antenna`` (own check) on the top's filled GDS; the top of the
-       mended flow (T55) has not reached it, so the check has not run on it
-       (pending)
+     - ``strict-antenna`` (own check) on the mended top's first ECO round
+       (T55s): no SRAM input marked, one partition input net at 217.4 against
+       200 (pending)

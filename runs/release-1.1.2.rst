@@ -93,10 +93,11 @@ markers of each band that the SRAM makes alone (``metal1_pin_Offgrid`` on its
 own pins), and 6,116 to 6,749 markers of each band outside the judged zone,
 made by the cut. Each of its six deck runs took 5 to 6 minutes.
 
-T55, the top on P23's new abstract, reached its ECO rounds and had not finished
-when this release was written. Its steps so far, against a rebuild of
-release 1.1.1's top (``2de3025``) from the same tree stage beside it, which
-was stopped in its second ECO round to free the cores:
+T55, the top on P23's new abstract, was stopped at 23:20 in its second ECO
+round, which had not converged, so that the own checks below had the cores.
+Its steps, against a rebuild of release 1.1.1's top (``2de3025``) from the
+same tree stage beside it, which was stopped in its second ECO round at 21:27
+to free the cores:
 
 ================================== ===================== =====================
 Step                               release 1.1.1 rebuild T55
@@ -107,8 +108,11 @@ global route overflow              1,494                 3,178
 global route wire length           2,207,908 um          2,274,055 um
 detailed route, wire length        1,990,305 um          2,044,894 um
 detailed route, violations         0                     0
-ECO round 2, violations            not reached           8 to 36 shorts on
-                                                         TopMetal1
+ECO round 1, violations            0                     0
+ECO round 2, violations            not reached           8 after its route, 30
+                                                         after its second
+                                                         antenna round's
+                                                         route
 ================================== ===================== =====================
 
 The whole-outline obstruction takes the strip along each south partition's
@@ -116,15 +120,52 @@ north edge from the row channel, which doubled the global route's overflow.
 In T55's second ECO round the detailed router left 8 shorts between
 ``corridor_u_channel1_270_out``, ``corridor_u_channel1_272_out`` and
 ``net6467`` on adjacent TopMetal1 tracks over the south-east partition
-(x 2,880 to 2,885 um, y 561 to 1,298 um), which its later antenna round was
-still working on. Neither the top's sign-off run nor the two new checks have
-run on T55.
+(x 2,880 to 2,885 um, y 561 to 1,298 um). ``check_antennas`` reported no
+violation, yet the round's antenna loop routed twice more, and the second of
+those routes stood at 30 violations when the run was stopped. The top's
+sign-off run has not run on T55.
+
+T55s: T55's first ECO round, filled
+------------------------------------
+
+To judge the two fixes on a routed top, T55's first ECO round database
+(``5_4_eco.odb``, no router violation) was copied to ``5_route.odb`` in a copy
+of the build folder at 22:50 and taken through the flow's fill, final report,
+GDS and density fill (``T55s``). It skips the later ECO rounds and the join
+of partly extracted wires, so its timing is not judged. Its filled GDS has no
+wire or fill shape of the top on Metal1 to Metal5 inside a partition's outline; the top's Metal3
+in the row channel now runs 0.74 um above the south-west partition's north
+edge.
+
+``strict-antenna`` on T55s, 30.5 minutes, 31 passed and 4 failed:
+
+.. code-block:: text
+
+   FAIL  Ant.b_Metal4: 2 markers ... = 200.0.
+         polygon: (2060.22,775.24;2060.22,775.79;2060.35,775.79;2060.35,775.24); ... [#m4_ratio] float: 196.507470946
+   FAIL  Ant.b_TopMetal2: 2 markers ... [#sum_m1_tm2] float: 217.426950747
+
+The luma SRAM's ``A_REN`` and every other SRAM input have no marker. The one
+marked net has two gates 9 um inside ``u_channel3``'s west edge, behind one of
+its west-side sensor inputs (near ``long_tuser`` and ``short_tdata[6]``), and
+reaches 217.4 against 200, 196.5 of it on the top's Metal4. Its diode stands
+12 um outside the partition in front of the pin and joins the net only through
+the top's wiring, so the deck counts it from a higher layer. The same marker
+falls on Ant.b_Metal5, TopMetal1 and TopMetal2, as the sums are cumulative.
+
+``edge-drc`` on T55s: the two statistics SRAM bands have no marker within 8 um
+of their outlines (2,741 and 2,789 markers in each band outside the zone, and
+24 in it that the SRAM makes alone). The four partition bands, 7.4 million
+flat shapes each, had reached 95 of the main deck's 592 rules after 24
+minutes, about a sixth, and did not finish before the session's end. The SRAM
+bands took 8 to 9 minutes each.
 
 Not done
 --------
 
-- T55's ECO rounds, filled GDS, whole run, hand-off and own checks.
+- T55's later ECO rounds, filled GDS, whole run, hand-off and own checks.
+- ``edge-drc`` on the partitions' bands at the top.
+- A diode that joins the partition input of the marked net below Metal4.
 - ``edge-drc`` with the kit's maximal deck: on P23's three SRAM bands, flat
   and on one thread, that deck had not finished after 25 minutes and was
   stopped. ``make checks`` runs the main deck alone.
-- ``strict-antenna`` has run only on the small bad layout.

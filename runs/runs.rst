@@ -894,12 +894,12 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 568,183
    * - T55
      - ``sarod_top``
-     - release 1.1.2's top on P23, with diodes in front of the SRAM inputs: detailed route with no violation, then 8 to 36 TopMetal1 shorts in the second ECO round; not finished
+     - release 1.1.2's top on P23, with diodes in front of the SRAM inputs: detailed route and first ECO round with no violation, then 8 to 30 TopMetal1 shorts in the second ECO round, stopped there; its first round filled in a copy (T55s): ``strict-antenna`` 1 net at 217.4 against 200, ``edge-drc`` SRAM bands clean, partition bands not finished
      - not read
      - not read
      - not read
      - 3,178
-     - 0 after detailed route, 8 in the second ECO round
+     - 0 after the first ECO round, 8 to 30 in the second
      - not read
      - not read
 

@@ -23,11 +23,13 @@ not see, and changes no RTL:
   once the SRAM's own wiring and gates are counted. The top now puts a diode
   in front of every SRAM input.
 
-Its partition (P23) gives `SIGNOFF PASS` with P22's layout and figures. Its
-top (T55) had not finished its ECO rounds when this was written, and its
-second round left 8 TopMetal1 shorts to the rounds after it, so neither the
-top's sign-off run nor the two new own checks, `edge-drc` and
-`strict-antenna`, have judged it. The record is
+Its partition (P23) gives `SIGNOFF PASS` with P22's layout and figures, and
+no DRC marker at its SRAMs' edges. Its top (T55) was stopped in its second ECO
+round, whose routes had not converged (8 to 30 TopMetal1 shorts), so the top's
+sign-off run has not judged it. T55's first ECO round, filled in a copy (T55s),
+has no antenna marker at the SRAM inputs, but one partition input net at
+217.4 against 200, and no DRC marker at the statistics SRAMs' edges; the
+partitions' edges were not finished. The record is
 [runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
 release 1.1.1's.
 
@@ -158,7 +160,7 @@ Other targets:
 | `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build), the hand-off views and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
-| `make checks` | the own checks alone, on the latest sign-off runs; `edge-drc` and `strict-antenna` read the filled GDS of both levels and take about 30 minutes each |
+| `make checks` | the own checks alone, on the latest sign-off runs; `strict-antenna` takes about 30 minutes, and `edge-drc` about 6 minutes on the partition and, from T55s's progress, over two hours at the top |
 | `make layout-checks-fail` | the two layout checks on small layouts that break the kit's rules, each of which must fail |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
@@ -186,10 +188,13 @@ Build results go to `build/`, which a clean checkout creates.
 ## Open items
 
 [signoff/pending](signoff/pending) lists `edge-drc` and `strict-antenna` for
-release 1.1.2: both faults stand on release 1.1.1's top, and neither check has
-run on the mended top (T55), whose ECO rounds had not finished. T55's second
-ECO round left 8 shorts between three nets on adjacent TopMetal1 tracks over
-the south-east partition. The whole-outline obstruction doubled the top's
+release 1.1.2. On T55s, T55's first ECO round filled in a copy, the antenna
+check marks one net into `u_channel3`'s west side at 217.4 against 200, whose
+diode 12 um outside the partition joins it only through the top's wiring, and
+the DRC check at the partitions' edges had not finished (about a sixth of the
+deck's rules in 24 minutes). T55 was stopped in its second ECO round, which
+left 8 to 30 shorts between three nets on adjacent TopMetal1 tracks over the
+south-east partition. The whole-outline obstruction doubled the top's
 global route overflow (3,178 against 1,494), since it takes the strip along
 each south partition's north edge from the row channel. The maximal deck of
 the kit is not run at the macro edges: on the partition's SRAM bands it had not
