@@ -21,7 +21,7 @@ not see, and changes no RTL:
   hand-off abstract blocks its layers in the same way.
 - The luma SRAM's `A_REN` net reached an antenna ratio of 222 against 200
   once the SRAM's own wiring and gates are counted. The top now puts a diode
-  in front of every SRAM input.
+  in front of every SRAM input that a tie cell does not drive.
 
 Its partition (P23) gives `SIGNOFF PASS` with P22's layout and figures, and
 no DRC marker at its SRAMs' edges. Its top (T55) was stopped in its second ECO
