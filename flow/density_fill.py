@@ -136,6 +136,33 @@ if level == "partition":
     level_keepouts["TopMetal2"] = lanes
     print(f"density_fill: {lanes.count()} TopMetal2 lanes every {pitch / 2:.3f} um from {lane_offset:.2f} um, {2 * clearance:.1f} um clear")
 
+# Keep each layer's fill inside the abstract's obstruction of it, as inside the die. The top routes wherever the
+# abstract leaves a layer open, and the obstructions end 6.93 um short of the north edge, where the fill had put
+# Metal3 within 0.42 um of the top's wires (M3Fil.c).
+level_rooms = {}
+if level == "partition":
+    abstract_path = argument("abstract")
+    abstract = open(abstract_path).read()
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\n", abstract, re.M | re.S)
+    if obstruction is None:
+        raise RuntimeError(f"density_fill: no obstruction block in {abstract_path}")
+    for block in re.split(r"(?=^    LAYER )", obstruction.group(1), flags=re.M):
+        name = re.match(r"    LAYER (\S+) ;\n", block)
+        if name is None:
+            continue
+        rectangles = re.findall(r"^     RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;$", block[name.end():], re.M)
+        if len(rectangles) != block[name.end():].count("\n"):
+            raise RuntimeError(f"density_fill: obstruction of {name.group(1)} in {abstract_path} is not a list of rectangles")
+        obstructed = pya.Region()
+        for corners in rectangles:
+            left, bottom, right, upper = (die.left + to_dbu(float(value)) if number % 2 == 0 else die.bottom + to_dbu(float(value))
+                                          for number, value in enumerate(corners))
+            obstructed.insert(pya.Box(left, bottom, right, upper))
+        level_rooms[name.group(1)] = obstructed.merged()
+        print(f"density_fill: {name.group(1)} filled inside the abstract's obstruction, {obstructed.merged().bbox().to_dtype(dbu)}")
+    if not level_rooms:
+        raise RuntimeError(f"density_fill: no obstructed layer in {abstract_path}")
+
 # Keep out of the partitions
 if level == "top":
     partition_names = set(argument("partitions").split(","))
@@ -416,6 +443,8 @@ for spec in specs:
     reach = max(max(keepouts), space) + grid
     room = pya.Region(die).sized(-max(keepouts)) if name in filled else pya.Region()
     room -= level_keepouts.get(name, pya.Region())
+    if name in level_rooms:
+        room &= level_rooms[name].sized(-max(keepouts))
     if level == "top":
         room -= partitions
     if spec["devices"]:

@@ -82,13 +82,14 @@ $(channel_results)/6_final.gds: $(channel_results)/5_route.odb $(call content,fl
 	$(call ORFS,sarod_channel) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call ORFS,sarod_channel) do-gds
 
-# Density fill in the GDS alone: Activ and GatPoly where no cell stands, and more metal than the flow's fill gives.
-# The flow's TopMetal2 fill is replaced, since its shapes leave the strips between the top's lanes too sparse.
+# Density fill in the GDS alone: Activ and GatPoly where no cell stands, and more metal than the flow's fill gives,
+# inside the abstract's obstructions. The flow's TopMetal2 fill is replaced, since its shapes leave the strips
+# between the top's lanes too sparse.
 include flow/sarod_channel/lanes.mk
 DENSITY_FILL = klayout -b -r flow/density_fill.py -rd threads=$(NUM_FILL_THREADS)
 NUM_FILL_THREADS = 4
-$(channel_results)/6_filled.gds: $(channel_results)/6_final.gds $(call content,flow/density_fill.py flow/sarod_channel/lanes.mk)
-	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=partition -rd lane_pitch=$(TOP_LANE_PITCH) \
+$(channel_results)/6_filled.gds: $(channel_results)/6_final.gds $(channel_results)/sarod_channel.lef $(call content,flow/density_fill.py flow/sarod_channel/lanes.mk)
+	$(DENSITY_FILL) -rd input=$< -rd output=$@ -rd level=partition -rd abstract=$(channel_results)/sarod_channel.lef -rd lane_pitch=$(TOP_LANE_PITCH) \
 	  -rd lane_offset=$(TOP_LANE_OFFSET) -rd lane_width=$(TOP_LANE_WIDTH) -rd lane_clearance=$(TOP_LANE_CLEARANCE) \
 	  -rd row_channel=$(TOP_ROW_CHANNEL) -rd refill=TopMetal2
 channel-final: $(channel_results)/6_filled.gds
