@@ -12,7 +12,7 @@ $(top_results)/4_1_cts.odb: $(top_results)/3_place.odb $(call content,$(top_back
 	$(TOP_BACKEND) do-4_1_cts
 
 # Repair on the parasitics of a global route, with the trunk held, saved as the tree stage's database
-top_route_files = flow/fastroute.tcl flow/sarod_top/route_layers.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/sram_diodes.tcl \
+top_route_files = flow/fastroute.tcl flow/sarod_top/route_layers.tcl flow/sarod_top/pre_route.tcl flow/sarod_top/macro_diodes.tcl \
   flow/sarod_top/post_route.tcl
 $(top_results)/4_cts.odb: $(top_results)/4_1_cts.odb $(call content,flow/sarod_top/repair_routed.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/partition_inputs.tcl $(top_route_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/repair_routed.tcl RUN_LOG_NAME_STEM=4_2_repair
@@ -35,7 +35,7 @@ $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
 # no round read (T50), so a last stage repairs the same way from the third round's extraction and routes only the
 # nets that it changes.
 top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/partition_inputs.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
-  flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl flow/sarod_top/sram_diodes.tcl flow/top.mk $(join_wire_files)
+  flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl flow/sarod_top/macro_diodes.tcl flow/top.mk $(join_wire_files)
 TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2 ECO_ROUTE_ALL=1
 $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc

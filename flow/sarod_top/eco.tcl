@@ -493,9 +493,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_diodes diodes put beside gates far from their input ports"
 
-# Give an SRAM input a diode again where repair has put a new net in front of it
-source $::env(SAROD_ROOT)/flow/sarod_top/sram_diodes.tcl
-puts "eco: [::sram_diodes $block] diodes put in front of SRAM inputs"
+# Give a macro input, or a gate that a partition drives, a diode again where repair has put a new net there
+source $::env(SAROD_ROOT)/flow/sarod_top/macro_diodes.tcl
+puts "eco: [::macro_diodes $block] diodes put at macro inputs and at gates that partitions drive"
 
 # Take each new or resized cell that stands over a partition to the edge nearest the pins that it connects. Taken
 # to the nearest edge instead, hold buffers on nets from the strip stood in the row channel and drove 1.4 mm back

@@ -282,8 +282,8 @@ if {$prepared} {
   puts "partition pins: $::diode_count antenna diodes"
 
   # Protect the SRAMs' inputs
-  source $::env(SAROD_ROOT)/flow/sarod_top/sram_diodes.tcl
-  puts "SRAM pins: [::sram_diodes $block] antenna diodes"
+  source $::env(SAROD_ROOT)/flow/sarod_top/macro_diodes.tcl
+  puts "SRAM pins: [::macro_diodes $block] antenna diodes"
 
 }
 

@@ -54,6 +54,10 @@ set_max_delay 9.8 -ignore_clock_latency -from $held_access -to [get_clocks clk]
 foreach net $::steered_nets { $net setDoNotTouch 0 }
 repair_timing_helper -hold
 
+# Give the nets that the pin buffers and repair made at macro pins their diodes
+source $::env(SAROD_ROOT)/flow/sarod_top/macro_diodes.tcl
+puts "repair: [::macro_diodes [ord::get_db_block]] diodes put at macro inputs and at gates that partitions drive"
+
 # Legalize the new and resized cells outside the partitions and the channel blockage
 ::legalize_repair $masters
 check_placement -verbose
