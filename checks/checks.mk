@@ -7,7 +7,7 @@ CHECKS_CHANNEL_DATABASE ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/
 CHECKS_TOP_DATABASE ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_final.odb
 CHECKS_CHANNEL_GDS ?= build/sarod_channel/results/ihp-sg13g2/sarod_channel/base/6_filled.gds
 CHECKS_TOP_GDS ?= build/sarod_top/results/ihp-sg13g2/sarod_top/base/6_filled.gds
-CHECKS_DRC_THREADS ?= 6
+CHECKS_DRC_THREADS ?= 12
 CHECKS_SPARES ?= ^spare_
 CHECKS_CHAIN_LENGTHS ?=
 CHECKS_ECO_FLOPS ?=
@@ -59,9 +59,9 @@ tap-currents:
 edge-drc:
 	status=0; \
 	python3 checks/edge_drc.py $(CHECKS_CHANNEL_GDS) --topcell sarod_channel --cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
-	  --kit RM_IHPSG13_1P_1024x64_c2_bm_bist --jobs $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_channel || status=1; \
+	  --kit RM_IHPSG13_1P_1024x64_c2_bm_bist --decks main maximal --jobs $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_channel || status=1; \
 	python3 checks/edge_drc.py $(CHECKS_TOP_GDS) --topcell sarod_top --cells sarod_channel RM_IHPSG13_1P_256x32_c2_bm_bist \
-	  --kit RM_IHPSG13_1P_256x32_c2_bm_bist --jobs $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_top || status=1; \
+	  --kit RM_IHPSG13_1P_256x32_c2_bm_bist --decks main maximal --jobs $(CHECKS_DRC_THREADS) --work $(CHECKS_OUT)/edge_drc/sarod_top || status=1; \
 	exit $$status
 
 strict-antenna:
@@ -71,7 +71,7 @@ strict-antenna:
 .PHONY: layout-checks-fail
 layout-checks-fail:
 	python3 tests/unit/bad_layouts.py $(CHECKS_OUT)/bad_layouts
-	python3 checks/edge_drc.py $(CHECKS_OUT)/bad_layouts/edge_bad.gds --topcell badtop --cells macro --kit macro \
+	python3 checks/edge_drc.py $(CHECKS_OUT)/bad_layouts/edge_bad.gds --topcell badtop --cells macro --kit macro --window 30 --decks main maximal \
 	  --work $(CHECKS_OUT)/bad_layouts/edge_drc > $(CHECKS_OUT)/bad_layouts/edge_drc.log; test $$? = 1
 	grep "^FAIL  main deck M3Fil.c, macro" $(CHECKS_OUT)/bad_layouts/edge_drc.log
 	python3 checks/strict_antenna.py $(CHECKS_OUT)/bad_layouts/antenna_bad.gds --topcell anttop \

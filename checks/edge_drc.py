@@ -24,7 +24,8 @@ parser.add_argument("--context", type=float, default=28.0, help="um each side of
 parser.add_argument("--work", required=True)
 parser.add_argument("--jobs", type=int, default=4, help="deck runs side by side, one thread each")
 parser.add_argument("--decks", nargs="+", default=["main"], choices=["main", "maximal"])
-parser.add_argument("--timeout", type=float, default=120, help="minutes for each deck")
+parser.add_argument("--window", type=float, default=2500.0, help="um of an outline's side that one deck run judges at most")
+parser.add_argument("--timeout", type=float, default=60, help="minutes for each deck run")
 args = parser.parse_args()
 # The decks read a relative path from the layout's folder
 args.work = os.path.abspath(args.work)
@@ -64,20 +65,37 @@ def strips(box, distance):
 to_dbu = 1.0 / layout.dbu
 
 
-# Cut an outline's band out flat, every layer, into a layout of its own: the whole level, or the kit's macro alone
-def cut(path, pieces, cells):
+# Split a strip along its length into windows, each cut with the context's overlap at both ends and judged on its own
+# part alone, so that a marker made by a cut end lies outside the part that is judged
+def windows(strip, length, overlap):
+    if strip.width() <= 0 or strip.height() <= 0:
+        return []
+    along_x = strip.width() >= strip.height()
+    low, high = (strip.left, strip.right) if along_x else (strip.bottom, strip.top)
+    count = max(1, -(-(high - low) // length))
+    pieces = []
+    for number in range(count):
+        start = low + (high - low) * number // count
+        end = low + (high - low) * (number + 1) // count
+        if along_x:
+            pieces.append((db.Box(start, strip.bottom, end, strip.top), db.Box(start - overlap, strip.bottom, end + overlap, strip.top)))
+        else:
+            pieces.append((db.Box(strip.left, start, strip.right, end), db.Box(strip.left, start - overlap, strip.right, end + overlap)))
+    return pieces
+
+
+# Cut a window out flat, every layer, into a layout of its own: the whole level, or the kit's macro alone
+def cut(path, piece, cells):
     clip = db.Layout()
     clip.dbu = layout.dbu
     clip_top = clip.create_cell(args.topcell)
     shapes = 0
     for index in layout.layer_indexes():
-        region = db.Region()
-        for piece in pieces:
-            iterator = top.begin_shapes_rec_touching(index, piece)
-            if cells is not None:
-                iterator.unselect_all_cells()
-                iterator.select_cells(cells)
-            region += db.Region(iterator) & db.Region(piece)
+        iterator = top.begin_shapes_rec_touching(index, piece)
+        if cells is not None:
+            iterator.unselect_all_cells()
+            iterator.select_cells(cells)
+        region = db.Region(iterator) & db.Region(piece)
         if region.is_empty():
             continue
         clip_top.shapes(clip.layer(layout.get_info(index))).insert(region)
@@ -86,46 +104,52 @@ def cut(path, pieces, cells):
     return shapes
 
 
-# Cut each outline's band, with 20 um of context beyond the judged zone for the longest rule reach
+# Cut each outline's band in windows, with 20 um of context beyond the judged zone for the longest rule reach
 started = time.time()
 bands = []
 runs = []
+overlap = int((args.context - args.zone) * to_dbu)
 for number, (name, box) in enumerate(outlines):
-    pieces = strips(box, int(args.context * to_dbu))
     zone = db.Region()
     for strip in strips(box, int(args.zone * to_dbu)):
         zone.insert(strip)
     zone.merge()
     label = f"{name} at ({box.left / to_dbu:.2f}, {box.bottom / to_dbu:.2f}) um"
-    bands.append((label, zone))
+    pieces = []
+    for strip in strips(box, int(args.context * to_dbu)):
+        for judged, piece in windows(strip, int(args.window * to_dbu), overlap):
+            pieces.append((zone & db.Region(judged), piece))
+    bands.append((label, pieces))
     sources = {"level": None}
     if name in args.kit:
         sources["kit"] = [layout.cell(name).cell_index()] + list(layout.cell(name).called_cells())
-    for source, cells in sources.items():
-        path = os.path.join(args.work, f"band{number}_{source}.gds")
-        shapes = cut(path, pieces, cells)
-        print(f"{label}: {shapes} shapes of the {source} cut into {path}", flush=True)
-        for deck in args.decks:
-            runs.append((number, source, deck, path))
-print(f"{len(outlines)} bands cut in {time.time() - started:.0f} s", flush=True)
+    shapes = {source: 0 for source in sources}
+    for window, (_, piece) in enumerate(pieces):
+        for source, cells in sources.items():
+            path = os.path.join(args.work, f"band{number}_{window}_{source}.gds")
+            shapes[source] += cut(path, piece, cells)
+            for deck in args.decks:
+                runs.append((number, window, source, deck, path))
+    print(f"{label}: {len(pieces)} windows, " + ", ".join(f"{count} shapes of the {source}" for source, count in shapes.items()),
+          flush=True)
+print(f"{len(outlines)} bands cut in {time.time() - started:.0f} s into {len(runs)} deck runs", flush=True)
 
-# Run the decks on the cuts, a few at a time
+# Run the decks on the cuts, a few at a time, the maximal deck and the largest cuts first since they take longest
 reports = {}
-waiting = list(runs)
+waiting = sorted(runs, key=lambda run: (run[3] == "maximal", os.path.getsize(run[4])), reverse=True)
 running = []
 while waiting or running:
     while waiting and len(running) < args.jobs:
-        number, source, deck, path = waiting.pop(0)
-        stem = os.path.join(args.work, f"band{number}_{source}_{deck}")
+        number, window, source, deck, path = waiting.pop(0)
+        stem = os.path.join(args.work, f"band{number}_{window}_{source}_{deck}")
         report = f"{stem}.lyrdb"
         if os.path.exists(report):
             os.remove(report)
         command = ["klayout", "-b", "-r", decks[deck], "-rd", f"input={path}", "-rd", f"topcell={args.topcell}",
                    "-rd", f"report={report}", "-rd", "threads=1", "-rd", "run_mode=deep", "-rd", f"log={stem}.log"]
-        print("running " + " ".join(command), flush=True)
         process = subprocess.Popen(command, stdout=open(f"{stem}.out", "w"), stderr=subprocess.STDOUT)
-        running.append(((number, source, deck), process, report, time.time()))
-    time.sleep(5)
+        running.append(((number, window, source, deck), process, report, time.time()))
+    time.sleep(2)
     for entry in list(running):
         key, process, report, begun = entry
         status = process.poll()
@@ -135,11 +159,16 @@ while waiting or running:
             process.kill()
             status = "time-out"
         running.remove(entry)
-        number, source, deck = key
-        if item(f"{deck} deck on the {source} cut of {bands[number][0]}", status == 0 and os.path.isfile(report),
-                f"exit status {status} after {(time.time() - begun) / 60:.1f} minutes"):
+        number, window, source, deck = key
+        if status == 0 and os.path.isfile(report):
             reports[key] = report
-if len(reports) != len(runs):
+        else:
+            item(f"{deck} deck on the {source} cut of window {window} of {bands[number][0]}", False,
+                 f"exit status {status} after {(time.time() - begun) / 60:.1f} minutes, log {report[:-6]}.log")
+        done = len(runs) - len(waiting) - len(running)
+        if done % max(1, len(runs) // 10) == 0:
+            print(f"{done} of {len(runs)} deck runs done, {(time.time() - started) / 60:.1f} minutes", flush=True)
+if not item("deck runs", len(reports) == len(runs), f"{len(reports)} of {len(runs)} finished with a report"):
     finish()
 
 
@@ -174,32 +203,35 @@ def markers(key):
     return found
 
 
-# Judge the level's markers that reach the zone around the outline, less those that the kit's macro makes alone
-for number, (label, zone) in enumerate(bands):
+# Judge the level's markers that reach the judged part of each window, less those that the kit's macro makes alone
+for number, (label, pieces) in enumerate(bands):
     for deck in args.decks:
-        found = markers((number, "level", deck))
-        alone = markers((number, "kit", deck)) if (number, "kit", deck) in reports else []
-        if found is None or alone is None:
-            continue
-        kit_markers = {(rule, (box.left, box.bottom, box.right, box.top)) for rule, box, _ in alone if box is not None}
         judged = {}
         outside = {}
-        kit_own = 0
-        for rule, box, text in found:
-            if box is None:
-                judged.setdefault(rule, []).append("unparsed marker: " + text)
-            elif zone.interacting(db.Region(box.enlarged(1, 1))).is_empty():
-                outside[rule] = outside.get(rule, 0) + 1
-            elif (rule, (box.left, box.bottom, box.right, box.top)) in kit_markers:
-                kit_own += 1
-            else:
-                judged.setdefault(rule, []).append(f"({box.left / to_dbu:.3f}, {box.bottom / to_dbu:.3f}) to "
-                                                   f"({box.right / to_dbu:.3f}, {box.top / to_dbu:.3f}) um")
-        print(f"{deck} deck, {label}: {sum(outside.values())} markers outside the judged zone and {kit_own} that the "
-              f"kit's macro makes alone, not judged" + "".join(f"\n      {rule}: {count}" for rule, count in sorted(outside.items())),
-              flush=True)
+        kit_own = set()
+        for window, (zone, _) in enumerate(pieces):
+            found = markers((number, window, "level", deck))
+            alone = markers((number, window, "kit", deck)) if (number, window, "kit", deck) in reports else []
+            if found is None or alone is None:
+                continue
+            kit_markers = {(rule, (box.left, box.bottom, box.right, box.top)) for rule, box, _ in alone if box is not None}
+            for rule, box, text in found:
+                if box is None:
+                    judged.setdefault(rule, set()).add("unparsed marker: " + text)
+                    continue
+                corners = (box.left, box.bottom, box.right, box.top)
+                if zone.interacting(db.Region(box.enlarged(1, 1))).is_empty():
+                    outside[rule] = outside.get(rule, 0) + 1
+                elif (rule, corners) in kit_markers:
+                    kit_own.add((rule, corners))
+                else:
+                    judged.setdefault(rule, set()).add(f"({box.left / to_dbu:.3f}, {box.bottom / to_dbu:.3f}) to "
+                                                       f"({box.right / to_dbu:.3f}, {box.top / to_dbu:.3f}) um")
+        print(f"{deck} deck, {label}: {sum(outside.values())} markers outside the judged parts of the windows and "
+              f"{len(kit_own)} that the kit's macro makes alone, not judged"
+              + "".join(f"\n      {rule}: {count}" for rule, count in sorted(outside.items())), flush=True)
         for rule in sorted(judged):
-            places = judged[rule]
+            places = sorted(judged[rule])
             item(f"{deck} deck {rule}, {label}", False, f"{len(places)} markers within {args.zone} um of the outline"
                  + "".join(f"\n      {place}" for place in places[:10]))
         item(f"{deck} deck, {label}", not judged,
