@@ -65,9 +65,9 @@ def strips(box, distance):
 to_dbu = 1.0 / layout.dbu
 
 
-# Split a strip along its length into windows, each cut with the context's overlap at both ends and judged on its own
-# part alone, so that a marker made by a cut end lies outside the part that is judged
-def windows(strip, length, overlap):
+# Split a strip of the judged zone along its length into windows. Each is cut with the context all round it, so
+# that every marker made by a cut's edge lies outside the part that the window judges.
+def windows(strip, length, context):
     if strip.width() <= 0 or strip.height() <= 0:
         return []
     along_x = strip.width() >= strip.height()
@@ -77,10 +77,8 @@ def windows(strip, length, overlap):
     for number in range(count):
         start = low + (high - low) * number // count
         end = low + (high - low) * (number + 1) // count
-        if along_x:
-            pieces.append((db.Box(start, strip.bottom, end, strip.top), db.Box(start - overlap, strip.bottom, end + overlap, strip.top)))
-        else:
-            pieces.append((db.Box(strip.left, start, strip.right, end), db.Box(strip.left, start - overlap, strip.right, end + overlap)))
+        judged = db.Box(start, strip.bottom, end, strip.top) if along_x else db.Box(strip.left, start, strip.right, end)
+        pieces.append((judged, judged.enlarged(context, context)))
     return pieces
 
 
@@ -108,17 +106,13 @@ def cut(path, piece, cells):
 started = time.time()
 bands = []
 runs = []
-overlap = int((args.context - args.zone) * to_dbu)
+context = int((args.context - args.zone) * to_dbu)
 for number, (name, box) in enumerate(outlines):
-    zone = db.Region()
-    for strip in strips(box, int(args.zone * to_dbu)):
-        zone.insert(strip)
-    zone.merge()
     label = f"{name} at ({box.left / to_dbu:.2f}, {box.bottom / to_dbu:.2f}) um"
     pieces = []
-    for strip in strips(box, int(args.context * to_dbu)):
-        for judged, piece in windows(strip, int(args.window * to_dbu), overlap):
-            pieces.append((zone & db.Region(judged), piece))
+    for strip in strips(box, int(args.zone * to_dbu)):
+        for judged, piece in windows(strip, int(args.window * to_dbu), context):
+            pieces.append((db.Region(judged), piece))
     bands.append((label, pieces))
     sources = {"level": None}
     if name in args.kit:
