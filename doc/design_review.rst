@@ -425,20 +425,36 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        short of the north edge, while the partition's density fill reaches to
        within 1 um of its edge. The sign-off command's drc did not mark it.
      - serious
-     - The partition abstract blocks Metal1 to Metal5 over the whole outline,
-       and the top's hand-off abstract every obstructed layer, whose
-       obstructions ended 8.6 um short of its north edge in the same way.
-     - ``edge-drc`` (own check): P23 passes with no marker; on the mended
-       top's first ECO round (T55s) the statistics SRAMs' bands pass and the
-       partitions' bands did not finish (pending)
+     - The partition's density fill keeps its metal 1 um inside the
+       abstract's obstruction of each layer, so the strip stays free for the
+       top's wires and holds no fill. The top's hand-off abstract blocks every
+       obstructed layer over the whole outline, since its obstructions ended
+       8.6 um short of its north edge in the same way and its fill reaches to
+       within 1 um of its edge.
+     - ``edge-drc`` (own check, the kit's main and maximal decks): no marker
+       within 8 um of any macro outline on P24 and T56
    * - L2
      - The luma SRAM's ``A_REN`` net reached an antenna ratio of 222 on
        Metal4 against 200, counted with the SRAM's own wiring and gates, which
        ``check_antennas`` does not see, and with a driver credited only from
        the layer that joins it.
      - serious
-     - The routing preparation and every ECO round of the top put a diode in
-       front of each SRAM input that a tie cell does not drive.
-     - ``strict-antenna`` (own check) on the mended top's first ECO round
-       (T55s): no SRAM input marked, one partition input net at 217.4 against
-       200 (pending)
+     - The top puts a diode in front of each SRAM input that a tie cell does
+       not drive, in the routing preparation, after repair and in each ECO
+       round.
+     - ``strict-antenna`` (own check) on T56: no SRAM input marked; one top
+       net outside the macros at 200.18 against 200 (pending)
+   * - L3
+     - A partition input behind a pin buffer had no diode, since the diodes
+       were placed before the buffers moved the pin onto a new net. Its net
+       ran 475 um on the top's Metal4, joined to the buffer only through a
+       Metal5 jog, and reached 217.4 against 200 at ``u_channel3``'s
+       ``long_tlast`` (T55s, the kit's antenna deck without the higher-metal
+       credit). On T55s, 106 partition inputs and partition-driven gates
+       had no diode near them.
+     - serious
+     - After the pin buffers and repair, and in each ECO round, the top gives
+       a diode to every partition input whose net has none, and to every gate
+       that a partition output drives with none within 30 um.
+     - ``strict-antenna`` (own check) on T56: no partition input or gate
+       behind a partition output marked

@@ -423,7 +423,9 @@ the south edge. The east partitions' inputs run east in the central channel
 and the west partitions' outputs take the reverse path, about 60 signals in
 each half of either channel, on Metal2 to Metal5. The north partitions'
 configuration and statistics nets run on TopMetal1 over the south partitions,
-so the partition abstract blocks TopMetal1 only at its straps. The global
+so the partition abstract blocks TopMetal1 only at its straps. Its Metal1 to
+Metal5 obstructions end 6.93 um short of the north edge, where the top routes
+too, so the partition's density fill keeps 1 um inside them. The global
 route marks every net between the row channel and the strip over a south
 partition so that it stays on Metal5 and TopMetal1.
 

@@ -1,5 +1,5 @@
-Release 1.1.2 runs (P23, T55)
-=============================
+Release 1.1.2 runs (P23, T55, P24, T56)
+=======================================
 
 Release 1.1.1's filled top GDS (T54, commit ``2de3025``) passed every sign-off
 check, but the kit's decks mark two faults in it:
@@ -14,7 +14,8 @@ Neither was seen by ``signoff``. Its drc check reads the kit's SRAMs as black
 boxes (its note on P23: ``black boxes, not checked inside:
 RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)``), and ``check_antennas`` reads
 the database, which holds no metal or gates inside an SRAM. T54's whole run
-passed its drc and antennas checks. Times below are UTC on 2026-12-25.
+passed its drc and antennas checks. Times below are UTC, on 2026-12-25 for P23
+and T55 and on 2026-12-26 for P24 and T56.
 
 Causes
 ------
@@ -48,22 +49,42 @@ layer that joins it, so the net came to 222. Diodes stood
 only beside the partitions' pins and, after the ECO, beside gates far from
 input ports.
 
+**Partition input.** ``strict-antenna`` on T55s (below) marked one more net,
+``partition_edge46_out`` into ``u_channel3/long_tlast``, at 217.4 against
+200. The pin buffer ``partition_edge46``, put in by the repair stage after the
+routing preparation had placed the diodes, moved the pin onto a new net that
+had no diode. Its wire ran 475 um up the central channel on Metal4 and joined
+the buffer only through a Metal5 jog, so at Metal4 the gates inside the
+partition saw the whole wire and no diffusion. On T55s's database 106
+partition inputs and gates behind partition outputs, and 2 SRAM inputs, had
+no diode near them.
+
 Fixes
 -----
 
-- ``flow/sarod_channel/abstract.py`` blocks Metal1 to Metal5 over the
-  partition's whole outline (commit ``ab43826``), and
-  ``flow/abstract_lef.tcl`` does the same for every obstructed layer of the
-  top's hand-off abstract (``1288b6f``).
-- ``flow/sarod_top/sram_diodes.tcl`` puts an ``sg13g2_antennanp`` in front of
-  each SRAM input whose net has no diode within 30 um and no tie cell. The
-  routing preparation calls it once (88 diodes, 44 on each SRAM) and every ECO
-  round again for nets that repair has put in front of a pin (6 in the first
-  round, 2 in the second).
-- Two own checks: ``edge-drc`` runs the kit's main deck in a band around
-  every macro outline of each level, and ``strict-antenna`` runs the kit's
-  antenna deck with the credit taken out on the top's filled GDS. Each was seen
-  to fail on a small layout that holds its fault (``make
+- First, ``flow/sarod_channel/abstract.py`` blocked Metal1 to Metal5 over the
+  partition's whole outline (commit ``ab43826``). T55 below showed that this
+  takes the strip along each south partition's north edge from the row
+  channel. It was replaced (``9dcfce0``): the abstract again blocks what
+  ``write_abstract_lef`` writes, and the density fill of the GDS keeps its
+  metal 1 um inside the abstract's obstruction of each layer, as it keeps 1 um
+  inside the die. The strip is then free for the top's wires and holds no
+  partition fill.
+- ``flow/abstract_lef.tcl`` blocks every obstructed layer of the top's
+  hand-off abstract over the whole outline (``1288b6f``), since the top's fill
+  reaches to within 1 um of the die's edge.
+- ``flow/sarod_top/macro_diodes.tcl`` (``47ea66d``, first written for the SRAMs
+  alone in ``ab43826``) puts an ``sg13g2_antennanp`` in front of each SRAM
+  input whose net has no diode within 30 um and no tie cell, in front of each
+  partition input whose net has no diode at all, and at each gate that a
+  partition output drives with no diode within 30 um. A partition pin on the
+  central channel has no site near it, so its diode stands in the nearest
+  gap of the channel's blockage. The routing preparation calls it once, the
+  repair stage after its pin buffers and repair, and every ECO round.
+- Two own checks: ``edge-drc`` runs the kit's main and maximal decks in
+  windows along every macro outline of each level, and ``strict-antenna`` runs
+  the kit's antenna deck with the credit taken out on the top's filled GDS.
+  Each was seen to fail on a small layout that holds its fault (``make
   layout-checks-fail``).
 
 P23 and T55: the mended flow
@@ -146,26 +167,124 @@ edge.
    FAIL  Ant.b_TopMetal2: 2 markers ... [#sum_m1_tm2] float: 217.426950747
 
 The luma SRAM's ``A_REN`` and every other SRAM input have no marker. The one
-marked net has two gates 9 um inside ``u_channel3``'s west edge, behind one of
-its west-side sensor inputs (near ``long_tuser`` and ``short_tdata[6]``), and
-reaches 217.4 against 200, 196.5 of it on the top's Metal4. Its diode stands
-12 um outside the partition in front of the pin and joins the net only through
-the top's wiring, so the deck counts it from a higher layer. The same marker
-falls on Ant.b_Metal5, TopMetal1 and TopMetal2, as the sums are cumulative.
+marked net has two gates 9 um inside ``u_channel3``'s west edge, behind the
+west-side input ``long_tlast``, and reaches 217.4 against 200, 196.5 of it on
+the top's Metal4. The net had no diode, as the causes above describe. The same
+marker falls on Ant.b_Metal5, TopMetal1 and TopMetal2, as the sums are
+cumulative.
 
-``edge-drc`` on T55s: the two statistics SRAM bands have no marker within 8 um
-of their outlines (2,741 and 2,789 markers in each band outside the zone, and
-24 in it that the SRAM makes alone). The four partition bands, 7.4 million
-flat shapes each, had reached 95 of the main deck's 592 rules after 24
-minutes, about a sixth, and did not finish before the session's end. The SRAM
-bands took 8 to 9 minutes each.
+``edge-drc`` on T55s, with the main deck on whole bands: the two statistics
+SRAM bands have no marker within 8 um of their outlines (2,741 and 2,789
+markers in each band outside the zone, and 24 in it that the SRAM makes
+alone), and took 8 to 9 minutes each. The four partition bands, 7.4 million
+flat shapes each, were stopped after 28 minutes in the deck's per-layer angle
+rules, near its end. On cuts of T55s's GDS at ``u_channel2``'s north edge the
+main deck took 74 s on 100 x 60 um and 784 s on 1,000 x 56 um, and the
+maximal deck 62 s and 725 s. The check was then changed to run both decks in
+windows side by side.
+
+P24 and T56: the partition fill inside the abstract, and every macro pin's diode
+----------------------------------------------------------------------------------
+
+T56 was built in the clone of P23 and T55 (``build/`` kept), moved at 00:27 to
+``47ea66d``: the partition abstract as ``write_abstract_lef`` writes it, the
+partition's fill inside it, and ``macro_diodes.tcl``. ``make top-fill`` wrote
+the partition's views again (the abstract script changed), and built the top
+from synthesis, its filled GDS at 03:07. The partition's database is P23's, so
+P24 is P23's layout with the new abstract and fill. Its filled GDS has no
+Metal1 to Metal5 fill above y 1318.85 um, 1 um below the obstruction's edge,
+where P23's had 722 Metal3 fill shapes (Metal1 644, Metal2 726), and its
+density after fill is 36.66% Activ, 39.69% Metal1, 38.00% Metal2, 38.27%
+Metal3, 39.60% Metal4 and 39.44% Metal5, all within the rules.
+
+A release run on a fresh clone of ``47ea66d``, started at 00:27:54 beside it,
+was stopped at 02:27 in the partition's ECO, since it could not finish before
+this record had to be written.
+
+=================================== =============== =============== ===============
+Step                                release 1.1.1   T55             T56
+                                    rebuild
+=================================== =============== =============== ===============
+diodes at partition pins            747             747             747
+diodes in front of SRAM inputs      none            88              88
+diodes after the repair stage       none            none            104
+global route overflow               1,494           3,178           1,930
+global route wire length            2,207,908 um    2,274,055 um    2,241,453 um
+detailed route, wire length         1,990,305 um    2,044,894 um    1,991,410 um
+detailed route, violations          0               0               0
+ECO rounds 1 to 4, macro diodes     none            6, 2, not       15, 21, 4, 4
+                                                    reached
+ECO rounds 1 to 4, violations       0, not reached  0, 8 to 30,     0, 0, 0, 0
+                                                    stopped
+=================================== =============== =============== ===============
+
+The partition's whole run (``make channel-signoff CHANNEL_SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record``) passed, every figure P22's:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top's whole run (``signoff run signoff/sarod_top.toml -j 4 --record``,
+03:07 to 04:12) failed on timing alone:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 1805 s
+           fail setup/func/slow_1p08V_125C: -0.045059 ns (at least 0), u_stats.op_word[7]$_DFFE_PP_/Q to u_stats.u_sram_ghost.u_macro/A_DIN[26]; 1 of 2786 endpoints miss, by 0.04506 ns in all
+   FAIL  clocks       14 of 16 items passed, 1843 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.65675 ns (at most 0.5), u_spine.out_tvalid[2]$_DFF_PN0_/CLK at 4.804, mean 4.148; 8 of 105 port registers over
+           fail port_skew/func/typ_1p20V_25C/clk: 0.51801 ns (at most 0.5), u_spine.out_tvalid[2]$_DFF_PN0_/CLK at 3.168, mean 2.65; 7 of 105 port registers over
+   SIGNOFF FAIL sarod_top (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, faults, record
+
+Its drc, lvs, antenna and routing checks passed. The failing setup path runs
+through three hold delay cells (``hold6774`` to ``hold6776``, 2.0 ns) that the
+ECO rounds put in, and through ``_5122_/Y``, an ``a221oi_1`` driving 110 fF at
+2.18 ns slew. T54 had +0.001 ns of setup and 0.479 ns of port skew, so both
+margins were thin before this change, and the new routes and diodes moved
+them past the limits. Neither was repaired, since the repair would need a new
+ECO round, a new GDS and another whole run.
+
+================================ ============== ==============
+Figure                           T54            T56
+================================ ============== ==============
+setup, slow corner               +0.001 ns      -0.045 ns
+hold                             +0.102 ns      +0.107 ns
+port skew on ``clk``, slow       0.479 ns       0.657 ns
+placed cells                     11,475         11,790
+standard-cell area               185,257 um2    186,956 um2
+wire length                      1,995,840 um   1,989,630 um
+static drop, worst rail          0.728%         0.716%
+================================ ============== ==============
+
+Own checks on T56 with P24, run one by one in the same clone with
+``CHECKS_OUT`` of their own:
+
+``edge-drc``, both decks, passed at both levels: 17 items at the top (four
+partitions and two statistics SRAMs, 64 deck runs, about 50 minutes on seven
+jobs) and 11 at the partition. No marker of either deck lies within 8 um of
+any macro outline; the markers farther out (3,298 to 16,157 a band and deck)
+are made by the cuts.
+
+``strict-antenna`` (28.0 minutes on four threads) failed on one net:
+
+.. code-block:: text
+
+   FAIL  Ant.b_Metal5: 2 markers ... polygon: (4043.405,401.37;...) [#m4_ratio] float: 192.668386492; [#sum_m1_m5] float: 200.178236398
+
+The gate is ``place6207/A`` in the east margin, on
+``corridor_u_channel2_435_out``, a 2 mm net from the strip. Its last 204 um
+rise on Metal4 and join the rest of the net only through Metal5, so at Metal4
+the gate sees that wire and no diffusion. ``check_antennas`` in the flow and in
+sign-off passes it. No SRAM input, partition input or gate behind a partition
+output is marked. The sign-off command's notes allow this deck a ratio up to
+220; the check fails on every marker, so the net stays a listed miss.
 
 Not done
 --------
 
 - T55's later ECO rounds, filled GDS, whole run, hand-off and own checks.
-- ``edge-drc`` on the partitions' bands at the top.
-- A diode that joins the partition input of the marked net below Metal4.
-- ``edge-drc`` with the kit's maximal deck: on P23's three SRAM bands, flat
-  and on one thread, that deck had not finished after 25 minutes and was
-  stopped. ``make checks`` runs the main deck alone.
+- A release run of release 1.1.2 from a clean checkout. The one started
+  beside T56 was stopped in the partition's ECO.
+- A repair of T56's setup path and port skew, and of the antenna net above.
+- The release bars (``signoff run --release``) on P24 and T56.

@@ -902,6 +902,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 after the first ECO round, 8 to 30 in the second
      - not read
      - not read
+   * - P24
+     - ``sarod_channel``
+     - release 1.1.2 at ``47ea66d``: P23's database, its abstract as written by the flow less TopMetal1, the density fill 1 um inside it; whole run SIGNOFF PASS, every figure P22's; ``edge-drc`` (main and maximal decks) no marker
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T56
+     - ``sarod_top``
+     - release 1.1.2's top on P24, with diodes at every macro input and partition-driven gate: whole run SIGNOFF FAIL on slack (1 endpoint) and port skew (0.657 ns against 0.5); ``edge-drc`` (both decks) no marker; ``strict-antenna`` 1 net at 200.18 against 200
+     - -0.045
+     - -0.045
+     - +0.107
+     - 1,930
+     - 0 routing; LVS clean; KLayout clean
+     - 11,790
+     - 186,956
 
 Records:
 
@@ -925,4 +945,5 @@ Records:
   release 1.1.1 (P20, T50, P21, T51), the top's clock mends (T52, T53) and
   the release run that signed it off (P22, T54).
 - ``release-1.1.2.rst``: the Metal3 fill and SRAM antenna faults of release
-  1.1.1's top, their causes and fixes, and the mended flow's run (P23, T55).
+  1.1.1's top, their causes and fixes, and the mended flow's runs (P23, T55,
+  P24, T56).

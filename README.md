@@ -10,27 +10,32 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-This checkout is release 1.1.2, which is not signed off yet. It mends two
-layout faults of release 1.1.1's filled top GDS that the sign-off command does
-not see, and changes no RTL:
+This checkout is release 1.1.2, which is not signed off. It mends two layout
+faults of release 1.1.1's filled top GDS that the sign-off command does not
+see, and changes no RTL:
 
-- A top wire ran within 0.42 um of a partition's Metal3 fill (rule M3Fil.c),
-  because the partition abstract left Metal1 to Metal5 open in a 6.93 um strip
-  along the partition's north edge, which its density fill covers. The
-  abstract now blocks those layers over the whole outline, and the top's
-  hand-off abstract blocks its layers in the same way.
+- A top wire ran within 0.42 um of a partition's Metal3 fill (rule M3Fil.c).
+  The partition abstract leaves Metal1 to Metal5 open in a 6.93 um strip along
+  the partition's north edge, where the top routes, and the density fill of
+  the partition's GDS covered that strip. The fill now keeps its metal 1 um
+  inside the abstract's obstruction of each layer. The top's hand-off abstract
+  blocks every layer over its whole outline.
 - The luma SRAM's `A_REN` net reached an antenna ratio of 222 against 200
   once the SRAM's own wiring and gates are counted. The top now puts a diode
-  in front of every SRAM input that a tie cell does not drive.
+  in front of every SRAM input that a tie cell does not drive, and gives every
+  partition input and every gate behind a partition output a diode again
+  after the pin buffers, repair and each ECO round have made new nets there.
 
-Its partition (P23) gives `SIGNOFF PASS` with P22's layout and figures, and
-no DRC marker at its SRAMs' edges. Its top (T55) was stopped in its second ECO
-round, whose routes had not converged (8 to 30 TopMetal1 shorts), so the top's
-sign-off run has not judged it. T55's first ECO round, filled in a copy (T55s),
-has no antenna marker at the SRAM inputs, but one partition input net at
-217.4 against 200, and no DRC marker at the statistics SRAMs' edges; the
-partitions' edges were not finished. The record is
-[runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
+Its partition (P24, P22's layout with the new fill) gives `SIGNOFF PASS`. Its
+top (T56) passes every layout check of the sign-off command, and the own
+checks `edge-drc` (the kit's main and maximal decks at every macro edge of
+both levels) and the scan, four-state and floorplan checks, but its sign-off
+run fails on timing: one setup path at -0.045 ns into the ghost SRAM's
+`A_DIN[26]`, and port skew of 0.657 ns against 0.5 at the slow corner (8 of
+105 port registers). `strict-antenna` marks one top net at 200.18 against 200.
+P24 and T56 were built in a clone that kept P23's partition database; no
+release run from a clean checkout has been made of release 1.1.2. The record
+is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
 release 1.1.1's.
 
 Release 1.1.1 (commit `2de3025`) gave `SIGNOFF PASS` at both levels with the
@@ -61,7 +66,7 @@ scripts and patches stay in `eco/` and run at commit `e977d96`, where
 ECO. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and the plan's
 section "Release 1.2 metal-only ECO" describes it.
 
-![Routed top level, T54](runs/images/sarod_top_routed.png)
+![Routed top level, T56](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
@@ -160,7 +165,7 @@ Other targets:
 | `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build), the hand-off views and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
-| `make checks` | the own checks alone, on the latest sign-off runs; `strict-antenna` takes about 30 minutes, and `edge-drc` about 6 minutes on the partition and, from T55s's progress, over two hours at the top |
+| `make checks` | the own checks alone, on the latest sign-off runs; `strict-antenna` takes about 30 minutes on four threads, and `edge-drc` about 50 minutes at the top on seven |
 | `make layout-checks-fail` | the two layout checks on small layouts that break the kit's rules, each of which must fail |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
@@ -187,18 +192,16 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-[signoff/pending](signoff/pending) lists `edge-drc` and `strict-antenna` for
-release 1.1.2. On T55s, T55's first ECO round filled in a copy, the antenna
-check marks one net into `u_channel3`'s west side at 217.4 against 200, whose
-diode 12 um outside the partition joins it only through the top's wiring, and
-the DRC check at the partitions' edges had not finished (about a sixth of the
-deck's rules in 24 minutes). T55 was stopped in its second ECO round, which
-left 8 to 30 shorts between three nets on adjacent TopMetal1 tracks over the
-south-east partition. The whole-outline obstruction doubled the top's
-global route overflow (3,178 against 1,494), since it takes the strip along
-each south partition's north edge from the row channel. The maximal deck of
-the kit is not run at the macro edges: on the partition's SRAM bands it had not
-finished after 25 minutes.
+[signoff/pending](signoff/pending) lists three misses of release 1.1.2's top,
+T56. Its sign-off run fails on setup at the slow corner, -0.045 ns on one path
+from `u_stats.op_word[7]` into the ghost SRAM's `A_DIN[26]` through three hold
+delay cells, and on port skew on `clk`, 0.657 ns against 0.5 ns at the slow
+corner and 0.518 ns at the typical one (`u_spine.out_tvalid[2]` clocked 0.66
+ns after the mean). `strict-antenna` marks one top net,
+`corridor_u_channel2_435_out` into `place6207` in the east margin, at 200.18
+against 200, where a 204 um Metal4 riser joins the net only through Metal5;
+`check_antennas` passes it, and the sign-off command's notes allow that deck
+up to 220. None of the three was repaired.
 
 Release 1.1.1's margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
 the path from `u_shadow.frame_start_seen[2]` to `u_regfile.ghost0[97]`, and
