@@ -186,9 +186,10 @@ windows side by side.
 P24 and T56: the partition fill inside the abstract, and every macro pin's diode
 ----------------------------------------------------------------------------------
 
-T56 was built in the clone of P23 and T55 (``build/`` kept), moved at 00:27 to
+T56 was built in the clone of P23 and T55 (``build/`` kept), moved at 00:26 to
 ``47ea66d``: the partition abstract as ``write_abstract_lef`` writes it, the
-partition's fill inside it, and ``macro_diodes.tcl``. ``make top-fill`` wrote
+partition's fill inside it, and ``macro_diodes.tcl``. Later pulls (to
+``7c0a16c`` and ``24e6ab8``) changed only the checks. ``make top-fill`` wrote
 the partition's views again (the abstract script changed), and built the top
 from synthesis, its filled GDS at 03:07. The partition's database is P23's, so
 P24 is P23's layout with the new abstract and fill. Its filled GDS has no
@@ -262,9 +263,31 @@ Own checks on T56 with P24, run one by one in the same clone with
 
 ``edge-drc``, both decks, passed at both levels: 17 items at the top (four
 partitions and two statistics SRAMs, 64 deck runs, about 50 minutes on seven
-jobs) and 11 at the partition. No marker of either deck lies within 8 um of
-any macro outline; the markers farther out (3,298 to 16,157 a band and deck)
-are made by the cuts.
+jobs) and 11 at the partition (48 deck runs, 14.4 minutes on eight jobs). No
+marker of either deck lies within 8 um of any macro outline; the markers
+farther out (3,298 to 16,157 a band and deck) are made by the cuts.
+
+The other own checks, and the hand-off (``make handoff``, every view written
+and read back):
+
+=============================== =================================================================
+Own check                       Result on T56 with P24
+=============================== =================================================================
+scan shift                      every chain intact, partition chains of 399 to 401 flops, the
+                                top's own 8 of 93 to 157
+four-state                      48 items
+floorplan targets               18 and 67 items; utilization 52.75%, decap 96.42%, spare reach
+                                141.5 um and 139.5 um
+clock tree                      insertion 4.023 ns and skew 0.399 ns at the slow corner, 1.862 ns
+                                and 0.206 ns at the fast one
+flat timing                     19 of 20 items; setup -0.045 ns (``func``) and +0.020 ns
+                                (``shift``) at the slow corner, hold +0.050 ns at the fast one;
+                                fails on the sign-off run's setup path
+IR sum                          0.092% + 0.716% = 0.807%, at most 1.6%
+tap currents                    168.7 mA on each rail over five taps
+view comparison                 26 of 26 items; B equal to flat timing, H at most 0.019 ns
+                                optimistic (clock to ``scan_out[6]``, fast)
+=============================== =================================================================
 
 ``strict-antenna`` (28.0 minutes on four threads) failed on one net:
 

@@ -27,12 +27,13 @@ see, and changes no RTL:
   after the pin buffers, repair and each ECO round have made new nets there.
 
 Its partition (P24, P22's layout with the new fill) gives `SIGNOFF PASS`. Its
-top (T56) passes every layout check of the sign-off command, and the own
-checks `edge-drc` (the kit's main and maximal decks at every macro edge of
-both levels) and the scan, four-state and floorplan checks, but its sign-off
-run fails on timing: one setup path at -0.045 ns into the ghost SRAM's
-`A_DIN[26]`, and port skew of 0.657 ns against 0.5 at the slow corner (8 of
-105 port registers). `strict-antenna` marks one top net at 200.18 against 200.
+top (T56) passes every layout check of the sign-off command, and every own
+check but two: `edge-drc` finds no marker of the kit's main or maximal deck
+at any macro edge of either level. Its sign-off run fails on timing, one setup
+path at -0.045 ns into the ghost SRAM's `A_DIN[26]` (which the flat timing
+check fails on too) and port skew of 0.657 ns against 0.5 at the slow corner
+(8 of 105 port registers), and `strict-antenna` marks one top net at 200.18
+against 200.
 P24 and T56 were built in a clone that kept P23's partition database; no
 release run from a clean checkout has been made of release 1.1.2. The record
 is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
@@ -192,16 +193,16 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-[signoff/pending](signoff/pending) lists three misses of release 1.1.2's top,
+[signoff/pending](signoff/pending) lists four misses of release 1.1.2's top,
 T56. Its sign-off run fails on setup at the slow corner, -0.045 ns on one path
 from `u_stats.op_word[7]` into the ghost SRAM's `A_DIN[26]` through three hold
-delay cells, and on port skew on `clk`, 0.657 ns against 0.5 ns at the slow
+delay cells, which the flat timing check fails on too, and on port skew on `clk`, 0.657 ns against 0.5 ns at the slow
 corner and 0.518 ns at the typical one (`u_spine.out_tvalid[2]` clocked 0.66
 ns after the mean). `strict-antenna` marks one top net,
 `corridor_u_channel2_435_out` into `place6207` in the east margin, at 200.18
 against 200, where a 204 um Metal4 riser joins the net only through Metal5;
 `check_antennas` passes it, and the sign-off command's notes allow that deck
-up to 220. None of the three was repaired.
+up to 220. None of them was repaired.
 
 Release 1.1.1's margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
 the path from `u_shadow.frame_start_seen[2]` to `u_regfile.ghost0[97]`, and
