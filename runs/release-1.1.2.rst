@@ -241,10 +241,14 @@ The top's whole run (``signoff run signoff/sarod_top.toml -j 4 --record``,
 Its drc, lvs, antenna and routing checks passed. The failing setup path runs
 through three hold delay cells (``hold6774`` to ``hold6776``, 2.0 ns) that the
 ECO rounds put in, and through ``_5122_/Y``, an ``a221oi_1`` driving 110 fF at
-2.18 ns slew. T54 had +0.001 ns of setup and 0.479 ns of port skew, so both
-margins were thin before this change, and the new routes and diodes moved
-them past the limits. Neither was repaired, since the repair would need a new
-ECO round, a new GDS and another whole run.
+2.18 ns slew. ``u_spine.out_tvalid[2]`` stands at (4040.16, 215.46) um, at the
+strip's east end, and hangs on a leaf of the strip's register tree
+(``clknet_leaf_113_clock_top_regs``), while ``out_tvalid[0]``, ``[1]`` and
+``[3]`` hang on the east margin's tree; it stood at the same place on the same
+tree in the rebuild of release 1.1.1's top. T54 had +0.001 ns of setup and
+0.479 ns of port skew, so both margins were thin before this change, and the
+new routes and diodes moved them past the limits. Neither was repaired, since
+the repair would need a new ECO round, a new GDS and another whole run.
 
 ================================ ============== ==============
 Figure                           T54            T56
