@@ -28,15 +28,16 @@ $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Scripted ECO on the routed database, in three rounds, each from its own extraction with sign-off's capacitance
-# spread: far clock sinks moved to near leaves, slew, capacitance, setup and hold repair with the trunk held, the
-# spare groups, and the whole top routed again. Each later round repairs what the wires of the round before show.
-# After two, one SRAM data pin was still 0.9 ps over its slew limit (T39). The third round only sizes drivers and
+# spread: far clock sinks moved to near leaves, port registers moved to a clock near the mean, slew, capacitance,
+# setup and hold repair with the trunk held, the spare groups, and the whole top routed again. Each later round
+# repairs what the wires of the round before show. After two, one SRAM data pin was still 0.9 ps over its slew
+# limit (T39). The third round only sizes drivers and
 # buffers at pins, so that the nets that it makes are short. Its full route left two pins over the slew limit that
 # no round read (T50), so a last stage repairs the same way from the third round's extraction and routes only the
 # nets that it changes.
-top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/partition_inputs.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
+top_eco_files = flow/extract.tcl flow/sarod_top/eco.tcl flow/sarod_top/port_clocks.tcl flow/sarod_top/partition_inputs.tcl flow/sarod_top/legalize_repair.tcl flow/sarod_top/layer_rc.tcl \
   flow/sarod_top/route_layers.tcl flow/sarod_top/spare_cells.tcl flow/sarod_top/macro_diodes.tcl flow/top.mk $(join_wire_files)
-TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2 ECO_ROUTE_ALL=1
+TOP_ECO_SETTINGS = TOP_LEAF_FANOUT=8 TOP_CLOCK_SINK_REACH=400 TOP_PORT_SKEW_TARGET=0.3 TOP_SPARE_REACH=140 ECO_HOLD_FLAT_MARGIN=0.2 ECO_ROUTE_ALL=1
 $(top_results)/5_route.odb: $(top_results)/5_3_fillcell.odb $(call content,$(top_eco_files))
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_route.sdc
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/sarod_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco $(TOP_ECO_SETTINGS) ECO_REPAIR_DESIGN=1

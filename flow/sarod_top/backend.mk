@@ -33,10 +33,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
-# Margins of the ECO on the routed top, which repairs on extracted parasitics
+# Margins of the ECO on the routed top, which repairs on extracted parasitics. Sign-off read setup 0.05 ns worse than
+# the last round had left it, +0.001 ns against a margin of 0.05 (T54), so setup and hold repair keep 0.1 ns of setup.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_SETUP_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.1
 
 # GDS: the partitions from their routed run, and the SRAMs from the kit
 export ADDITIONAL_GDS += $(PARTITION_RESULTS)/6_filled.gds $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/gds/$(macro).gds)

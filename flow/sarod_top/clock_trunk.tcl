@@ -179,7 +179,9 @@ set tap_cell [add_tap $block $tap_master clock_tap [expr {$junction_x + 20.0}] [
 set tap [odb::dbNet_create $block clock_top]
 [$tap_cell findITerm X] connect $tap
 
-# Give the east margin's registers above the strip a tap of their own. On one tree with the strip's registers,
+# Give every register east of the partitions a tap of their own, those at the strip's east end below the margin
+# too. On the strip's tree, whose tap stands at J, u_spine.out_tvalid[2] at x 4,040 um in the strip came 0.66 ns
+# after the mean of the top's registers (T56). On one tree with the strip's registers,
 # the north channels' output registers up to y 1,935 um put the tree's upper buffers into the row channel, and
 # the statistics SRAMs' leaves came out 0.67 ns behind their registers (T11). Feed the tap by trunk buffers from J
 # to the middle of the margin's column: its own tree is short, and hung on J by one wire it loaded the trunk (T13).
@@ -198,7 +200,7 @@ foreach iterm $sinks {
   if {[[$inst getMaster] getName] eq "sarod_channel"} {
     regexp {u_channel(\d)} [$inst getName] -> index
     $iterm connect [dict get $branch_nets $index]
-  } elseif {$x >= $margin_x && $y > $margin_y} {
+  } elseif {$x >= $margin_x} {
     $iterm connect $margin_tap
     incr margin_sinks
   } else {

@@ -128,26 +128,7 @@ global_route -start_incremental
 # A leaf is a net that drives only flops, and its clock is found by tracing buffers back to a port or a gate.
 # The moves come after the router's start, since leaf nets made before it got no guides and stayed unrouted (T52,
 # clock_leaf0_out and clock_leaf1_out).
-proc ::clock_root {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
-}
-proc ::is_flop {iterm} {
-  expr {[$iterm isInputSignal] && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}
-}
-proc ::load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { incr loads }
-  }
-  return $loads
-}
+source $::env(SAROD_ROOT)/flow/sarod_top/port_clocks.tcl
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -201,17 +182,8 @@ foreach net [$block getNets] {
         [expr {$distance / 1000.0}] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
     } elseif {[llength $nearest] && [lindex $nearest 0] <= $reach} {
       lassign $nearest leaf_distance leaf_driver parent
-      set name clock_leaf$new_leaves
-      while {[$block findInst $name] ne "NULL"} { append name _1 }
-      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-      $buffer setLocation {*}[$leaf_driver getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $parent
-      set leaf_net [odb::dbNet_create $block ${name}_out]
-      $leaf_net setSigType CLOCK
-      [$buffer findITerm X] connect $leaf_net
-      $iterm disconnect
-      $iterm connect $leaf_net
+      set leaf_net [::new_leaf clock_leaf$new_leaves [$leaf_driver getMaster] [$leaf_driver getLocation] $parent $iterm]
+      set name [[[$leaf_net getFirstOutput] getInst] getName]
       lappend leaves [list $leaf_net $root 0]
       dict set clock_changed [$parent getName] $parent
       incr new_leaves
@@ -228,6 +200,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $new_leaves leaf buffers added for far clock sinks"
+puts "eco: [::port_register_clocks leaves clock_changed] registers on port paths hung on a clock nearer the mean"
 
 # Repair slew and capacitance, then setup and hold, on the extracted nets. The trunk and the corridor repeaters
 # over the partitions stay dont_touch, and repair leaves the trees' nets alone.
@@ -343,8 +316,32 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold repair keeps the setup margin of setup repair. With none, its delay cells took u_stats.op_word[7] into the
+# ghost SRAM's A_DIN[26] to its setup limit, and the route after them to -0.045 ns at sign-off (T56).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 foreach net $held_nets { $net setDoNotTouch 0 }
+
+# Put a delay cell at a data pin unless it takes the pin's setup slack below the setup margin; 1 if it stays
+proc ::hold_delay {pin name} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_out
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup >= $::env(ECO_SETUP_MARGIN)} { return 1 }
+  # insert_buffer numbers the name that it is given, so the cell is found as the pin's new driver
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [$pin port_name]]
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd1_1"} { error "eco: no delay cell drives [sta::get_full_name $pin]" }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "eco: no delay cell at [sta::get_full_name $pin], whose setup slack it took to [format %.3f $setup] ns"
+  return 0
+}
 
 # Put delay cells at the flops that the held nets reach, until each has the flat margin of hold. Timed flat, the
 # partitions' outputs reach the spine 0.11 ns earlier than their views say, and u_spine.out_tdata[33] missed hold
@@ -360,7 +357,7 @@ foreach net $held_nets {
       if {![string is double -strict $slack] || $slack >= $::env(ECO_HOLD_FLAT_MARGIN)} break
       set name hold_flat$delayed
       while {[$block findInst $name] ne "NULL"} { append name _1 }
-      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_out
+      if {![::hold_delay $pin $name]} break
       incr delayed
     }
   }
@@ -444,7 +441,7 @@ foreach pin $endpoints {
     if {!$short} break
     set name hold_port$port_delays
     while {[$block findInst $name] ne "NULL"} { append name _1 }
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $name -net_name ${name}_out
+    if {![::hold_delay $pin $name]} break
     incr port_delays
   }
 }

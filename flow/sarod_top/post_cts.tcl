@@ -127,14 +127,13 @@ proc tree_mean {registers corner} {
 }
 set block [ord::get_db_block]
 set margin_x [[[$block findInst u_channel3] getBBox] xMax]
-set margin_y [[[$block findInst u_channel3] getBBox] yMin]
 set ::margin_registers {}
 set ::strip_registers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
   if {![dict exists [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0] rise 1] clk]} continue
   lassign [$inst getLocation] x y
-  if {$x >= $margin_x && $y > $margin_y} { lappend ::margin_registers $inst } else { lappend ::strip_registers $inst }
+  if {$x >= $margin_x} { lappend ::margin_registers $inst } else { lappend ::strip_registers $inst }
 }
 
 proc margin_gap {} {
