@@ -23,9 +23,11 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb
 	$(TOP_BACKEND) do-5_1_grt
 top-grt: $(top_results)/5_1_grt.odb
 
-# Detailed route and fill cells
+# Detailed route and fill cells. Antenna repair is left to the ECO rounds, which route every net again and free a
+# trunk net that breaks the ratio for its diode. Here it stopped on one ([ERROR ODB-0373] Attempt to connect iterm to
+# dont_touch net clock_trunk_5_out, T57).
 $(top_results)/5_3_fillcell.odb: $(top_results)/5_1_grt.odb
-	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Scripted ECO on the routed database, in three rounds, each from its own extraction with sign-off's capacitance
 # spread: far clock sinks moved to near leaves, port registers moved to a clock near the mean, slew, capacitance,
