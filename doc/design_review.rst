@@ -432,7 +432,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        8.6 um short of its north edge in the same way and its fill reaches to
        within 1 um of its edge.
      - ``edge-drc`` (own check, the kit's main and maximal decks): no marker
-       within 8 um of any macro outline on P24 and T56
+       within 8 um of any macro outline on P25 and T57
    * - L2
      - The luma SRAM's ``A_REN`` net reached an antenna ratio of 222 on
        Metal4 against 200, counted with the SRAM's own wiring and gates, which
@@ -442,8 +442,8 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The top puts a diode in front of each SRAM input that a tie cell does
        not drive, in the routing preparation, after repair and in each ECO
        round.
-     - ``strict-antenna`` (own check) on T56: no SRAM input marked; one top
-       net outside the macros at 200.18 against 200 (pending)
+     - ``strict-antenna`` (own check) on T57: no SRAM input marked; one top
+       net outside the macros at 200.15 against 200 (pending)
    * - L3
      - A partition input behind a pin buffer had no diode, since the diodes
        were placed before the buffers moved the pin onto a new net. Its net
@@ -456,5 +456,5 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - After the pin buffers and repair, and in each ECO round, the top gives
        a diode to every partition input whose net has none, and to every gate
        that a partition output drives with none within 30 um.
-     - ``strict-antenna`` (own check) on T56: no partition input or gate
+     - ``strict-antenna`` (own check) on T57: no partition input or gate
        behind a partition output marked

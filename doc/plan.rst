@@ -347,6 +347,14 @@ clock pins lie within 0.15 ns of each other. Inside a partition the tree keeps
 the kit's fanout limit of 8, and the SRAM clock pins are not clocked later
 than their read registers.
 
+The top's own registers hang on two trees below the trunk. The strip's tree
+starts from a tap at the junction of the central channel and the strip, and
+the east margin's tree, fed by trunk buffers of its own, takes every register
+east of the partitions. The east margin's tree is delayed to meet the strip's
+at the slow corner. Registers on port paths must stay within 0.5 ns of the
+mean arrival of the top's registers, so each ECO round moves one that is more
+than 0.3 ns away onto the clock within reach that arrives nearest the mean.
+
 The clock check measures both parts on the signed-off layout (T49 with P19,
 the rebuild of release 1.1). The trunk is the arrival at the buffer that drives
 each partition's clock pin, and the partition tree is the rest of the way to

@@ -1,5 +1,5 @@
-Release 1.1.2 runs (P23, T55, P24, T56)
-=======================================
+Release 1.1.2 runs (P23, T55, P24, T56, P25, T57)
+=================================================
 
 Release 1.1.1's filled top GDS (T54, commit ``2de3025``) passed every sign-off
 check, but the kit's decks mark two faults in it:
@@ -307,11 +307,210 @@ sign-off passes it. No SRAM input, partition input or gate behind a partition
 output is marked. The sign-off command's notes allow this deck a ratio up to
 220; the check fails on every marker, so the net stays a listed miss.
 
+P25 and T57: the release run
+----------------------------
+
+**Causes of T56's timing misses.** The trunk script gave the east margin's tap
+only the registers east of the partitions and above the strip, north of
+``u_channel3``'s lower edge at y 245 um. A register at the strip's east end,
+east of the partitions' edge at x 4,031.92 um, went to the strip's tree, whose
+tap stands at J, 2 mm to the west. ``u_spine.out_tvalid[2]`` stood there, at
+(4040.16, 215.46) um. T51 had missed port skew on such a register
+(``out_tdata[11]``), and its mend kept only the registers that the script
+takes from the row channel in the margin. Nothing in the flow measured the port
+registers' clocks after the tree step.
+
+The ECO rounds repaired hold with no setup margin, where every stage before
+them keeps 0.1 ns, so a hold delay cell could take a path to zero setup slack
+by the round's own estimate, and the route after it took the rest. The delay
+cells that the rounds put at flops behind partition outputs and input ports did
+not look at setup at all. The rounds repaired setup to 0.05 ns, and T54 had
+signed off at +0.001 ns.
+
+**Mends** (commit ``7695f27``):
+
+- The east margin's tap takes every register east of the partitions' east
+  edge, those below the margin too, and the tree step balances that set
+  against the strip's.
+- Each ECO round reads the clock arrival of every top register on a port path
+  at both corners. One more than ``TOP_PORT_SKEW_TARGET`` (0.3 ns) from the
+  mean of the top's registers is hung on the clock within reach that comes
+  nearest the mean: another leaf with room, or a new leaf buffer one level
+  below its leaf or one or two above (``flow/sarod_top/port_clocks.tcl``).
+  Tried on P25's tree database with a target of 0.05 ns, it moved 38 of 150
+  port registers and took the farthest from 0.264 to 0.159 ns.
+- The rounds' hold repair keeps the setup margin, and a delay cell at a flop
+  behind a partition output or an input port is taken out again when it takes
+  the pin's setup slack below the margin. The rounds' setup margin is 0.1 ns.
+
+A fourth change followed from the run itself (commit ``d941f98``). The
+routing stage's own antenna repair stopped T57's first attempt at 16:38:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 52 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clock_trunk_5_out
+
+Every ECO round routes the whole top again and repairs antennas with a
+violating trunk net freed for its diode, so the routing stage now routes
+without antenna repair.
+
+**The run.** A fresh clone of ``511759c`` with ``build/`` linked to a new,
+empty folder built the partition with ``make -j2 views channel-final
+channel-power-sources`` from 15:28 to 16:20 (51 minutes). The clone then moved
+to ``7695f27``, and ``make -j2 signoff TOP_SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record`` started at 16:20. Between the two commits only the
+top's flow scripts and settings change, so the partition's stages, which
+follow their inputs' content, stood. After the stop above, the clone moved to ``d941f98``
+and the same command started again at 16:40. It took the top on from its
+routing stage and ran the partition's whole run again. The top's filled GDS
+was written at 17:32. Times are UTC on 2026-12-28. The commit that records
+this run rewrites two comments in the top's ECO settings and script, and
+changes nothing that they set or do.
+
+P25, the partition, is P22's layout again, and its whole run passed with every
+figure P22's (runs/signoff.csv did not change):
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+T57's steps:
+
+=================================== ===============================================
+Step                                T57
+=================================== ===============================================
+registers on the east margin's tap  91
+diodes at partition pins, SRAM      747, 88, 101
+inputs, after repair
+global route overflow               1,692 in the repair stage, 2,691 in the routing
+                                    stage
+detailed route                      2,050,697 um, 0 violations
+ECO rounds 1 to 4, macro diodes     13, 19, 4, 3
+ECO rounds 1 to 4, violations       0, 0, 0, 0
+ECO rounds 1 to 4, farthest port    0.190, 0.196, 0.178, 0.188 ns of 180 registers;
+register from the mean (own count)  none moved
+ECO rounds 1 to 4, setup after      -0.11, -0.13, +0.04, +0.17 ns
+repair (round's estimate)
+=================================== ===============================================
+
+The top's whole run in the make (17:32 to 18:18) met every figure, and failed
+only on the two pending rows of T56's misses, under which nothing failed:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 224 s
+           fail pending/*: nothing fails under the pending row sarod_top:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 743 s
+           fail pending/*: nothing fails under the pending row sarod_top:clocks: remove the row
+   SIGNOFF FAIL sarod_top (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, faults, record
+
+The rows were removed (commit ``014d441``), and the whole run
+(``signoff run signoff/sarod_top.toml -j 4 --record``) was made again on the
+same databases in its own ``--out`` folder, 19:26 to 20:10, with the same
+figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+================================ ============== ============== ==============
+Figure                           T54            T56            T57
+================================ ============== ============== ==============
+setup, slow corner               +0.001 ns      -0.045 ns      +0.171 ns
+hold                             +0.102 ns      +0.107 ns      +0.104 ns
+port skew on ``clk``, slow       0.479 ns       0.657 ns       0.203 ns
+port skew on ``clk``, typical    not read       0.518 ns       0.127 ns
+placed cells                     11,475         11,790         11,629
+standard-cell area               185,257 um2    186,956 um2    185,847 um2
+wire length                      1,995,840 um   1,989,630 um   2,022,838 um
+static drop, worst rail          0.728%         0.716%         0.721%
+================================ ============== ============== ==============
+
+T57's worst setup path runs from ``u_shadow.frame_start_seen[3]`` to
+``u_regfile.ghost2[39]``, and its worst port register on ``clk`` at the slow
+corner is ``u_spine.out_tdata[90]``, 0.203 ns before the mean.
+
+The release bars (``signoff run --release -j 4``, each level in an ``--out``
+folder of its own, on the same databases):
+
+.. code-block:: text
+
+   SIGNOFF PASS sarod_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sarod_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The make then wrote the hand-off views and read them back (36 items passed),
+and ran the own checks, which passed but one (9 of 10), from 18:18 to 19:26:
+
+=============================== =================================================================
+Own check                       Result on T57 with P25
+=============================== =================================================================
+scan shift                      every chain intact, partition chains of 399 to 401 flops, the
+                                top's own 8 of 93 to 157
+four-state                      48 items
+floorplan targets               18 and 67 items; utilization 52.75%, decap 96.42%, spare reach
+                                141.5 um and 139.5 um, channels 39.84 and 39.90 um
+clock tree                      insertion 4.032 ns and skew 0.368 ns at the slow corner, 1.862 ns
+                                and 0.176 ns at the fast one
+flat timing                     20 of 20 items; setup +0.171 ns (``func``) and +0.325 ns
+                                (``shift``) at the slow corner, hold +0.051 ns at the fast one
+IR sum                          0.092% + 0.721% = 0.813%, at most 1.6%
+tap currents                    168.7 mA on VDD and 168.8 mA on VSS over five taps
+view comparison                 26 of 26 items; B equal to flat timing, H at most 0.020 ns
+                                optimistic (clock to ``scan_out[9]``, fast)
+``edge-drc``, both decks        11 items at the partition (48 deck runs, 6.7 minutes on 12 jobs)
+                                and 17 at the top (64 deck runs, about 26 minutes); no marker
+                                within 8 um of any macro outline
+``strict-antenna``              failed on one net, 200.15 against 200 (19.3 minutes)
+=============================== =================================================================
+
+``strict-antenna`` marks one gate:
+
+.. code-block:: text
+
+   FAIL  Ant.b_Metal4: 2 markers ... polygon: (1167.42,193.38;...) [#m4_ratio] float: 182.882678473; [#sum_m1_m4] float: 200.149695628
+
+The gate is ``place6472/A`` in the strip, on ``net761``, which ``rst_n``'s
+input buffer ``input762`` at (1572.96, 34.02) um drives to ``place6472`` and
+``place6475`` 1,000 um apart. Neither is an SRAM input, a partition input or a
+gate behind a partition output, and none of those is marked. The net is below
+the 220 that the sign-off command's notes allow this deck, and
+``check_antennas`` passes it; the check fails on every marker, so the net is a
+listed miss. T56's marked net (``corridor_u_channel2_435_out``, 200.18) is not
+marked on T57.
+
+Before and after, the two faults of release 1.1.1 and the checks that find
+them:
+
+=============================== =============== =============== ===============
+Check                           T54             T56 with P24    T57 with P25
+=============================== =============== =============== ===============
+M3Fil.c at a partition's north  1 marker        no marker       no marker
+edge (kit's main deck)
+``edge-drc``, both decks        not run         passed          passed
+SRAM inputs marked by the       1 (``A_REN``,   none            none
+stricter antenna deck           222)
+other nets over 200             none            1 (200.18)      1 (200.15)
+sign-off, top                   PASS            FAIL (slack,    PASS, and the
+                                                clocks)         release bars
+=============================== =============== =============== ===============
+
 Not done
 --------
 
 - T55's later ECO rounds, filled GDS, whole run, hand-off and own checks.
-- A release run of release 1.1.2 from a clean checkout. The one started
-  beside T56 was stopped in the partition's ECO.
-- A repair of T56's setup path and port skew, and of the antenna net above.
-- The release bars (``signoff run --release``) on P24 and T56.
+- The first plain whole run of the top after the pending rows were removed,
+  made beside the top's release bars and the own checks, was ended by the
+  kernel's out-of-memory killer (a Python process of 17 GB) before its drc and
+  mutants checks reported. The run noted above was made again after the own
+  checks.
+- The net at 200.15 in ``strict-antenna`` was not repaired. The flow's antenna
+  repair has no ratio margin, and ``check_antennas`` passes the net.
+- Noticed and left alone: in T57's second ECO round, setup repair ended at
+  -0.129 ns by its own estimate, with two gates resized, on the register file's
+  decode from ``u_regport`` and ``u_shadow`` (an ``inv_1`` driving 175 fF and a
+  ``nand2_1`` driving 119 fF at the slow corner). As a trial on that round's
+  database, outside the flow, sizing every driver with more than 0.5 ns of slew
+  on the paths under 0.1 ns up by one step (15 cells) took the worst slack at
+  the slow corner from -0.07 to +0.13 ns. The later rounds met setup without
+  it, and T57 signed off at +0.171 ns.

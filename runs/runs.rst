@@ -922,6 +922,26 @@ so. Cells are placed standard cells, area is standard-cell area.
      - 0 routing; LVS clean; KLayout clean
      - 11,790
      - 186,956
+   * - P25
+     - ``sarod_channel``
+     - release 1.1.2 release run from an empty ``build/`` at ``d941f98``: whole run SIGNOFF PASS, every figure P22's; release bars SIGNOFF PASS
+     - +0.219
+     - 0.00
+     - +0.050
+     - not read
+     - 0 routing; LVS clean; KLayout clean
+     - 29,940
+     - 568,183
+   * - T57
+     - ``sarod_top``
+     - the same run's top, with every register east of the partitions on the east margin's tree, port registers held near the mean and hold repair keeping the setup margin: whole run on the run's database SIGNOFF PASS, port skew 0.203 ns; release bars SIGNOFF PASS; ``edge-drc`` (both decks) no marker; ``strict-antenna`` 1 net at 200.15 against 200
+     - +0.171
+     - 0.00
+     - +0.104
+     - 2,691
+     - 0 routing; LVS clean; KLayout clean
+     - 11,629
+     - 185,847
 
 Records:
 
@@ -945,5 +965,5 @@ Records:
   release 1.1.1 (P20, T50, P21, T51), the top's clock mends (T52, T53) and
   the release run that signed it off (P22, T54).
 - ``release-1.1.2.rst``: the Metal3 fill and SRAM antenna faults of release
-  1.1.1's top, their causes and fixes, and the mended flow's runs (P23, T55,
-  P24, T56).
+  1.1.1's top, their causes and fixes, the mended flow's runs (P23, T55,
+  P24, T56), and the release run that signed release 1.1.2 off (P25, T57).

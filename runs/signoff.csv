@@ -16,16 +16,16 @@ sarod_channel,timed_endpoints,33895
 sarod_channel,wire_length_um,1.35887e+06
 sarod_top,bench_latency_cycles,30
 sarod_top,bench_pixels_per_cycle,1
-sarod_top,cell_area_um2,185257
+sarod_top,cell_area_um2,185847
 sarod_top,core_area_um2,1.2048e+07
 sarod_top,die_area_um2,1.21766e+07
-sarod_top,excepted_endpoints,4334
+sarod_top,excepted_endpoints,4304
 sarod_top,exceptions,31
-sarod_top,hold_slack_ns,0.101723
+sarod_top,hold_slack_ns,0.103995
 sarod_top,max_delays_ns,9.8
 sarod_top,period_ns,9.8
-sarod_top,power_mw,202.434
-sarod_top,setup_slack_ns,0.001346
+sarod_top,power_mw,202.484
+sarod_top,setup_slack_ns,0.171364
 sarod_top,synth_cells,5754
-sarod_top,timed_endpoints,8499
-sarod_top,wire_length_um,1.99584e+06
+sarod_top,timed_endpoints,8484
+sarod_top,wire_length_um,2.02284e+06

@@ -33,8 +33,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
-# Margins of the ECO on the routed top, which repairs on extracted parasitics. Sign-off read setup 0.05 ns worse than
-# the last round had left it, +0.001 ns against a margin of 0.05 (T54), so setup and hold repair keep 0.1 ns of setup.
+# Margins of the ECO on the routed top, which repairs on extracted parasitics. With setup repaired to 0.05 ns, T54
+# signed off at +0.001 ns, so setup and hold repair keep 0.1 ns of setup.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.1

@@ -316,8 +316,8 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# Hold repair keeps the setup margin of setup repair. With none, its delay cells took u_stats.op_word[7] into the
-# ghost SRAM's A_DIN[26] to its setup limit, and the route after them to -0.045 ns at sign-off (T56).
+# Hold repair keeps the setup margin of setup repair. With none, the path from u_stats.op_word[7] into the ghost
+# SRAM's A_DIN[26] signed off at -0.045 ns through three of its delay cells (T56).
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 foreach net $held_nets { $net setDoNotTouch 0 }
 

@@ -10,9 +10,9 @@ exposure with the displaced long one through a 16-segment ghost table into
 `sarod_top`, which adds the register port, configuration shadowing and 8x8
 zone statistics in two 256x32 SRAMs.
 
-This checkout is release 1.1.2, which is not signed off. It mends two layout
-faults of release 1.1.1's filled top GDS that the sign-off command does not
-see, and changes no RTL:
+This checkout is release 1.1.2. It mends two layout faults of release
+1.1.1's filled top GDS that the sign-off command does not see, and changes no
+RTL:
 
 - A top wire ran within 0.42 um of a partition's Metal3 fill (rule M3Fil.c).
   The partition abstract leaves Metal1 to Metal5 open in a 6.93 um strip along
@@ -26,18 +26,22 @@ see, and changes no RTL:
   partition input and every gate behind a partition output a diode again
   after the pin buffers, repair and each ECO round have made new nets there.
 
-Its partition (P24, P22's layout with the new fill) gives `SIGNOFF PASS`. Its
-top (T56) passes every layout check of the sign-off command, and every own
-check but two: `edge-drc` finds no marker of the kit's main or maximal deck
-at any macro edge of either level. Its sign-off run fails on timing, one setup
-path at -0.045 ns into the ghost SRAM's `A_DIN[26]` (which the flat timing
-check fails on too) and port skew of 0.657 ns against 0.5 at the slow corner
-(8 of 105 port registers), and `strict-antenna` marks one top net at 200.18
-against 200.
-P24 and T56 were built in a clone that kept P23's partition database; no
-release run from a clean checkout has been made of release 1.1.2. The record
-is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). The tables below are
-release 1.1.1's.
+The top's clock and ECO scripts changed with them. Every register east of
+the partitions hangs on the east margin's clock tree, each ECO round moves a
+register on a port path whose clock comes more than 0.3 ns from the mean
+onto a nearer clock, and the ECO's hold repair keeps 0.1 ns of setup.
+
+Its release run (P25, T57), `make -j2 signoff` from an empty `build/` with
+the flow of commit `d941f98`, gave `SIGNOFF PASS` for the partition. The top's run in it
+met every limit and failed only on two pending rows of an earlier layout's
+misses, under which nothing failed. With the rows removed (commit `014d441`),
+the top's whole run on the same databases gave `SIGNOFF PASS`, and the release
+bars (`signoff run --release`) passed at both levels. The hand-off views were
+written and read back, and 9 of the 10 own checks under `checks/` passed.
+`strict-antenna` marks one top net at 200.15 against 200, below the 220 that
+the sign-off command's notes allow its deck, and no SRAM input, partition
+input or partition-driven gate. It stays a listed miss (Open items), so
+release 1.1.2 is not signed off in full. The record is [runs/release-1.1.2.rst](runs/release-1.1.2.rst).
 
 Release 1.1.1 (commit `2de3025`) gave `SIGNOFF PASS` at both levels with the
 two faults above. It mends two defects of release 1.1 and adds nothing else:
@@ -67,56 +71,56 @@ scripts and patches stay in `eco/` and run at commit `e977d96`, where
 ECO. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and the plan's
 section "Release 1.2 metal-only ECO" describes it.
 
-![Routed top level, T56](runs/images/sarod_top_routed.png)
+![Routed top level, T57](runs/images/sarod_top_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst). P22 and T54 are both levels of release
-1.1.1's release run, built by `make -j2 signoff` from an empty `build/`.
+[runs/runs.rst](runs/runs.rst). P25 and T57 are both levels of release
+1.1.2's release run, built by `make -j2 signoff` from an empty `build/`.
 "Whole run" is `signoff run` on that level with every check; "own check" is a
-script under `checks/`, run on T54 with P22.
+script under `checks/`, run on T57 with P25.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.001 ns; flat +0.001 ns (`func`) and +0.035 ns (`shift`) | P22 whole run, T54 whole run, own check |
-| Hold, every corner | no violation | partition +0.050 ns; top +0.102 ns; flat +0.051 ns at the fast corner and +0.213 ns at the slow one | P22 whole run, T54 whole run, own check |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes; clock slew at most 90 ps at the typical corner against the sign-off command's 150 ps | P22 whole run, T54 whole run |
+| Core clock, setup, slow corner with OCV | 9.8 ns | partition +0.219 ns; top +0.171 ns; flat +0.171 ns (`func`) and +0.325 ns (`shift`) | P25 whole run, T57 whole run, own check |
+| Hold, every corner | no violation | partition +0.050 ns; top +0.104 ns; flat +0.051 ns at the fast corner and +0.213 ns at the slow one | P25 whole run, T57 whole run, own check |
+| Slew, capacitance, fanout | Liberty's limits | met at every corner in both modes; clock slew at most 89 ps at the typical corner against the sign-off command's 150 ps | P25 whole run, T57 whole run |
 | Pixel rate per channel | at least 1.0 pixel per cycle | 1.0 | bench, `workload` run |
 | Lag behind the short input, less one line | at most 35 cycles | 30 | bench, `workload` run |
-| Partition size | 18,000 cells planned, 36,000 at most | 24,831 synthesized, 29,940 placed with repair and spares (sign-off's count) | P22 whole run |
-| Partition utilization | 52% | 52.75% on the routed database | P22 whole run, own check |
-| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,101.92 x 2,968.52 um, 12,176,632 um2 | T54 whole run (goals) |
+| Partition size | 18,000 cells planned, 36,000 at most | 24,831 synthesized, 29,940 placed with repair and spares (sign-off's count) | P25 whole run |
+| Partition utilization | 52% | 52.75% on the routed database | P25 whole run, own check |
+| Die outline | partitions at 52%, 40 um channels; 12,185,181 um2 at most since RTL freeze | 4,101.92 x 2,968.52 um, 12,176,632 um2 | T57 whole run (goals) |
 | Channels between partitions | at most 40 um | 39.84 and 39.90 um | own check |
 | Search width | 5 to 9 columns, 7 planned | 5 columns | P1, P2 |
-| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.049 ns and 0.427 ns at the slow corner, 1.882 ns and 0.225 ns at the fast one; port skew at the top 0.479 ns against the sign-off command's 0.5 ns | own check; T54 whole run |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.728%; 0.819% in all | P22 whole run, T54 whole run, own check |
+| Clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.032 ns and 0.368 ns at the slow corner, 1.862 ns and 0.176 ns at the fast one; port skew at the top 0.203 ns against the sign-off command's 0.5 ns | own check; T57 whole run |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% in all | partition 0.092%; top 0.721%; 0.813% in all | P25 whole run, T57 whole run, own check |
 | Scan chains | at most 500 flops | partition 12 chains of 399 to 401, top 56 ports with its own 8 chains of 93 to 157 | own check |
 | Decap | at least 5% of cell area | 96.42%, for Activ density | own check |
-| Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 140.3 um | own check |
-| Antenna, DRC, LVS | clean | sign-off clean at both levels, on the filled GDS; the kit's decks mark one Metal3 fill spacing (M3Fil.c) and one SRAM input at an antenna ratio of 222 on T54, which release 1.1.2 mends | P22 whole run, T54 whole run; [runs/release-1.1.2.rst](runs/release-1.1.2.rst) |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T54 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P22 whole run, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P22 whole run, T54 whole run |
+| Spare cells | every cell within 150 um | partition farthest cell 141.5 um, top 139.5 um | own check |
+| Antenna, DRC, LVS | clean | sign-off clean at both levels, on the filled GDS; the kit's main and maximal decks mark nothing within 8 um of any macro edge; the stricter antenna deck marks one top net at 200.15 against 200 and no macro input | P25 whole run, T57 whole run, own checks |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | T57 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20; 26 of 30 and 15 of 20 with the top's bench alone, which the release bars count | P25 whole run, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | partition 99.9% and 98.9%, top 99.8% and 98.8% | P25 whole run, T57 whole run |
 
 ### Checklist figures
 
 | Item | Partition | Top | Run |
 |---|---|---|---|
-| Antenna | 0 nets | 0 nets by sign-off; 1 net (`A_REN` of the luma SRAM, 222 on Metal4) with the SRAMs' own wiring counted | P22 and T54 whole runs; the stricter deck of the sign-off command's notes on T54's filled GDS |
-| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.71, 38.00, 38.35, 39.60, 39.44%; TopMetal1 and TopMetal2 not read | 36.44, 25.48, 38.60, 38.10, 38.07, 38.12, 38.11, 28.25, 48.09% | the density fill of P22 and T54 |
-| Decap share of standard-cell area | 96.42% | not a target | own check on P22 |
-| Farthest cell from a spare group with a scan flop | 141.5 um | 140.3 um | own checks on P22 and T54 |
-| DRC on the filled GDS | clean; P23 also with no marker at the SRAM edges (own check) | clean by sign-off; one M3Fil.c marker at (32.685, 1566.880) um with the partitions' fill read | P22, P23 and T54 whole runs; the kit's main deck on a cut of T54's filled GDS |
-| LVS on the filled GDS | clean | clean | P22 and T54 whole runs |
-| Static drop, worst rail | 0.092% | 0.728% | P22 and T54 whole runs; 0.819% in all against 1.6% (own check) |
-| Supply tap currents, VDD and VSS | | 168.7 mA on each rail over five taps | own check on T54 |
-| Clock insertion and skew over every partition register | see the top | 4.049 ns and 0.427 ns (slow), 1.882 ns and 0.225 ns (fast) | own check on T54 with P22 |
-| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | own checks on P22 and T54 |
-| Utilization | 52.75% | not a target | P22 whole run |
-| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T54 |
-| Die outline against its goal | 1,980.96 x 1,326.78 um, 2,628,298 um2 | 4,101.92 x 2,968.52 um, 12,176,632 um2, goal at most 12,185,181 | P22 and T54 whole runs |
-| Placed cells against the plan | 29,940 against 18,000 (24,831 synthesized) | 11,475 (5,754 synthesized) against 10,000 | P22 and T54 whole runs |
+| Antenna | 0 nets | 0 nets by sign-off; 1 net (`net761`, 200.15 on Metal4) and no macro input with the SRAMs' own wiring counted | P25 and T57 whole runs; the stricter deck of the sign-off command's notes on T57's filled GDS (own check) |
+| Density after fill (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2) | 36.66, 25.85, 39.69, 38.00, 38.27, 39.60, 39.44, 25.96 (not filled at this level), 25.82% | 36.42, 25.48, 38.63, 38.10, 38.05, 38.13, 38.12, 28.37, 48.09% | the density fill of P25 and T57 |
+| Decap share of standard-cell area | 96.42% | not a target | own check on P25 |
+| Farthest cell from a spare group with a scan flop | 141.5 um | 139.5 um | own checks on P25 and T57 |
+| DRC on the filled GDS | clean; no marker of the kit's main or maximal deck within 8 um of an SRAM edge | clean; no marker of either deck within 8 um of a partition or SRAM edge | P25 and T57 whole runs; own check |
+| LVS on the filled GDS | clean | clean | P25 and T57 whole runs |
+| Static drop, worst rail | 0.092% | 0.721% | P25 and T57 whole runs; 0.813% in all against 1.6% (own check) |
+| Supply tap currents, VDD and VSS | | 168.7 and 168.8 mA over five taps | own check on T57 |
+| Clock insertion and skew over every partition register | see the top | 4.032 ns and 0.368 ns (slow), 1.862 ns and 0.176 ns (fast) | own check on T57 with P25 |
+| Scan chains | 12 of 399 to 401 flops | 56 ports: 48 through the partitions, 8 of 93 to 157 flops | own checks on P25 and T57 |
+| Utilization | 52.75% | not a target | P25 whole run |
+| Channels | | 39.84 um (columns), 39.90 um (rows) | own check on T57 |
+| Die outline against its goal | 1,980.96 x 1,326.78 um, 2,628,298 um2 | 4,101.92 x 2,968.52 um, 12,176,632 um2, goal at most 12,185,181 | P25 and T57 whole runs |
+| Placed cells against the plan | 29,940 against 18,000 (24,831 synthesized) | 11,629 (5,754 synthesized) against 10,000 | P25 and T57 whole runs |
 
 ## RTL freeze
 
@@ -166,7 +170,7 @@ Other targets:
 | `make channel-final`, `make views` | the partition's filled GDS, and its abstract and Liberty views for the top |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-fill` | the top's later stages, up to its filled GDS |
 | `make -j2 signoff` | both levels from a clean checkout to filled GDS, every level's sign-off run (the partition's beside the top's build), the hand-off views and the own checks under `checks/`; `SIGNOFF_ARGS=--record` records the figures |
-| `make checks` | the own checks alone, on the latest sign-off runs; `strict-antenna` takes about 30 minutes on four threads, and `edge-drc` about 50 minutes at the top on seven |
+| `make checks` | the own checks alone, on the latest sign-off runs; with the default 12 threads `strict-antenna` took 19 minutes and `edge-drc` 7 minutes at the partition and 26 at the top in the release run |
 | `make layout-checks-fail` | the two layout checks on small layouts that break the kit's rules, each of which must fail |
 | `make pin-table` | the top's outline, block placements and pin table by interface, read from its final database, in `build/pin-table` |
 | `make view-compare` | the block's timing views, and the top timed with the partition's views, against flat timing arc by arc at every corner in both modes, in `build/view-compare`; `make checks` runs it too |
@@ -193,20 +197,12 @@ Build results go to `build/`, which a clean checkout creates.
 
 ## Open items
 
-[signoff/pending](signoff/pending) lists four misses of release 1.1.2's top,
-T56. Its sign-off run fails on setup at the slow corner, -0.045 ns on one path
-from `u_stats.op_word[7]` into the ghost SRAM's `A_DIN[26]` through three hold
-delay cells, which the flat timing check fails on too, and on port skew on `clk`, 0.657 ns against 0.5 ns at the slow
-corner and 0.518 ns at the typical one (`u_spine.out_tvalid[2]` clocked 0.66
-ns after the mean). `strict-antenna` marks one top net,
-`corridor_u_channel2_435_out` into `place6207` in the east margin, at 200.18
-against 200, where a 204 um Metal4 riser joins the net only through Metal5;
-`check_antennas` passes it, and the sign-off command's notes allow that deck
-up to 220. None of them was repaired.
-
-Release 1.1.1's margins are thin: the top's setup slack at the slow corner is +0.001 ns, on
-the path from `u_shadow.frame_start_seen[2]` to `u_regfile.ghost0[97]`, and
-its port skew on `clk` is 0.479 ns against 0.5 ns (T54).
+[signoff/pending](signoff/pending) lists one miss of release 1.1.2.
+`strict-antenna` marks one top net on T57, `net761` from `rst_n`'s input
+buffer into `place6472` in the strip, at 200.15 against 200, 182.9 of it on
+Metal4. `check_antennas` passes it, and the sign-off command's notes allow
+that deck up to 220. It marks no SRAM input, partition input or gate behind a
+partition output.
 
 [signoff/pending](signoff/pending) also lists the misses of release 1.2's ECO
 (`sarod_top_eco`), which stands at commit `e977d96` and is not signed off:
@@ -234,7 +230,7 @@ its port skew on `clk` is 0.479 ns against 0.5 ns (T54).
   currents failed because the ECO's sign-off run wrote no power figures.
 - The ECO's release run has not been made.
 
-Of release 1.1.1 as a whole:
+Of release 1.1.2 as a whole:
 
 - The top timed with the partition's views reads clock to `scan_out` up to
   0.020 ns optimistic at the fast corner; the integration notes give the cause
@@ -242,7 +238,7 @@ Of release 1.1.1 as a whole:
 - The top's ECO rounds mark a slew or capacitance line as handled by its
   instance name, which the report prints without the escapes that the
   database's name has, so a driver with a bus index in its name can get a
-  second buf_16 behind it (two behind `u_shadow.cfg_data[12]` on T54, one for
+  second buf_16 behind it (two behind `u_shadow.cfg_data[27]` on T57, one for
   a load and one for the register's own output). This costs area only, and
   sign-off passes with it.
 - Top mutant survivor 15 changes only power, which no port shows
@@ -254,4 +250,5 @@ Of release 1.1.1 as a whole:
   names no signal net and is not a usable check
   ([runs/release-1.2.rst](runs/release-1.2.rst)). The stricter deck of the
   sign-off command's notes, which `strict-antenna` runs, credits a diode or
-  driver from the layer that joins it, and names the SRAM input above.
+  driver from the layer that joins it, and named release 1.1.1's SRAM input
+  above.
